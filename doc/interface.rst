@@ -1,0 +1,425 @@
+=============================
+Linnet-DEC interface
+=============================
+
+This document specifies what is seen at the ports of ``linnet_dec`` and of the
+channel partition ``dec_channel``: signals, registers, packets, beats and their
+timing. It is complete enough to verify from. The filter function, the
+pipeline and the physical design are given in *Linnet-DEC specification*.
+
+1 Conventions
+=============
+
+Every edge named here is a rising edge. "Edge k of clk_dsp" counts clk_dsp
+edges. A clk_fab edge is *after* a clk_dsp edge when it is strictly later in
+time, and the same holds the other way round. The two clocks are asynchronous.
+Timing below is exact for edges that do not coincide, which is how the
+testbench runs them. In silicon each crossing may take one edge more or less
+of the receiving clock when the edges fall within a synchronizer's aperture.
+
+A register written at an edge of one clock is *seen* by the other clock at the
+third edge of that clock after it: two synchronizer stages capture it at the
+first two edges, and registers that depend on it change at the third. This
+rule fixes every crossing delay below. Payloads that cross (command words,
+responses and FIFO words) are held stable while a synchronized toggle or
+pointer qualifies them.
+
+A stream word is *accepted* at a clk_fab edge at which valid and ready are
+both high.
+
+2 Ports
+=======
+
+2.1 Top level
+-------------
+
+The ports of ``linnet_dec`` are listed below.
+
+=================== ====== ====== ========== =========================================
+Port                Dir    Width  Clock      Function
+=================== ====== ====== ========== =========================================
+clk_dsp             in     1                 Modulator clock divided by four, 117.5 MHz
+rst_dsp_n           in     1      async      DSP domain reset, active low
+clk_fab             in     1                 Fabric clock, 100 MHz
+rst_fab_n           in     1      async      Fabric domain reset, active low
+mod0_data           in     12     clk_dsp    Channel 0 modulator bus (antenna 0 I)
+mod1_data           in     12     clk_dsp    Channel 1 modulator bus (antenna 0 Q)
+mod2_data           in     12     clk_dsp    Channel 2 modulator bus (antenna 1 I)
+mod3_data           in     12     clk_dsp    Channel 3 modulator bus (antenna 1 Q)
+fab_in_data         in     32     clk_fab    Inbound configuration word
+fab_in_valid        in     1      clk_fab    Inbound word valid
+fab_in_ready        out    1      clk_fab    Inbound word ready
+fab_out_data        out    64     clk_fab    Outbound beat
+fab_out_valid       out    1      clk_fab    Outbound beat valid
+fab_out_ready       in     1      clk_fab    Outbound beat ready
+fab_out_reply       out    1      clk_fab    Beat is a reply, not samples
+scan_en             in     1                 Scan shift enable
+scan_mode           in     1                 Scan mode, bypasses reset synchronizers
+scan_in             in     10                Scan chain inputs
+scan_out            out    10                Scan chain outputs
+=================== ====== ====== ========== =========================================
+
+Each modulator bus carries four 3-bit samples per clk_dsp cycle. Sample k is in
+bits 3k+2:3k and sample 3 is the newest. Code c stands for the level 2c-7.
+
+Scan chains 2c and 2c+1 run through channel partition c. Chain 8 is the top's
+clk_dsp chain and chain 9 its clk_fab chain. In the RTL the scan outputs are
+driven low and the chains are stitched by the flow.
+
+2.2 Channel partition
+---------------------
+
+The ports of ``dec_channel`` are listed below. Every input is driven from a
+register of the top and every output comes from a register.
+
+=============== ====== ====== =====================================================
+Port            Dir    Width  Function
+=============== ====== ====== =====================================================
+clk_dsp         in     1      Partition clock
+rst_n           in     1      DSP reset from the top's synchronizer, changes only at clk_dsp edges
+mod_data        in     12     Modulator bus of this channel
+dec_phase       in     1      Decimation phase, smp_valid one cycle later
+chan_en         in     1      Channel enable, opens the datapath clock gate
+chan_mute       in     1      Channel mute
+tbl_wr          in     1      Table field write
+tbl_rd          in     1      Table field read
+tbl_branch      in     2      Table branch (macro)
+tbl_field       in     2      Field (tap group) within the 64-bit word
+tbl_addr        in     8      Table word address
+tbl_wdata       in     16     Field write data
+tbl_rdata       out    16     Field read data
+tbl_rvalid      out    1      Read data valid, one cycle
+smp_data        out    16     Rounded, saturated sample (stage 10)
+smp_valid       out    1      smp_data is a kept sample
+sat_event       out    1      smp_data saturated, kept sample, channel not muted
+scan_en         in     1      Scan shift enable
+scan_mode       in     1      Scan mode
+scan_in         in     2      Scan chain inputs
+scan_out        out    2      Scan chain outputs
+=============== ====== ====== =====================================================
+
+A table access sampled at clk_dsp edge a behaves as follows.
+
+* ``tbl_wr`` high at edge a writes ``tbl_wdata`` into field ``tbl_field`` of
+  word ``tbl_addr`` of macro ``tbl_branch`` at edge a+1. The other fields of
+  the word keep their values.
+* ``tbl_rd`` high at edge a gives the field on ``tbl_rdata`` with
+  ``tbl_rvalid`` high in the cycle from edge a+3 to edge a+4. ``tbl_rdata``
+  holds its value until the next read.
+* In the cycle in which the macro of ``tbl_branch`` serves the table access,
+  its datapath read is replaced, so the channel's output is wrong for a
+  while. The top only accesses tables of muted channels.
+* ``tbl_wr`` and ``tbl_rd`` are never high together.
+
+``smp_valid`` is ``dec_phase`` delayed by one cycle and is high in exactly the
+cycles that end at a FIFO write edge. ``sat_event`` is high in such a cycle
+when ``smp_data`` was clipped by saturation and ``chan_mute`` is low.
+
+3 Clocks and resets
+===================
+
+3.1 Reset synchronization
+-------------------------
+
+Both reset inputs are asynchronous and active low. They are synchronized as
+below. In scan mode (``scan_mode`` high) the synchronizers are bypassed and
+``dsp_rst_n`` and ``fab_rst_n`` follow the pins.
+
+=============== ========= ==============================================================
+Reset           Clock     Source
+=============== ========= ==============================================================
+dsp_rst_n       clk_dsp   rst_dsp_n through two flip-flops
+fab_rst_n       clk_fab   rst_fab_n through two flip-flops
+dsp_xrst_n      clk_dsp   Register of dsp_rst_n AND (fab_rst_n through two clk_dsp flip-flops)
+fab_xrst_n      clk_fab   Register of fab_rst_n AND (dsp_xrst_n through two clk_fab flip-flops)
+=============== ========= ==============================================================
+
+Each is low while asserted. Logic held by a reset works normally at the clock
+edge at which the reset falls. clk_fab logic is reset asynchronously and is
+cleared just after that edge. clk_dsp logic is reset synchronously and is
+cleared at the next edge, except the FIFO write pointer and the handshake
+acknowledge, which are cleared two edges later still, so that the clk_fab
+side is already in reset when their cleared values reach it. Held payloads
+(command and response words of the handshake, FIFO storage) have no reset.
+The reset scopes are listed below.
+
+=============== ================================================================================
+Reset           Logic held in reset
+=============== ================================================================================
+dsp_rst_n       Channel partitions (their ``rst_n``)
+dsp_xrst_n      dsp_ctrl (phase, write strobe, clk_dsp copies of enable and mute, settle
+                counters, clk_dsp status bits, table command sequencer), FIFO write sides,
+                clk_dsp side of the command handshake
+fab_rst_n       cfg_parser, cfg_regs, out_framer
+fab_xrst_n      FIFO read sides, clk_fab side of the command handshake
+=============== ================================================================================
+
+A reset of either input therefore clears the crossing state on both sides.
+The clk_dsp side always leaves reset first: dsp_xrst_n rises at clk_dsp edge
+X, and fab_xrst_n rises at clk_fab edge Y, the third clk_fab edge after X.
+With rst_fab_n held high, X is the third clk_dsp edge after rst_dsp_n rises.
+With rst_dsp_n held high, X is the third clk_dsp edge after the second clk_fab
+edge after rst_fab_n rises. With both, X is the later of the two.
+
+Registers that drive macro inputs, and every register of the table command
+path from the clk_dsp side of the handshake to the macros, are reset
+synchronously, so a reset never moves a macro input inside a cycle.
+
+3.2 Minimum reset length
+------------------------
+
+Each reset input must be held low for at least 100 ns with both clocks
+running. This covers two clk_dsp or clk_fab periods to capture the input, two
+more of the other clock to carry dsp_xrst_n or fab_rst_n across, and three
+periods of each clock in which both sides of the handshake are held in reset
+together, with margin (2 x 10 + 2 x 10 + 3 x 8.51 + 3 x 10 = 95.5 ns).
+
+3.3 What each reset does alone
+------------------------------
+
+A reset of rst_dsp_n alone clears the channel datapaths, the FIFOs, the clk_dsp
+status bits and the clk_dsp copies of enable and mute. Configuration registers
+and the clk_fab status bits keep their values, and the table contents are kept.
+A command that is outstanding on the handshake when fab_xrst_n falls is cut
+off: a table load word is reported in ``WR_LOST``, a table or status readback
+gets one error reply and sets ``RD_ABORT``, and a CTRL update or a status clear
+is dropped (the enable and mute values are sent again after the reset). A beat
+that out_framer already presents is kept until it is accepted.
+
+A reset of rst_fab_n alone clears cfg_parser, cfg_regs, out_framer, the FIFOs,
+the clk_dsp status bits and the clk_dsp copies of enable and mute. A packet in
+progress is lost. The channel datapaths are not reset, and the table contents
+are kept. A table load word in progress on the clk_dsp side is either
+completed or stopped between fields.
+
+After either reset, the clk_fab side of the handshake sends the current CTRL
+value (CTRL sync) at edge Y+1, before it accepts any command.
+``fab_in_ready`` stays low until CTRL sync is complete. The channels write
+zeros until CTRL sync takes effect and then settle as in section 6.3.
+
+Whenever a table load word is cut off, each of its four fields holds either
+its old or its new value. No other word changes.
+
+4 Registers
+===========
+
+Registers are 32 bits wide at byte addresses. Every other address is
+unmapped.
+
+======= ======== ======= =========== =====================================================
+Address Name     Access  Reset       Function
+======= ======== ======= =========== =====================================================
+0x00    ID       RO      0x4C440100  Identification, HB_TAPS in bits 7:0
+                         + HB_TAPS
+0x04    CTRL     RW      0x00000F00  Channel enable and mute
+0x08    STATUS   RW1C    0x00000000  Sticky status
+======= ======== ======= =========== =====================================================
+
+The CTRL fields are listed below. Other bits read as zero and ignore writes.
+
+====== ======== =============================================================
+Bits   Field    Function
+====== ======== =============================================================
+3:0    EN       Channel c enabled when bit c is set
+11:8   MUTE     Channel c muted when bit 8+c is set
+====== ======== =============================================================
+
+The STATUS bits are listed below. A bit is set by its event and cleared by
+writing 1 to it. An event in the same cycle as the clear wins. Bits 5:0 are
+held in clk_fab and cleared only by rst_fab_n and by writes. Bits 15:8 are
+held in clk_dsp, cleared by dsp_xrst_n, and read and cleared through the
+handshake.
+
+====== ============ ======= ===========================================================
+Bit    Name         Clock   Set by
+====== ============ ======= ===========================================================
+0      BAD_PKT      fab     A header with an undefined opcode
+1      BAD_ADDR     fab     A register read or write of an unmapped address, or a write to ID
+2      RD_LIVE      fab     A table readback of an unmuted channel
+3      LOAD_NONE    fab     A table load header while no channel is muted
+4      WR_LOST      fab     A table load word cut off by a reset of the clk_dsp side
+5      RD_ABORT     fab     A readback cut off by a reset of the clk_dsp side
+8      OVERFLOW     dsp     A FIFO write edge at which the FIFOs are full
+15:12  SAT          dsp     Bit 12+c, a live sample of channel c saturated
+====== ============ ======= ===========================================================
+
+5 Inbound packets
+=================
+
+5.1 Formats
+-----------
+
+Every packet starts with a header word whose bits 31:28 are the opcode. Bits
+marked reserved are ignored.
+
+======= ========== ======= ==================================================================
+Opcode  Packet     Words   Header fields
+======= ========== ======= ==================================================================
+0x1     REG_WRITE  2       7:0 address. The second word is the data.
+0x2     REG_READ   1       7:0 address
+0x3     TBL_LOAD   1+2N    25:24 branch, 23:16 N-1 (1 to 256 words), 7:0 first word address
+0x4     TBL_READ   1       27:26 channel, 25:24 branch, 23:22 field, 7:0 word address
+======= ========== ======= ==================================================================
+
+A TBL_LOAD carries N table words of two data words each. The first holds field
+0 in bits 15:0 and field 1 in bits 31:16, the second field 2 and field 3. The
+word address increments after each table word and wraps from 255 to 0. The
+load goes to every channel whose MUTE bit is set when the header is accepted,
+enabled or not. The table format and the fold are given in *Linnet-DEC
+specification*, section 3.
+
+5.2 Acceptance and effects
+--------------------------
+
+``fab_in_ready`` is high in a cycle when fab_rst_n and fab_xrst_n are high, no
+handshake command (including CTRL sync) is outstanding and the reply slot is
+empty. Each effect below happens at the clk_fab edge that accepts the word
+named.
+
+============================ ============ ===============================================================
+Packet                       Word         Effect at the accepting edge
+============================ ============ ===============================================================
+REG_WRITE CTRL               data         CTRL updated, CTRL command sent on the handshake
+REG_WRITE STATUS             data         Bits 5:0 cleared where written 1, status clear command sent
+REG_WRITE ID or unmapped     data         BAD_ADDR set, nothing else
+REG_READ ID or CTRL          header       Register reply loaded into the reply slot
+REG_READ STATUS              header       Status read command sent
+REG_READ unmapped            header       Error reply loaded, BAD_ADDR set
+TBL_LOAD, a channel muted    2nd of word  Table write command sent for that word
+TBL_LOAD, no channel muted   header       LOAD_NONE set, the data words are accepted and dropped
+TBL_READ, channel muted      header       Table read command sent
+TBL_READ, channel unmuted    header       Error reply loaded, RD_LIVE set
+Undefined opcode             header       BAD_PKT set, the word is dropped, the next word is a header
+============================ ============ ===============================================================
+
+A command sent on the handshake keeps ``fab_in_ready`` low until it is
+complete. A packet's words may arrive back to back, and the next packet's
+header may follow the last word directly.
+
+5.3 Handshake timing
+--------------------
+
+A command is sent at clk_fab edge F. The clk_dsp side starts it at edge D, the
+third clk_dsp edge after F, and finishes it at edge A.
+
+================= =========================================================== =====
+Command           Action on the clk_dsp side                                  A
+================= =========================================================== =====
+CTRL, CTRL sync   clk_dsp copies of EN and MUTE updated at D                  D
+Table write       Field g written to the muted channels' partition ports at   D+4
+                  edge D+g (``tbl_wr`` sampled by the partitions at D+g+1)
+Table read        ``tbl_rd`` to the partition at D, data taken at D+5         D+5
+Status read       Bits 15:8 as held before D                                  D
+Status clear      Bits 15:8 cleared where the mask is 1, at D                 D
+================= =========================================================== =====
+
+A table write is acknowledged at D+4, the edge at which the partitions take
+field 3. The table command sequencer and its acknowledge are held by dsp_rst_n
+as well as dsp_xrst_n, so the acknowledge is given only when the partitions
+have taken every field. The acknowledge toggle itself is reset by dsp_xrst_n
+alone. A table write cut off by a reset is therefore always
+reported in WR_LOST.
+
+The clk_fab side sees completion at G, the third clk_fab edge after A. At G
+the command is no longer outstanding and a read reply is loaded into the reply
+slot. A status read returns bits 5:0 as held before G together with bits 15:8
+from the clk_dsp side.
+
+If fab_xrst_n falls while a command is outstanding, the command is cut off at
+the next clk_fab edge, as section 3.3 describes. An error reply for a cut-off
+readback is loaded into the reply slot at that edge.
+
+6 Samples
+=========
+
+6.1 Decimation phase and FIFO writes
+------------------------------------
+
+dsp_ctrl writes the four FIFOs together at every second clk_dsp edge. The
+first FIFO write edge after a reset is X+2, then X+4, X+6 and so on. The
+sample written at edge W is the stage 10 result for the modulator word that
+the port register captured at edge W-11 (*Linnet-DEC specification*, section
+4). The FIFO write strobe comes from dsp_ctrl and never from ``smp_valid``.
+
+6.2 What is written
+-------------------
+
+At a FIFO write edge W the value written for channel c is its ``smp_data``
+when channel c is *live* before W, and zero otherwise. A channel is live when
+its clk_dsp EN bit is set, its MUTE bit is clear and its settle count is zero.
+STATUS.SAT bit 12+c is set at W when channel c is live and ``sat_event`` is
+high.
+
+The FIFOs hold 16 words each. When they are full as seen before W, nothing is
+written and OVERFLOW is set. The four FIFOs always hold the same number of
+words, so channel alignment never slips.
+
+6.3 Enable and mute settle
+--------------------------
+
+A CTRL command that takes effect at clk_dsp edge D and makes channel c enabled
+and unmuted where it was not before loads its settle count with
+(HB_TAPS + 21) / 2, which is 32 at 43 taps. The count falls by one at each
+FIFO write edge after D. So channel c writes zeros at the first (HB_TAPS + 21)
+/ 2 write edges after D and its own samples from then on. Each of those
+samples is built from table reads made after D. Disabling or muting a channel
+takes effect at the first write edge after D.
+
+7 Outbound stream
+=================
+
+7.1 Beats
+---------
+
+A sample beat carries one sample of each channel, all written at the same
+edge. A reply beat answers a read.
+
+============= ============ =====================================================================
+fab_out_reply Bits         Content
+============= ============ =====================================================================
+0             16c+15:16c   Sample of channel c, two's complement
+1             63:60        Reply kind: 0x1 register, 0x2 table field, 0xF error
+1             59:32        Bits 27:0 of the request header
+1             31:0         Register value, or table field in bits 15:0, or zero for an error
+============= ============ =====================================================================
+
+7.2 Timing and order
+--------------------
+
+out_framer holds one beat. At each clk_fab edge at which it is empty or its
+beat is accepted, it loads a sample beat if the FIFOs are seen non-empty,
+else the reply slot if it is full, else it stays empty. Sample beats
+therefore go first, and replies fill idle cycles. ``fab_out_valid``,
+``fab_out_data`` and ``fab_out_reply`` hold until the beat is accepted.
+
+The FIFO read side sees a write at edge W at the third clk_fab edge after W,
+and not before Y+3 after a reset. With ``fab_out_ready`` high, the sample beat
+written at W is presented from that edge and accepted at the next one. One
+sample beat is taken from the FIFOs per clk_fab cycle while they are non-empty.
+
+At full rate the stream carries 58.75 Mbeat/s of samples on 100 MHz, 58.75%
+of its cycles.
+
+8 Conflicts
+===========
+
+Where two requests meet on one address or resource, the outcome is as below.
+
+===================================== =====================================================================
+Case                                  Outcome
+===================================== =====================================================================
+Table write and datapath read         The write takes the macro for one cycle and that read is lost. Loads
+                                      go only to muted channels, and the settle count covers the reads.
+Table read of an unmuted channel      Error reply, RD_LIVE set, no access to the partition
+Table load with no muted channel      LOAD_NONE set, data words accepted and dropped
+Table read after a load               Commands complete in order, so the read returns the new value
+Back-to-back packets                  Accepted on consecutive edges while ready is high
+Undefined opcode                      BAD_PKT set, one word dropped, the next word is a header
+FIFO full, outbound stream stalled    The write is skipped on all four FIFOs, OVERFLOW set
+Reply and sample beat both waiting    The sample beat goes first
+Status event and status clear         The event wins
+rst_dsp_n during a command            Section 3.3
+rst_fab_n during a packet             The packet is lost, section 3.3
+Unmute or enable                      (HB_TAPS + 21) / 2 zero samples first, section 6.3
+First FIFO write after a reset        Edge X+2, section 6.1
+===================================== =====================================================================
