@@ -134,7 +134,8 @@ dsp_xrst_n      clk_dsp   Register of dsp_rst_n AND (fab_rst_n through two clk_d
 fab_xrst_n      clk_fab   Register of fab_rst_n AND (dsp_xrst_n through two clk_fab flip-flops)
 =============== ========= ==============================================================
 
-Each is low while asserted. Logic held by a reset works normally at the clock
+Each is low while asserted. dsp_rst_n and fab_rst_n follow their pins two
+edges late, in both directions. Logic held by a reset works normally at the clock
 edge at which the reset falls. clk_fab logic is reset asynchronously and is
 cleared just after that edge. clk_dsp logic is reset synchronously and is
 cleared at the next edge, except the FIFO write pointer and the handshake
@@ -345,7 +346,10 @@ the port register captured at edge W-11 (*Linnet-DEC specification*, section
 -------------------
 
 At a FIFO write edge W the value written for channel c is its ``smp_data``
-when channel c is *live* before W, and zero otherwise. A channel is live when
+when channel c is *live* before W, and zero otherwise. The partitions clear
+their datapath asynchronously when ``rst_n`` falls, one edge before
+dsp_xrst_n, so a live channel writes zero at the one write edge that can fall
+between the two. A channel is live when
 its clk_dsp EN bit is set, its MUTE bit is clear and its settle count is zero.
 STATUS.SAT bit 12+c is set at W when channel c is live and ``sat_event`` is
 high.

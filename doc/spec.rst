@@ -17,12 +17,12 @@ in *Linnet-DEC interface*.
 
 The block is built in two levels, listed below.
 
-=========== ============== ================ ================================ ========
-Level       Module         Planned cells    Macros                           Copies
-=========== ============== ================ ================================ ========
+=========== ============== ================ =================================== ==============
+Level       Module         Planned cells    Macros                              Copies
+=========== ============== ================ =================================== ==============
 Partition   dec_channel    about 16,000     4 x RM_IHPSG13_1P_256x64_c2_bm_bist 4 (u_chan0 to u_chan3)
-Top         linnet_dec     about 9,000 own  none of its own                  1
-=========== ============== ================ ================================ ========
+Top         linnet_dec     about 9,000 own  none of its own                     1
+=========== ============== ================ =================================== ==============
 
 The block holds about 73,000 placed cells and 16 SRAM macros.
 
@@ -224,7 +224,8 @@ macros are deselected (A_MEN low) while no table access is pending.
 Both resets are asynchronous and active low. Their synchronization, scope,
 minimum length of 100 ns and the behaviour of each reset alone are given in
 *Linnet-DEC interface*, section 3. Every datapath register and the sample
-history reset to zero. Registers that drive macro inputs (port and history
+history reset to zero. The datapath registers are cleared asynchronously by
+``rst_n``, because their clock is stopped while a channel is disabled. Registers that drive macro inputs (port and history
 registers, table port registers, macro selects) and the whole table command
 path are reset synchronously. SRAM contents survive both resets, except a
 table word in flight, which is either completed or reported lost.

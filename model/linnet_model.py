@@ -479,7 +479,7 @@ class LinnetModel:
         # dsp_ctrl
         enable_before = self.enable
         if x_live:
-            self.dsp_ctrl_edge(edge, start)
+            self.dsp_ctrl_edge(edge, start, pre_rst)
             if start is not None and start.kind in (CMD_CTRL, CMD_SYNC, CMD_STATUS_CLEAR):
                 acknowledge = (start, 0, None)
             if start is not None and start.kind == CMD_STATUS_READ:
@@ -507,7 +507,7 @@ class LinnetModel:
         for channel in self.channels:
             self.partition_edge(channel, edge, port_before, enable_before, pre_rst, post_rst)
 
-    def dsp_ctrl_edge(self, edge, start):
+    def dsp_ctrl_edge(self, edge, start, partitions_running):
         self.status_before = self.dsp_status
 
         events = 0
@@ -521,6 +521,10 @@ class LinnetModel:
             for c in range(CHANNELS):
                 if (self.enable >> c) & 1 and not (self.mute >> c) & 1 and self.settle_count[c] == 0:
                     live_mask |= 1 << c
+                    # the partitions' datapath is cleared just after rst_n falls, one edge
+                    # before dsp_xrst_n, so a live channel writes zero at that edge
+                    if not partitions_running:
+                        continue
                     samples[c], saturated = self.live_sample(c, edge)
                     if saturated:
                         events |= 1 << (SAT_BASE + c)

@@ -1,0 +1,96 @@
+{
+  "top": "linnet_dec",
+  "files": [
+    "rtl/dec_pkg.sv",
+    "rtl/dec_hb_coeffs_pkg.sv",
+    "rtl/dec_clock_gate.sv",
+    "rtl/dec_table_sram.sv",
+    "rtl/dec_input_capture.sv",
+    "rtl/dec_table_port.sv",
+    "rtl/dec_read_register.sv",
+    "rtl/dec_group_sum.sv",
+    "rtl/dec_chain.sv",
+    "rtl/dec_hb_tap.sv",
+    "rtl/dec_hb_compress.sv",
+    "rtl/dec_halfband.sv",
+    "rtl/dec_round_sat.sv",
+    "rtl/dec_channel.sv",
+    "rtl/cdc_sync.sv",
+    "rtl/rst_sync.sv",
+    "rtl/rst_ctrl.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/cfg_parser.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/dsp_ctrl.sv",
+    "rtl/smp_fifo_ctrl.sv",
+    "rtl/smp_fifo.sv",
+    "rtl/out_framer.sv",
+    "rtl/linnet_dec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_dsp",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_dsp_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "linnet_dec_tb",
+    "files": [
+      "tb/linnet_dec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_dsp",
+      "+test=reset_fab",
+      "+test=reset_both",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=enable",
+      "+test=memory",
+      "+test=limits",
+      "+test=stalls",
+      "+test=packets"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/linnet_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "dec_channel"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/linnet_dec/config.mk",
+    "sdc": [
+      "constraints/linnet_dec.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------
+# linnet_dec.toml  Sign-off of the top level
+# ----------------------------------------------------------------
+include = "signoff/linnet_dec.limits.toml"
+design  = "designs/linnet_dec.json"
+
+[files]
+synth = "build/linnet_dec/synth.v"
+odb   = "build/linnet_dec/final.odb"
+gds   = "build/linnet_dec/final.gds"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/linnet_dec_func.sdc", "constraints/linnet_dec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/linnet_dec_shift.sdc", "constraints/linnet_dec.sdc"]
+
+# ----------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "dec_channel"
+lef  = "build/dec_channel/dec_channel.lef"
+gds  = "build/dec_channel/final.gds"
+lib  = { slow = "build/dec_channel/dec_channel_slow.lib", typical = "build/dec_channel/dec_channel_typ.lib", fast = "build/dec_channel/dec_channel_fast.lib" }
+
+# ----------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------
+# Scan mode passes the reset pins straight through the bypass muxes, so
+# the reset entries hold in func alone. Shift needs no entry of its own,
+# since scan_en holds every stitched scan flip-flop on its scan input and
+# the crossing search skips that mode.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dsp_n", "rst_fab_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each into the data input of the first stage of its own two-flip-flop rst_sync, which has no reset pins"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_ctrl.u_fab_rst_sync.stage_q*", "u_rst_ctrl.dsp_xrst_q*"]
+modes  = ["func"]
+reason = "fab_rst_n into clk_dsp and dsp_xrst_n into clk_fab, each through one shared two-flip-flop cdc_sync, so all FIFOs and the handshake leave reset on one edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_ctrl.wr_gray_q*", "u_fifo_ctrl.rd_gray_q*", "u_fifo_ctrl.rd_bin_q[4]"]
+reason = "Gray-coded pointers shared by the four sample FIFOs, changing one bit a write or read, each into a two-flip-flop cdc_sync (synthesis merges the read pointer's top Gray bit with the equal binary bit, which then crosses in its place)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.request_q*", "u_cfg_cdc.ack_q*"]
+reason = "request and acknowledge toggles of the command handshake, each into a two-flip-flop cdc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_fifo*.u_fifo.word_q*"]
+reason = "FIFO words, written at the edge that advances the Gray write pointer and read only once that pointer has passed both synchronizer stages, through a mux whose select and capture enable follow it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.op_*", "u_cfg_cdc.cmd_resp*"]
+reason = "handshake payloads, held from the request toggle until the next command and from the acknowledge toggle until the next finish, and taken only on the synchronized toggle"
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flip-flops and stitches the top's two chains and the partitions' eight after synthesis"
+
+# ----------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"
