@@ -9,59 +9,55 @@ module dec_group_sum (
   output logic [18:0]      group_sum
 );
 
-  // Carry of a 3:2 row, top bit dropped
-  function automatic logic [17:0] majority(
-    input logic [17:0] first,
-    input logic [17:0] second,
-    input logic [17:0] third
-  );
-    return (first & second) | (first & third) | (second & third);
-  endfunction
-
   // ----------------------------------------------------------------
-  // Stage 3: inversion and 4:2 compression
+  // Stage 3: pair sums
   // ----------------------------------------------------------------
-  // A folded field is negated as its inversion plus a carry-in of one. Two
-  // carry-ins take the free low bits of the carry vectors, and the other two
-  // are kept as a count for the stage 4 adder.
-  logic [3:0][18:0] term;
-  logic [18:0]      first_sum;
-  logic [18:0]      first_carry;
-  logic [18:0]      second_sum;
-  logic [18:0]      second_carry;
-  logic [18:0]      sum_q;
-  logic [18:0]      carry_q;
-  logic [1:0]       fold_count_q;
+  // Branches 0 and 1 are added in band L1 and branches 2 and 3 in band L2,
+  // so only 17 bits of each field pair cross the M1 and M2 span. A folded
+  // field is negated as its inversion plus a carry-in of one. The first
+  // carry-in of a pair goes into its adder and the second travels to stage 4.
+  logic [3:0][16:0] term;
+  logic [16:0]      low_pair;
+  logic [16:0]      high_pair;
+  logic [16:0]      low_pair_q;
+  logic [16:0]      high_pair_q;
+  logic [1:0]       carry_q;
 
   for (genvar branch = 0; branch < 4; branch++) begin : g_term
-    assign term[branch] = {{3{field[branch][15]}}, field[branch]} ^ {19{fold[branch]}};
+    assign term[branch] = {field[branch][15], field[branch]} ^ {17{fold[branch]}};
   end
 
-  assign first_sum    = term[0] ^ term[1] ^ term[2];
-  assign first_carry  = {majority(term[0][17:0], term[1][17:0], term[2][17:0]), fold[0]};
-  assign second_sum   = first_sum ^ first_carry ^ term[3];
-  assign second_carry = {majority(first_sum[17:0], first_carry[17:0], term[3][17:0]), fold[1]};
+  assign low_pair  = term[0] + term[1] + 17'(fold[0]);
+  assign high_pair = term[2] + term[3] + 17'(fold[2]);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_q        <= '0;
-      carry_q      <= '0;
-      fold_count_q <= '0;
+      low_pair_q  <= '0;
+      high_pair_q <= '0;
+      carry_q     <= '0;
     end else begin
-      sum_q        <= second_sum;
-      carry_q      <= second_carry;
-      fold_count_q <= {fold[2] & fold[3], fold[2] ^ fold[3]};
+      low_pair_q  <= low_pair;
+      high_pair_q <= high_pair;
+      carry_q     <= {fold[3], fold[1]};
     end
   end
 
   // ----------------------------------------------------------------
-  // Stage 4: carry-propagate add
+  // Stage 4: group sum
   // ----------------------------------------------------------------
+  logic [18:0] low_wide;
+  logic [18:0] high_wide;
+  logic [18:0] carry_count;
+
+  assign low_wide    = {{2{low_pair_q[16]}}, low_pair_q};
+  assign high_wide   = {{2{high_pair_q[16]}}, high_pair_q};
+  assign carry_count = {17'd0, carry_q[1] & carry_q[0], carry_q[1] ^ carry_q[0]};
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_sum <= '0;
     end else begin
-      group_sum <= sum_q + carry_q + {17'd0, fold_count_q};
+      group_sum <= low_wide + high_wide + carry_count;
     end
   end
 

@@ -4,6 +4,9 @@
 include = "signoff/linnet_dec.limits.toml"
 design  = "designs/linnet_dec.json"
 
+[vars]
+partition = "build/dec_channel"
+
 [files]
 synth = "build/linnet_dec/synth.v"
 odb   = "build/linnet_dec/final.odb"
@@ -28,9 +31,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "dec_channel"
-lef  = "build/dec_channel/dec_channel.lef"
-gds  = "build/dec_channel/final.gds"
-lib  = { slow = "build/dec_channel/dec_channel_slow.lib", typical = "build/dec_channel/dec_channel_typ.lib", fast = "build/dec_channel/dec_channel_fast.lib" }
+lef  = "$partition/dec_channel.lef"
+gds  = "$partition/final.gds"
+lib  = { slow = "$partition/dec_channel_slow.lib", typical = "$partition/dec_channel_typ.lib", fast = "$partition/dec_channel_fast.lib" }
 
 # ----------------------------------------------------------------
 # Clock domain crossings

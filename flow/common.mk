@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------
+# common.mk  Flow settings common to both levels
+# ----------------------------------------------------------------
+
+export PLATFORM               = ihp-sg13g2
+export FLOW_DIR               ?= $(REPO)/flow
+export MEMORY_DIR             ?= $(WORK_HOME)/memories
+
+include $(MEMORY_DIR)/macros.mk
+
+# ----------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------
+export CORNERS                = slow fast
+export ADDITIONAL_LEFS        += $(MEMORY_LEFS)
+export ADDITIONAL_GDS         += $(MEMORY_GDS)
+export ADDITIONAL_SLOW_LIBS   += $(MEMORY_SLOW_LIBS)
+export ADDITIONAL_FAST_LIBS   += $(MEMORY_FAST_LIBS)
+export ADDITIONAL_TYP_LIBS    += $(MEMORY_TYP_LIBS)
+export ADDITIONAL_LIBS        += $(MEMORY_SLOW_LIBS)
+export LOAD_ADDITIONAL_FILES  = 0
+
+# Synthesis maps at the slow corner, which sets the clock.
+export LIB_FILES              = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export SYNTH_MEMORY_MAX_BITS  = 4096
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+export REMOVE_ABC_BUFFERS     = 1
+export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL          = $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/rows.tcl
+export PDN_TCL                = $(FLOW_DIR)/$(DESIGN_NAME)/pdn.tcl
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+# Timing-driven placement stays off, because scan flops on IHP were seen to
+# fail with it.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
+export SETUP_SLACK_MARGIN     = 0.05
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+# Liberty's fanout limit of 8 also binds the tree.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+export MIN_ROUTING_LAYER      = Metal2
+
+# Decap cells break the kit's M1.b, so the fill is plain.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

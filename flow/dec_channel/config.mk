@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------
+# config.mk  Channel partition settings
+# ----------------------------------------------------------------
+
+export DESIGN_NAME            = dec_channel
+include $(REPO)/flow/common.mk
+
+export VERILOG_FILES          = $(SYNTH_FILES)
+export VERILOG_INCLUDE_DIRS   = $(RTL_INCLUDES)
+export SDC_FILE               = $(SDC_PATH)
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# ----------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------
+# One macro wide, with a 40 um routing column on each side of the stack.
+# The core and band L1 are sized by outline.tcl from the synthesized
+# netlist, into the build folder.
+export SIDE_COLUMN            = 40.0
+-include $(WORK_HOME)/outline.mk
+export ROW_HALO               = 5.0 5.0
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+export MAX_ROUTING_LAYER      = Metal5
+export PLACE_DENSITY          = 0.60
