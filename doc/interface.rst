@@ -122,8 +122,9 @@ when ``smp_data`` was clipped by saturation and ``chan_mute`` is low.
 -------------------------
 
 Both reset inputs are asynchronous and active low. They are synchronized as
-below. In scan mode (``scan_mode`` high) the synchronizers are bypassed and
-``dsp_rst_n`` and ``fab_rst_n`` follow the pins.
+below. In scan mode (``scan_mode`` high) the synchronizers are bypassed:
+dsp_rst_n and dsp_xrst_n follow rst_dsp_n, and fab_rst_n and fab_xrst_n
+follow rst_fab_n.
 
 =============== ========= ==============================================================
 Reset           Clock     Source
