@@ -1,0 +1,16 @@
+==========
+Runs
+==========
+
+Each run that decided something has a record beside this table. Slack is
+at slow_1p08V_125C with 5% OCV and the specification's uncertainty, hold
+before the clock tree where the stage is placement. Area is standard-cell
+area without the macros.
+
+===== ============ ================= ========= ========= ========= ========== ===== ============
+Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (um2)
+===== ============ ================= ========= ========= ========= ========== ===== ============
+01    both         synthesis         n/a       n/a       n/a       n/a        n/a   261,422 and 138,392
+02    dec_channel  global route      +0.23     0         -0.40     2,198      n/a   296,845 (with scan)
+03    linnet_dec   global route      -0.17     -0.36     -1.56     0          n/a   138,392
+===== ============ ================= ========= ========= ========= ========== ===== ============
