@@ -13,4 +13,5 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 01    both         synthesis         n/a       n/a       n/a       n/a        n/a   261,422 and 138,392
 02    dec_channel  global route      +0.23     0         -0.40     2,198      n/a   296,845 (with scan)
 03    linnet_dec   global route      -0.17     -0.36     -1.56     0          n/a   138,392
+04    dec_channel  placement         +0.08     0         n/a       n/a        n/a   307,663
 ===== ============ ================= ========= ========= ========= ========== ===== ============
