@@ -24,8 +24,9 @@ endif
 export FLOW_HOME PDK_ROOT PYTHON_EXE REPO
 export MEMORY_DIR  := $(BUILD)/memories
 
-.PHONY: all synth floorplan place views check-macros check-floorplan ci-flow \
-        memories flow-checks report-place congestion gp picture clean-design
+.PHONY: all synth floorplan place cts route final views hierarchy check-macros \
+        check-floorplan ci-flow memories flow-checks report-place congestion gp \
+        picture clean-design
 all: place
 
 # ----------------------------------------------------------------
@@ -95,25 +96,45 @@ congestion:
 	ODB=$(BUILD)/placed.odb REPORT_DIR=$(BUILD) $(ORFS) run \
 	    RUN_SCRIPT=$(REPO)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
-# Picture of the placed design
-RESOLUTION_dec_channel := 1.5
-RESOLUTION_linnet_dec  := 5
+# Picture of the final layout for the run records, kept under 200 KB
+RESOLUTION_dec_channel := 3.0
+RESOLUTION_linnet_dec  := 8
+PICTURE_ODB ?= $(BUILD)/final.odb
 picture:
 	mkdir -p -m 700 $(BUILD)/runtime
-	ODB=$(BUILD)/placed.odb PICTURE=$(BUILD)/placed.png RESOLUTION=$(RESOLUTION_$(DESIGN)) \
+	ODB=$(PICTURE_ODB) PICTURE=$(BUILD)/layout.png RESOLUTION=$(RESOLUTION_$(DESIGN)) \
 	    QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(BUILD)/runtime \
 	    openroad -exit -no_init -no_splash $(REPO)/flow/picture.tcl
+	cp $(BUILD)/layout.png runs/$(DESIGN).png
 
 # Global placement alone, for CI
 gp: floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+# Clock tree, with the port budgets read again on it before timing repair
+cts: place
+	$(ORFS) cts
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+
+# Global route, antenna repair, detailed route and fill
+route: cts
+	$(ORFS) route
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+
+# Final database, netlist and GDS at the paths that sign-off reads
+final: route
+	$(ORFS) finish
+	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 
 # ----------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------
 # Each corner is written in a session of its own: with several corners
 # loaded, every view gets the slow clock-to-output, which hides hold at the top.
-VIEW_SOURCE ?= $(RESULTS)/3_place.odb
+# The final layout once it exists, else the placed database (as in CI)
+VIEW_SOURCE ?= $(firstword $(wildcard $(RESULTS)/6_final.odb) $(RESULTS)/3_place.odb)
 views:
 	@test "$(DESIGN)" = dec_channel || { echo "views are written for dec_channel"; exit 1; }
 	for corner in fast typ slow; do \
@@ -122,7 +143,17 @@ views:
 	done
 
 $(WORK)/dec_channel/dec_channel_slow.lib:
-	$(MAKE) --no-print-directory DESIGN=dec_channel place views
+	$(MAKE) --no-print-directory DESIGN=dec_channel final views
+
+# ----------------------------------------------------------------
+# Hierarchy
+# ----------------------------------------------------------------
+# Both levels from clean build folders to GDS: the partition, its views
+# from the final layout, then the top on those views.
+hierarchy:
+	rm -rf $(WORK)/dec_channel $(WORK)/linnet_dec
+	$(MAKE) --no-print-directory DESIGN=dec_channel final views picture
+	$(MAKE) --no-print-directory DESIGN=linnet_dec final picture
 
 # ----------------------------------------------------------------
 # Checks
@@ -194,3 +225,35 @@ ci-early:
 	$(MAKE) --no-print-directory DESIGN=linnet_dec WORK=$(CI_DIR) PARTITION_DIR=$(CI_DIR)/dec_channel synth
 	$(SIGNOFF) run signoff/linnet_dec.toml --early $(CI_DIR)/linnet_dec/synth.v \
 	    -D partition=build/ci/dec_channel --out $(CI_DIR)/early-linnet_dec
+
+# ----------------------------------------------------------------
+# Project checks beside the sign-off command
+# ----------------------------------------------------------------
+export CHECK_DIR := $(WORK)/checks
+SIGNOFF_OUT      := $(WORK)/signoff
+PROJECT_CHECKS   := xprop-rtl xprop-synth scan-dec_channel scan-linnet_dec flat-timing \
+                    tm2-spacing ir-shared clock-dec_channel clock-linnet_dec
+
+.PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
+project-checks: $(addprefix check-,$(PROJECT_CHECKS))
+
+check-xprop-rtl:
+	checks/xprop.sh rtl
+check-xprop-synth:
+	checks/xprop.sh netlist $(WORK)/linnet_dec/synth.v $(WORK)/dec_channel/synth.v
+check-scan-dec_channel:
+	checks/scan_shift.py dec_channel $(WORK)/dec_channel/scan_chains.txt $(SIGNOFF_OUT)/dec_channel/layout/final.v
+check-scan-linnet_dec:
+	checks/scan_shift.py linnet_dec $(WORK)/linnet_dec/scan_chains.txt \
+	    --partition $(WORK)/dec_channel/scan_chains.txt \
+	    $(SIGNOFF_OUT)/linnet_dec/layout/final.v $(SIGNOFF_OUT)/dec_channel/layout/final.v
+check-flat-timing:
+	checks/flat_timing.sh $(SIGNOFF_OUT)/linnet_dec $(SIGNOFF_OUT)/dec_channel
+check-tm2-spacing:
+	$(PYTHON_EXE) checks/tm2_spacing.py $(WORK)/linnet_dec/final.gds linnet_dec
+check-ir-shared:
+	checks/ir_shared.py $(SIGNOFF_OUT)/dec_channel/report.json $(SIGNOFF_OUT)/linnet_dec/report.json
+check-clock-dec_channel:
+	checks/clock_tree.sh dec_channel $(SIGNOFF_OUT)/dec_channel
+check-clock-linnet_dec:
+	PARTITION_VIEWS=$(WORK)/dec_channel checks/clock_tree.sh linnet_dec $(SIGNOFF_OUT)/linnet_dec

@@ -1,0 +1,32 @@
+// ----------------------------------------------------------------
+// scan_cells.v  Clock gate models for the scan shift simulation
+// ----------------------------------------------------------------
+// Yosys leaves the integrated clock gates out of the models that it builds
+// from the kit's Liberty, so they are written here.
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable;
+
+  always @*
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+
+  reg enable;
+
+  always @*
+    if (!CLK) enable = GATE;
+
+  assign GCLK = CLK & enable;
+endmodule
