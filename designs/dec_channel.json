@@ -61,7 +61,8 @@
       "+test=memory",
       "+test=limits",
       "+test=stalls",
-      "+test=packets"
+      "+test=packets",
+      "+test=soak"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,7 +72,8 @@
       "+test=memory",
       "+test=limits",
       "+test=stalls",
-      "+test=packets"
+      "+test=packets",
+      "+test=soak"
     ]
   },
   "spec": "doc/spec.rst",

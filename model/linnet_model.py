@@ -199,6 +199,10 @@ def pin_low(intervals, time):
     return any(start <= time < stop for start, stop in intervals)
 
 
+def inside(windows, time):
+    return any(start <= time < stop for start, stop in windows)
+
+
 # ----------------------------------------------------------------
 # Handshake commands
 # ----------------------------------------------------------------
@@ -300,6 +304,7 @@ class LinnetModel:
         self.fab_times = edge_times(scenario["fab_first_edge_ps"], scenario["fab_period_ps"], end)
         self.rst_dsp = [tuple(pair) for pair in scenario.get("rst_dsp", [])]
         self.rst_fab = [tuple(pair) for pair in scenario.get("rst_fab", [])]
+        self.scan_mode = [tuple(pair) for pair in scenario.get("scan_mode", [])]
         self.mod = modulator_words(scenario["mod"], len(self.dsp_times))
         self.out_ready = ready_pattern(scenario.get("out_ready", {"kind": "always"}),
                                        len(self.fab_times))
@@ -310,6 +315,7 @@ class LinnetModel:
         self.rd1 = self.rd2 = self.fsd1 = self.fsd2 = self.dxr = 0
         self.dxr_history = [0, 0]
         self.rf1 = self.rf2 = self.dsf1 = self.dsf2 = self.fxr = 0
+        self.last_x = self.last_fx = 0
 
         # clk_dsp side of the handshake
         self.rq1 = self.rq2 = self.rq_seen = 0
@@ -412,17 +418,46 @@ class LinnetModel:
         }
 
     # ------------------------------------------------------------
+    # Synchronized resets
+    # ------------------------------------------------------------
+    # In scan mode the synchronizers are bypassed: dsp_rst_n and dsp_xrst_n
+    # follow rst_dsp_n, fab_rst_n and fab_xrst_n follow rst_fab_n. The pins and
+    # scan_mode never move at a clock edge, so their level at an edge is the
+    # level on both sides of it.
+    def dsp_rst_out(self, time):
+        if inside(self.scan_mode, time):
+            return 0 if pin_low(self.rst_dsp, time) else 1
+        return self.rd2
+
+    def dsp_x_out(self, time):
+        return self.dsp_rst_out(time) if inside(self.scan_mode, time) else self.dxr
+
+    def fab_rst_out(self, time):
+        if inside(self.scan_mode, time):
+            return 0 if pin_low(self.rst_fab, time) else 1
+        return self.rf2
+
+    def fab_x_out(self, time):
+        return self.fab_rst_out(time) if inside(self.scan_mode, time) else self.fxr
+
+    # ------------------------------------------------------------
     # clk_dsp edge
     # ------------------------------------------------------------
     def dsp_edge(self, edge, time):
         # reset synchronizers
-        pre_rst, pre_x = self.rd2, self.dxr
+        pre_rst, pre_x = self.dsp_rst_out(time), self.dsp_x_out(time)
         self.rd1, self.rd2, self.fsd1, self.fsd2, self.dxr = (
-            0 if pin_low(self.rst_dsp, time) else 1, self.rd1, self.rf2, self.fsd1,
-            self.rd2 & self.fsd2)
-        post_rst, post_x = self.rd2, self.dxr
+            0 if pin_low(self.rst_dsp, time) else 1, self.rd1, self.fab_rst_out(time), self.fsd1,
+            pre_rst & self.fsd2)
+        post_rst, post_x = self.dsp_rst_out(time), self.dsp_x_out(time)
+
+        # X is the edge after which the logic runs; a bypassed release between
+        # edges counts as the edge before it
         if post_x and not pre_x:
             self.x_edges.append(edge)
+        elif pre_x and not self.last_x:
+            self.x_edges.append(edge - 1)
+        self.last_x = post_x
 
         # clk_dsp logic is reset synchronously: it works normally at the edge at which its
         # reset falls. The write pointer and the acknowledge toggle clear two edges later.
@@ -430,17 +465,17 @@ class LinnetModel:
         late_clear = not pre_x and not self.dxr_history[0]
         self.dxr_history = [self.dxr_history[1], pre_x]
 
-        # handshake receive
+        # handshake receive; the request synchronizer has no reset
         start = self.payload if self.rq2 != self.rq_seen else None
         if start is not None and pre_x:
             start.start = edge
         rq2_before = self.rq2
+        self.rq1, self.rq2 = self.req_toggle, self.rq1
         if x_live:
-            self.rq1, self.rq2 = self.req_toggle, self.rq1
             if start is not None:
                 self.rq_seen = rq2_before
         else:
-            self.rq1 = self.rq2 = self.rq_seen = 0
+            self.rq_seen = 0
 
         # table command sequencer, reset synchronously
         port_before = self.table_port
@@ -670,13 +705,16 @@ class LinnetModel:
     # ------------------------------------------------------------
     def fab_edge(self, edge, time):
         # reset synchronizers
-        pre_frst, pre_fx = self.rf2, self.fxr
+        pre_frst, pre_fx = self.fab_rst_out(time), self.fab_x_out(time)
         self.rf1, self.rf2, self.dsf1, self.dsf2, self.fxr = (
-            0 if pin_low(self.rst_fab, time) else 1, self.rf1, self.dxr, self.dsf1,
-            self.rf2 & self.dsf2)
-        post_frst, post_fx = self.rf2, self.fxr
+            0 if pin_low(self.rst_fab, time) else 1, self.rf1, self.dsp_x_out(time), self.dsf1,
+            pre_frst & self.dsf2)
+        post_frst, post_fx = self.fab_rst_out(time), self.fab_x_out(time)
         if post_fx and not pre_fx:
             self.y_edges.append(edge)
+        elif pre_fx and not self.last_fx:
+            self.y_edges.append(edge - 1)
+        self.last_fx = post_fx
         fx_live = pre_fx and post_fx
 
         # inbound word

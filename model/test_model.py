@@ -298,3 +298,60 @@ def test_table_readback(fir):
         assert (reply >> 32) & 0x0FFFFFFF == packets.tbl_read(channel, branch, field,
                                                               address)[0] & 0x0FFFFFFF
         assert reply & 0xFFFFFFFF == table_set[branch][address][field] & 0xFFFF
+
+
+# ----------------------------------------------------------------
+# Scan mode reset bypass
+# ----------------------------------------------------------------
+SCAN_WINDOW = [1500007, 2800007]
+PULSE       = [2000007, 2120007]
+
+
+def dsp_edge_before(time):
+    return (time - DSP_FIRST) // DSP_PERIOD
+
+
+def pulse_scenario(pin, scan):
+    inbound = packet_words(packets.reg_write(packets.ADDR_CTRL, packets.ctrl_value(0xF, 0xF)))
+    case = scenario(700, inbound)
+    case[pin].append(list(PULSE))
+    if scan:
+        case["scan_mode"] = [list(SCAN_WINDOW)]
+    model = lm.LinnetModel(case)
+    return model, model.run()
+
+
+@pytest.mark.parametrize("scan", [False, True])
+def test_dsp_reset_in_scan_mode(scan):
+    model, result = pulse_scenario("rst_dsp", scan)
+    kinds = [command[0] for command in result["commands"]]
+    gap = [edge for edge in result["write_edges"]
+           if PULSE[0] < edge_time(DSP_FIRST, DSP_PERIOD, edge) <= PULSE[1]]
+
+    if scan:
+        # dsp_xrst_n follows the pin between edges, and the clk_fab side runs on
+        release = dsp_edge_before(PULSE[1])
+        assert result["x_edges"][1] == release
+        assert gap == []
+        assert min(edge for edge in result["write_edges"] if edge > release) == release + 2
+        assert len(result["y_edges"]) == 1
+        assert kinds == ["sync", "ctrl"]
+        assert (model.enable, model.settle_count) == (0, [0] * 4)
+    else:
+        assert result["x_edges"][1] == third_edge_after(DSP_FIRST, DSP_PERIOD, PULSE[1])
+        assert len(result["y_edges"]) == 2
+        assert kinds == ["sync", "ctrl", "sync"]
+        assert (model.enable, model.mute) == (0xF, 0xF)
+
+
+def test_fab_reset_in_scan_mode():
+    model, result = pulse_scenario("rst_fab", True)
+
+    # The clk_dsp side runs through the pulse, and CTRL sync sends the reset CTRL
+    assert len(result["x_edges"]) == 1
+    assert all(b - a == 2 for a, b in zip(result["write_edges"], result["write_edges"][1:]))
+    fab_release = (PULSE[1] - FAB_FIRST) // FAB_PERIOD
+    assert result["y_edges"][1] == fab_release
+    assert [command[0] for command in result["commands"]] == ["sync", "ctrl", "sync"]
+    assert result["commands"][2][2] == fab_release + 1
+    assert (model.enable, model.mute) == (0, 0xF)

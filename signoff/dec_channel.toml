@@ -4,10 +4,13 @@
 include = "signoff/dec_channel.limits.toml"
 design  = "designs/dec_channel.json"
 
+[vars]
+layout = "build/dec_channel"
+
 [files]
-synth = "build/dec_channel/synth.v"
-odb   = "build/dec_channel/final.odb"
-gds   = "build/dec_channel/final.gds"
+synth = "$layout/synth.v"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------
 # Modes

@@ -15,7 +15,7 @@ module linnet_dec_tb;
   localparam int INBOUND_TOKENS    = 1 << 17;
   localparam int BEAT_TOKENS       = 1 << 19;
   localparam int ALT_TOKENS        = 1 << 12;
-  localparam int MOD_TOKENS        = 1 << 15;
+  localparam int MOD_TOKENS        = 1 << 12;
   localparam int READY_TOKENS      = 1 << 13;
   localparam int SPEC_LATENCY      = 11;
 
@@ -32,7 +32,7 @@ module linnet_dec_tb;
   localparam int P_SEED            = 9;
   localparam int P_CODES           = 13;
   localparam int P_CODE            = 14;
-  localparam int P_MOD_WORDS       = 22;
+  localparam int P_MOD_STEPS       = 22;
   localparam int P_READY_KIND      = 23;
   localparam int P_READY_SEED      = 24;
   localparam int P_READY_PERCENT   = 25;
@@ -118,7 +118,8 @@ module linnet_dec_tb;
   int          beat_count;
   int          alt_count;
   int          mod_kind;
-  int          mod_words;
+  int          mod_steps;
+  int          mod_next;
   int          code_count;
   logic [2:0]  code_table [8];
   logic [31:0] mod_state [4];
@@ -312,7 +313,7 @@ module linnet_dec_tb;
     judge_edge     = longint'(param_file[P_JUDGE]);
     reset_count    = int'(param_file[P_RESETS]);
     mod_kind       = int'(param_file[P_MOD_KIND]);
-    mod_words      = int'(param_file[P_MOD_WORDS]);
+    mod_steps      = int'(param_file[P_MOD_STEPS]);
     code_count     = int'(param_file[P_CODES]);
     ready_kind     = int'(param_file[P_READY_KIND]);
     ready_percent  = int'(param_file[P_READY_PERCENT]);
@@ -350,7 +351,7 @@ module linnet_dec_tb;
 
     if (reset_count * 3 >= RESET_TOKENS || inbound_count * 3 >= INBOUND_TOKENS ||
         beat_count * 2 >= BEAT_TOKENS || alt_count * 2 >= ALT_TOKENS ||
-        mod_words >= MOD_TOKENS || ready_windows * 2 >= READY_TOKENS || settle_checks > 4) begin
+        mod_steps * 2 >= MOD_TOKENS || ready_windows * 2 >= READY_TOKENS || settle_checks > 4) begin
       $display("BENCH FAIL: %s exceeds the testbench's file sizes", case_dir);
       ok = 0;
       return;
@@ -368,7 +369,7 @@ module linnet_dec_tb;
         !sealed("inbound.hex", inbound_file[3 * inbound_count]) ||
         !sealed("beats.hex", beat_file[2 * beat_count]) ||
         !sealed("alts.hex", alt_file[2 * alt_count]) ||
-        (mod_kind == 1 && !sealed("mod.hex", mod_file[mod_words])) ||
+        (mod_kind == 1 && !sealed("mod.hex", mod_file[2 * mod_steps])) ||
         (ready_kind == 2 && !sealed("ready.hex", ready_file[2 * ready_windows]))) begin
       ok = 0;
       return;
@@ -408,17 +409,21 @@ module linnet_dec_tb;
     return state;
   endfunction
 
-  // Word of clk_dsp edge k, called once per edge in order
+  // Word of clk_dsp edge k, called once per edge in order. A listed
+  // modulator stream is held as steps: the edge from which a word holds, and
+  // the word.
   task automatic drive_mod(longint clock_edge);
     logic [11:0] raw;
     logic [11:0] word;
 
+    while (mod_kind == 1 && mod_next < mod_steps && longint'(mod_file[2 * mod_next]) <= clock_edge)
+      mod_next++;
     for (int c = 0; c < 4; c++) begin
       if (mod_kind == 0) begin
         mod_state[c] = xorshift(mod_state[c]);
         raw = mod_state[c][11:0];
       end else begin
-        raw = (clock_edge < mod_words) ? mod_file[clock_edge][12 * c +: 12] : 12'd0;
+        raw = (mod_next > 0) ? mod_file[2 * mod_next - 1][12 * c +: 12] : 12'd0;
       end
       word = raw;
       if (code_count > 0)
@@ -511,7 +516,9 @@ module linnet_dec_tb;
     if (fab_low_edges >= 4 && (fab_in_ready || fab_out_valid))
       fail($sformatf("fab edge %0d: rst_fab_n low for %0d edges, fab_in_ready %b, fab_out_valid %b",
                      clock_edge, fab_low_edges, fab_in_ready, fab_out_valid));
-    if (!rst_dsp_n && now - dsp_low_since >= 70000 && fab_in_ready)
+    // Scan mode bypasses the synchronizers, so rst_dsp_n alone leaves the
+    // clk_fab side running
+    if (!rst_dsp_n && !scan_mode && now - dsp_low_since >= 70000 && fab_in_ready)
       fail($sformatf("fab edge %0d: fab_in_ready high with rst_dsp_n low since %0d ps", clock_edge,
                      dsp_low_since));
   endtask
@@ -726,6 +733,7 @@ module linnet_dec_tb;
     end
   endtask
 
+  // Kinds 0 and 1 are rst_dsp_n and rst_fab_n pulses, kind 2 a scan_mode window
   task automatic run_reset(int kind);
     longint now;
     longint start;
@@ -738,17 +746,20 @@ module linnet_dec_tb;
       start = longint'(reset_file[3 * i + 1]);
       stop  = longint'(reset_file[3 * i + 2]);
       #((start - now) * 1ps);
-      if (kind == 0) begin
-        rst_dsp_n     = 1'b0;
-        dsp_low_since = start;
-      end else begin
-        rst_fab_n = 1'b0;
-      end
+      case (kind)
+        0: begin
+          rst_dsp_n     = 1'b0;
+          dsp_low_since = start;
+        end
+        1:       rst_fab_n = 1'b0;
+        default: scan_mode = 1'b1;
+      endcase
       #((stop - start) * 1ps);
-      if (kind == 0)
-        rst_dsp_n = 1'b1;
-      else
-        rst_fab_n = 1'b1;
+      case (kind)
+        0:       rst_dsp_n = 1'b1;
+        1:       rst_fab_n = 1'b1;
+        default: scan_mode = 1'b0;
+      endcase
       now = stop;
     end
   endtask
@@ -792,6 +803,7 @@ module linnet_dec_tb;
     fab_low_edges  = 0;
     dsp_low_since  = 0;
     ready_next     = 0;
+    mod_next       = 0;
     hb_taps        = 0;
     latency_on     = 0;
     rate_on        = 0;
@@ -843,6 +855,11 @@ module linnet_dec_tb;
   initial begin : fab_reset
     wait (case_loaded);
     run_reset(1);
+  end
+
+  initial begin : scan_window
+    wait (case_loaded);
+    run_reset(2);
   end
 
   initial begin : watchdog
