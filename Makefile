@@ -24,7 +24,7 @@ endif
 export FLOW_HOME PDK_ROOT PYTHON_EXE REPO
 export MEMORY_DIR  := $(BUILD)/memories
 
-.PHONY: all synth floorplan place cts route final views hierarchy check-macros \
+.PHONY: all synth floorplan place cts route final report-final views hierarchy check-macros \
         check-floorplan ci-flow memories flow-checks report-place congestion gp \
         picture clean-design
 all: place
@@ -96,9 +96,17 @@ congestion:
 	ODB=$(BUILD)/placed.odb REPORT_DIR=$(BUILD) $(ORFS) run \
 	    RUN_SCRIPT=$(REPO)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
+# Final timing from the extracted layout, one corner a session
+report-final:
+	for corner in slow fast; do \
+	    ODB=$(RESULTS)/6_final.odb REPORT=$(BUILD)/final_timing_$$corner.rpt \
+	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(REPO)/flow/report_final.tcl \
+	        RUN_LOG_NAME_STEM=report_final_$$corner || exit 1; \
+	done
+
 # Picture of the final layout for the run records, kept under 200 KB
 RESOLUTION_dec_channel := 3.0
-RESOLUTION_linnet_dec  := 8
+RESOLUTION_linnet_dec  := 3.2
 PICTURE_ODB ?= $(BUILD)/final.odb
 picture:
 	mkdir -p -m 700 $(BUILD)/runtime
@@ -143,7 +151,8 @@ views:
 	done
 
 $(WORK)/dec_channel/dec_channel_slow.lib:
-	$(MAKE) --no-print-directory DESIGN=dec_channel final views
+	$(MAKE) --no-print-directory DESIGN=dec_channel final
+	$(MAKE) --no-print-directory DESIGN=dec_channel views
 
 # ----------------------------------------------------------------
 # Hierarchy
@@ -152,8 +161,10 @@ $(WORK)/dec_channel/dec_channel_slow.lib:
 # from the final layout, then the top on those views.
 hierarchy:
 	rm -rf $(WORK)/dec_channel $(WORK)/linnet_dec
-	$(MAKE) --no-print-directory DESIGN=dec_channel final views picture
-	$(MAKE) --no-print-directory DESIGN=linnet_dec final picture
+	$(MAKE) --no-print-directory DESIGN=dec_channel final
+	$(MAKE) --no-print-directory DESIGN=dec_channel views report-final picture
+	$(MAKE) --no-print-directory DESIGN=linnet_dec final
+	$(MAKE) --no-print-directory DESIGN=linnet_dec report-final picture
 
 # ----------------------------------------------------------------
 # Checks
@@ -257,3 +268,19 @@ check-clock-dec_channel:
 	checks/clock_tree.sh dec_channel $(SIGNOFF_OUT)/dec_channel
 check-clock-linnet_dec:
 	PARTITION_VIEWS=$(WORK)/dec_channel checks/clock_tree.sh linnet_dec $(SIGNOFF_OUT)/linnet_dec
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+# Both levels from clean build folders to GDS, the sign-off command at each
+# level, then the project's own checks. Every part runs, and the target
+# fails at the end if any part failed.
+.PHONY: signoff signoff-runs
+signoff: hierarchy signoff-runs
+
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) run signoff/dec_channel.toml || status=1; \
+	$(SIGNOFF) run signoff/linnet_dec.toml || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status

@@ -10,6 +10,12 @@ if {![info exists ::constraint_mode]} {
 }
 set mode $::constraint_mode
 
+# scan_mode is static in both timed modes and the flow holds it low, as
+# functional mode does. scan_en stays free, so shift paths get hold repair.
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
 # The clock runs at 40 ns from its port in shift
 if {$mode eq "shift"} {
     set dsp_period 40.0
@@ -33,7 +39,11 @@ set_timing_derate -late  1.05
 # ----------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The partition's timing views are written without a driving cell, which
+# write_timing_model would count into every arc ahead of the top's own.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers, once the
@@ -103,8 +113,8 @@ set_input_delay  {*}$dsp_outside -min 0.0            [get_ports {scan_in[*]}]
 set_output_delay {*}$dsp_outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp_outside -min 0.0            [get_ports {scan_out[*]}]
 
-# Test controls, timed in the flow only
+# Scan enable, timed in the flow only
 if {$mode eq "flow"} {
-    set_input_delay {*}$dsp_outside -max $input_budget [get_ports {scan_en scan_mode}]
-    set_input_delay {*}$dsp_outside -min 0.0           [get_ports {scan_en scan_mode}]
+    set_input_delay {*}$dsp_outside -max $input_budget [get_ports scan_en]
+    set_input_delay {*}$dsp_outside -min 0.0           [get_ports scan_en]
 }

@@ -10,6 +10,12 @@ if {![info exists ::constraint_mode]} {
 }
 set mode $::constraint_mode
 
+# scan_mode is static in both timed modes and the flow holds it low, as
+# functional mode does. scan_en stays free, so shift paths get hold repair.
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
 # Both clocks run at 40 ns from their ports in shift
 if {$mode eq "shift"} {
     set dsp_period 40.0
@@ -103,18 +109,24 @@ set_input_delay  {*}$fab_outside -min 0.0          [get_ports {scan_in[9]}]
 set_output_delay {*}$fab_outside -max $fab_quarter [get_ports {scan_out[9]}]
 set_output_delay {*}$fab_outside -min 0.0          [get_ports {scan_out[9]}]
 
-# Test controls, timed in the flow only
+# Scan enable, timed in the flow only
 if {$mode eq "flow"} {
-    set test_controls [get_ports {scan_en scan_mode}]
-    set_input_delay {*}$dsp_outside -max $dsp_quarter $test_controls
-    set_input_delay {*}$dsp_outside -min 0.0          $test_controls
-    set_input_delay {*}$fab_outside -max $fab_quarter $test_controls -add_delay
-    set_input_delay {*}$fab_outside -min 0.0          $test_controls -add_delay
+    set_input_delay {*}$dsp_outside -max $dsp_quarter [get_ports scan_en]
+    set_input_delay {*}$dsp_outside -min 0.0          [get_ports scan_en]
+    set_input_delay {*}$fab_outside -max $fab_quarter [get_ports scan_en] -add_delay
+    set_input_delay {*}$fab_outside -min 0.0          [get_ports scan_en] -add_delay
 }
 
 # ----------------------------------------------------------------
 # Reset inputs
 # ----------------------------------------------------------------
+# Each reset is timed against its own clock, which constrains the first
+# stage of its synchronizer.
+set_input_delay  {*}$dsp_outside -max $dsp_quarter [get_ports rst_dsp_n]
+set_input_delay  {*}$dsp_outside -min 0.0          [get_ports rst_dsp_n]
+set_input_delay  {*}$fab_outside -max $fab_quarter [get_ports rst_fab_n]
+set_input_delay  {*}$fab_outside -min 0.0          [get_ports rst_fab_n]
+
 # rst_dsp_n and rst_fab_n are asynchronous and reach only the first stage
 # of their synchronizer (and the bypass muxes in scan mode), so they are
 # bounded to one clk_dsp period and have no hold check.

@@ -99,7 +99,9 @@ Sample      16     [-32768, 32767]
 2.4 Halfband
 ------------
 
-The halfband has HB_TAPS taps (35, 39, 43, 47 or 51; 43 planned). Its
+The halfband has HB_TAPS taps (35, 39, 43, 47 or 51). The plan assumed 43,
+and 47 was chosen after the first synthesis, because it brings the
+partition nearest 16,000 placed cells. Its
 coefficients are integers c[k], k = 0..HB_TAPS-1, in units of 2^-17, symmetric
 about the centre tap M = (HB_TAPS-1)/2. The centre is 2^16, the taps at an
 even distance from the centre are zero, and every other tap is a sum of at
@@ -181,7 +183,7 @@ stage 10 of word W-11. The decimation phase is common to all channels.
 4.3 Reach of a sample
 ---------------------
 
-The sample written at W uses table reads of words back to W-64 at 43 taps:
+The sample written at W uses table reads of words back to W-68 at 47 taps:
 11 stages, HB_TAPS-1 halfband delays, 9 chain delays and 2 history samples,
 which is W-21-HB_TAPS. When a channel is enabled or unmuted at edge D, its
 datapath clock runs from D+1, so (HB_TAPS+21)/2 zero samples cover every
@@ -300,8 +302,20 @@ TopMetal1 for signals, and TopMetal2 carries power only.
 6.3 Sizes
 ---------
 
-The figures of the first synthesis and the outline derived from them are
-recorded in the run records and copied here at RTL freeze.
+The outlines derived from placed area at RTL freeze are listed below. The
+partition's outline follows its synthesis: 1.2 times the cell area after
+scan replacement plus 556 hold delay cells, at 52% of the rows beside the
+macros, their 5 um halos and the two side columns. The top's width is set by
+four partitions, three 25 um channels and 40 um margins, which exceeds
+2 x (partition height + 100 um) / 0.8, so its height is half its width and
+partition 3 ends 110 um below the keep-out.
+
+=========== ======================= ====================================
+Level       Die (um)                Derivation
+=========== ======================= ====================================
+dec_channel 870.24 x 1,281.42       15,509 cells, 307,663 um2 placed
+linnet_dec  3,636 x 1,818.18        4 x 870.24 + 3 x 25 + 2 x 40
+=========== ======================= ====================================
 
 7 Power grid
 ============

@@ -157,6 +157,7 @@ puts "  pins checked: $pin_count"
 if {[info exists ::env(MAX_ROUTING_LAYER)] && $::env(MAX_ROUTING_LAYER) ne $signal_layer} {
     fail "flow routes signals up to $::env(MAX_ROUTING_LAYER), planned $signal_layer"
 }
+set decoder [odb::dbWireDecoder]
 set supply_shapes 0
 foreach net [$block getNets] {
     set type [$net getSigType]
@@ -174,13 +175,11 @@ foreach net [$block getNets] {
             }
         }
     } elseif {[$net getWire] ne "NULL"} {
-        foreach shape [[$net getWire] getShapes] {
-            if {[$shape isVia]} {
-                continue
-            }
-            set layer [[$shape getTechLayer] getName]
-            if {[layer_rank $layer] > [layer_rank $signal_layer]} {
-                fail "signal [$net getName] routed on $layer"
+        $decoder begin [$net getWire]
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [layer_rank [$layer getName]] > [layer_rank $signal_layer]} {
+                fail "signal [$net getName] routed on [$layer getName]"
                 break
             }
         }
@@ -315,8 +314,13 @@ if {$design eq "linnet_dec"} {
             }
         }
         if {[$net getWire] ne "NULL"} {
-            foreach shape [[$net getWire] getShapes] {
-                if {[overlaps $shape {*}$keep]} {
+            $decoder begin [$net getWire]
+            while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+                if {[catch {$decoder getPoint} point] || [llength $point] < 2} {
+                    continue
+                }
+                lassign $point x y
+                if {$x > [lindex $keep 0] && $x < [lindex $keep 2] && $y > [lindex $keep 1] && $y < [lindex $keep 3]} {
                     fail "signal [$net getName] routed inside the keep-out"
                     break
                 }

@@ -50,10 +50,19 @@ export PDN_TCL                = $(FLOW_DIR)/$(DESIGN_NAME)/pdn.tcl
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
 export SETUP_SLACK_MARGIN     = 0.05
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+# SCAN_CHAINS (per level) lists scan input, scan output and clock port of
+# each chain. Chains are stitched by location once cells are placed.
+export SCAN_NOT_LAST          = *stage_q*
+export SCAN_CHAIN_LIST        = $(WORK_HOME)/scan_chains.txt
+export SCAN_NETLIST           = $(WORK_HOME)/scan.v
 
 # ----------------------------------------------------------------
 # Clock tree
@@ -63,10 +72,21 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.05
 
+# Timing is repaired once the constraints are read on the built tree,
+# since the port budgets count from its mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC        = $(SDC_PATH)
+
 # ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
 export MIN_ROUTING_LAYER      = Metal2
+export PRE_GLOBAL_ROUTE_TCL  ?= $(FLOW_DIR)/fastroute.tcl
+
+# Timing is repaired once more on the routed layout with extracted
+# parasitics, which the estimates ahead of routing missed by up to 1.9 ns.
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/route_eco.tcl
 
 # Decap cells break the kit's M1.b, so the fill is plain.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

@@ -5,23 +5,35 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ODB)
-read_sdc $::env(SDC_FILE)
+
+# A built tree is read with its propagated latency, and the port budgets
+# then count from its mean arrival.
+set stage [lindex [split [file tail $::env(ODB)] _] 0]
+set built [expr {[string is integer -strict $stage] && $stage >= 4}]
+if {$built} {
+    set ::clock_tree_built 1
+}
+set ::timing_views 1
+read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The SDC's driving cell would be counted into every input arc and again by
-# the top's own driver, so the views see ideal drivers.
-set_drive 0 [all_inputs]
-
-set stage [lindex [split [file tail $::env(ODB)] _] 0]
-if {[string is integer -strict $stage] && $stage >= 4} {
+if {$built} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$built && $stage >= 5} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(VIEW_DIR)/views_$::env(CORNERS).spef
+    read_spef $::env(VIEW_DIR)/views_$::env(CORNERS).spef
+} else {
+    estimate_parasitics -placement
+}
 
 # write_timing_model adds source latency to the model
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
+report_clock_latency -include_internal_latency
 write_timing_model -scene $corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef

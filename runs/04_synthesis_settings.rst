@@ -12,13 +12,13 @@ constraints and placement parasitics.
 
 The results are listed below.
 
-=================== ============= ================ ================ ===============
-Setting             Synth cells   Synth area (um2) Placed area (um2) clk_dsp slack
-=================== ============= ================ ================ ===============
-ABC_AREA = 1, flat  15,509        625,427          307,663          +0.08 ns
-ABC_AREA = 0, flat  16,062        648,739          326,371          +0.03 ns
-Hierarchical        25,275        717,617          412,005          +0.51 ns
-=================== ============= ================ ================ ===============
+=================== ============= ================= ================= ===============
+Setting             Synth cells   Synth area (um2)  Placed area (um2) clk_dsp slack
+=================== ============= ================= ================= ===============
+ABC_AREA = 1, flat  15,509        625,427           307,663           +0.08 ns
+ABC_AREA = 0, flat  16,062        648,739           326,371           +0.03 ns
+Hierarchical        25,275        717,617           412,005           +0.51 ns
+=================== ============= ================= ================= ===============
 
 Synthesized area includes the macros. The worst clk_dsp path is the same
 in all three, from the ``chan_en`` input (2.5 ns budget) to the macro

@@ -14,4 +14,7 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 02    dec_channel  global route      +0.23     0         -0.40     2,198      n/a   296,845 (with scan)
 03    linnet_dec   global route      -0.17     -0.36     -1.56     0          n/a   138,392
 04    dec_channel  placement         +0.08     0         n/a       n/a        n/a   307,663
+06    dec_channel  GDS, sign-off     -2.733    -30.62    -0.114    0          0     346,674
+06    dec_channel  ECO 3, sign-off   -0.369    -0.369    met       0          n/a   n/a
+07    linnet_dec   GDS, sign-off     -0.548    -18.96    met       n/a        n/a   n/a
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -5,12 +5,13 @@ include = "signoff/linnet_dec.limits.toml"
 design  = "designs/linnet_dec.json"
 
 [vars]
+layout    = "build/linnet_dec"
 partition = "build/dec_channel"
 
 [files]
-synth = "build/linnet_dec/synth.v"
-odb   = "build/linnet_dec/final.odb"
-gds   = "build/linnet_dec/final.gds"
+synth = "$layout/synth.v"
+odb   = "$layout/final.odb"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------
 # Modes

@@ -9,6 +9,8 @@ export VERILOG_FILES          = $(SYNTH_FILES)
 export VERILOG_INCLUDE_DIRS   = $(RTL_INCLUDES)
 export SDC_FILE               = $(SDC_PATH)
 export ABC_CLOCK_PERIOD_IN_PS = 8510
+export SCAN_CHAINS            = scan_in[0] scan_out[0] clk_dsp scan_in[1] scan_out[1] clk_dsp
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/dec_channel/post_global_place.tcl
 
 # ----------------------------------------------------------------
 # Outline

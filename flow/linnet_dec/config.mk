@@ -9,12 +9,15 @@ export VERILOG_FILES          = $(SYNTH_FILES)
 export VERILOG_INCLUDE_DIRS   = $(RTL_INCLUDES)
 export SDC_FILE               = $(SDC_PATH)
 export ABC_CLOCK_PERIOD_IN_PS = 8510
+export SCAN_CHAINS            = scan_in[8] scan_out[8] clk_dsp scan_in[9] scan_out[9] clk_fab
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/linnet_dec/post_global_place.tcl
 
 # ----------------------------------------------------------------
 # Channel partition views
 # ----------------------------------------------------------------
 export PARTITION_DIR          ?= $(REPO)/build/dec_channel
 export ADDITIONAL_LEFS        += $(PARTITION_DIR)/dec_channel.lef
+export ADDITIONAL_GDS         += $(PARTITION_DIR)/final.gds
 export ADDITIONAL_SLOW_LIBS   += $(PARTITION_DIR)/dec_channel_slow.lib
 export ADDITIONAL_FAST_LIBS   += $(PARTITION_DIR)/dec_channel_fast.lib
 export ADDITIONAL_TYP_LIBS    += $(PARTITION_DIR)/dec_channel_typ.lib
@@ -50,4 +53,5 @@ export ROW_HALO               = 15.0 10.0
 # Routing
 # ----------------------------------------------------------------
 export MAX_ROUTING_LAYER      = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/linnet_dec/antennas.tcl
 export PLACE_DENSITY          = 0.40

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------
+# post_cts.tcl  Port budgets on the built tree, then timing repair
+# ----------------------------------------------------------------
+
+# The port delays count from the mean clock arrival of the built tree, so
+# the constraints are read again once it exists. The flow has dropped
+# SDC_FILE by this stage, so the path comes in CONSTRAINTS_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup and hold repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -11,6 +11,12 @@ packets on a 32-bit stream from the baseband fabric, and samples leave on a
 64-bit stream. The channel partition `dec_channel` is hardened once and placed
 four times in the top `linnet_dec`.
 
+![linnet_dec](runs/linnet_dec.png)
+
+The top (3,636 x 1,818 um) holds the four channel partitions along the south
+edge and the fuse-bank keep-out at the northeast corner, from the routed
+layout of run 07.
+
 The design is not signed off. The open items are listed in `signoff/pending`.
 
 ## Targets and results
@@ -20,21 +26,18 @@ figure and the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp | 117.5 MHz (8.51 ns), slow corner, 5% OCV | partition +0.23 ns, top -0.17 ns at placement | runs 02, 03 |
-| clk_fab | 100 MHz | met at top placement in functional mode, except one path at -0.002 ns | run 03 |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition -0.369 ns on one path (chan_en to the clock gate), top -0.548 ns (FIFO 3 write path) | runs 06, 07 |
+| clk_fab setup | 100 MHz | met in the top's routed layout | run 07 |
+| Hold, slow and fast corners | no negative slack | partition met after ECO; top func met | runs 06, 07 |
 | Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload` |
 | Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload` |
 | Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | `make check-macros` |
-| Partition cells | about 16,000, at most 32,000 | 16,497 synthesized | run 01 |
+| Partition cells | about 16,000, at most 32,000 | 15,509 synthesized, 18,525 placed | runs 04, 06 |
 | Top cells of its own | about 9,000, at most 18,000 | 9,009 synthesized | run 01 |
-| Partition utilization | 52% (cells over core less macros and halos) | 44.2% placed, before the clock tree | run 02 |
+| Partition utilization | 52% (cells over core less macros and halos) | 43.0% after global placement | CI floorplan check |
 | Channels between partitions | at most 30 um | 25 um | run 03 |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | not measured yet | |
-| Hold, setup at both corners after routing | no negative slack | not routed yet | |
-
-## Layout
-
-No routed layout exists yet.
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | top passes its 1.0% | run 07 |
+| DRC and LVS | clean, no waiver | partition clean; top not finished | runs 06, 07 |
 
 ## Use
 
@@ -56,7 +59,15 @@ per level:
 
     make DESIGN=dec_channel place views
     make DESIGN=linnet_dec place
+    make hierarchy        # both levels from clean folders to GDS
+    make signoff          # hierarchy, then signoff at both levels and the project checks
     make cases            # regenerates tests/cases from the reference model
+
+The project's own checks (`checks/`, run by `make project-checks`) cover
+what the sign-off command does not measure: a four-state reset simulation
+in Icarus, a scan shift simulation through every chain, flat timing across
+the hierarchy, TopMetal2 spacing (TM2.bR), the static IR drop shared
+between the levels, and clock tree skew and insertion delay.
 
 Build outputs go to `build/`, which is best made a link to a folder under
 `/var/cache`.
@@ -76,6 +87,9 @@ Build outputs go to `build/`, which is best made a link to a folder under
 
 ## Status
 
-RTL freeze has not been declared. The chip's memory BIST controller has no
-path to the macros of the hardened partition, which stays open in the design
-review.
+RTL freeze is declared at commit 10713a4 (pair sums per band in stage 3).
+Later RTL changes need a reason from a report, a review or a failing test.
+The chip's memory BIST controller has no path to the macros of the hardened
+partition, which stays open in the design review. In scan mode a pulse of
+rst_dsp_n leaves fab_in_ready high while the clk_dsp side is in reset. Both
+are listed in `signoff/pending`.
