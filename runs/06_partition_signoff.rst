@@ -39,3 +39,20 @@ setup -0.369 ns on one path (``chan_en`` to the clock gate's GATE pin),
 no hold miss, 7 pins over the slew limit, 2 over 300 fF (306 fF at most),
 ``scan_out[1]`` without a port buffer and clock slew of 227.4 ps at
 typical on 2 pins. drc and lvs were not repeated on the ECO layout.
+
+The fourth ECO kept the routed database and rerouted every net on updated
+guides without extracting parasitics in between, because extraction after
+routing had dropped the router's patches (8,581 Metal2 Min_Area markers
+in the third ECO's layout). The sign-off timing and layout checks on it
+gave setup +0.125 ns and hold +0.040 ns at every corner, with the router's
+markers gone. Still open on that layout: 13 pins over the slew limit at
+slow (3.19 ns against 2.507 ns, on the readback select nets), 2 outputs at
+306 fF, clock slew of 231 ps at typical on 2 read register clock pins, and
+``scan_out[1]`` without a port buffer, which the flow now adds on a
+rebuild. drc, lvs, ir, power and the function checks were not repeated on
+it. The flow's own IR estimate read 39 mV (3.3%) worst on VDD, over the
+partition's 2.0% share, and has not been judged by the sign-off command.
+The partition's views were written from this layout, one corner per
+session (clock insertion 0.76 to 1.06 ns at fast and 1.59 to 2.13 ns at
+slow). The flow now carries these steps as scripts, but ``make hierarchy``
+has not yet been run from clean with them.

@@ -38,3 +38,13 @@ stage drops when it extracts parasitics before writing the database
 for case analysis holding rst_dsp_n and rst_fab_n inactive in shift. FIFO
 3 sits just west of the keep-out, far from the write pointer, and its
 word registers need the write address buffered towards it.
+
+A second repair and reroute of the top against the fourth ECO's partition
+views gave setup -0.18 ns at slow on two endpoints (TNS -0.34 ns), from
+the dsp reset synchronizer to ``u_chan2/rst_n`` and ``u_chan3/rst_n``
+through a buffer that repair had inserted before its net had parasitics,
+and hold +0.42 ns at slow and +0.13 ns at fast, from the flow's own
+extraction. No sign-off run was made on that layout. The top's clock tree
+runs 2.3 ns later at its own registers than at the partition clock pins,
+which allows for the partition's internal latency. 348 antenna diodes sit
+at the partition boundaries.

@@ -16,5 +16,7 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 04    dec_channel  placement         +0.08     0         n/a       n/a        n/a   307,663
 06    dec_channel  GDS, sign-off     -2.733    -30.62    -0.114    0          0     346,674
 06    dec_channel  ECO 3, sign-off   -0.369    -0.369    met       0          n/a   n/a
+06    dec_channel  ECO 4, sign-off   +0.125    0         +0.040    0          0     348,870
 07    linnet_dec   GDS, sign-off     -0.548    -18.96    met       n/a        n/a   n/a
+07    linnet_dec   GDS, repair 2     -0.18     -0.34     +0.13     0          0     190,000
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -26,17 +26,17 @@ figure and the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition -0.369 ns on one path (chan_en to the clock gate), top -0.548 ns (FIFO 3 write path) | runs 06, 07 |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.125 ns; top -0.18 ns on two reset paths (flow extraction) | runs 06, 07 |
 | clk_fab setup | 100 MHz | met in the top's routed layout | run 07 |
-| Hold, slow and fast corners | no negative slack | partition met after ECO; top func met | runs 06, 07 |
+| Hold, slow and fast corners | no negative slack | partition +0.040 ns; top +0.13 ns at fast (flow extraction) | runs 06, 07 |
 | Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload` |
 | Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload` |
 | Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | `make check-macros` |
-| Partition cells | about 16,000, at most 32,000 | 15,509 synthesized, 18,525 placed | runs 04, 06 |
+| Partition cells | about 16,000, at most 32,000 | 15,509 synthesized, 18,795 placed | runs 04, 06 |
 | Top cells of its own | about 9,000, at most 18,000 | 9,009 synthesized | run 01 |
 | Partition utilization | 52% (cells over core less macros and halos) | 43.0% after global placement | CI floorplan check |
 | Channels between partitions | at most 30 um | 25 um | run 03 |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | top passes its 1.0% | run 07 |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | top passes its 1.0%; partition estimate 3.3%, not signed off | runs 06, 07 |
 | DRC and LVS | clean, no waiver | partition clean; top not finished | runs 06, 07 |
 
 ## Use
