@@ -24,7 +24,8 @@ endif
 export FLOW_HOME PDK_ROOT PYTHON_EXE REPO
 export MEMORY_DIR  := $(BUILD)/memories
 
-.PHONY: all synth floorplan place cts route final report-final views hierarchy check-macros \
+
+.PHONY: all synth floorplan place cts route eco final report-final views hierarchy check-macros \
         check-floorplan ci-flow memories flow-checks report-place congestion gp \
         picture clean-design
 all: place
@@ -129,8 +130,22 @@ route: cts
 	$(ORFS) route
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 
+# Rounds of timing repair on the routed layout with its own extraction,
+# after the one at the end of detailed routing. A round with a clean input
+# copies it. Each writes its slack and electrical misses to eco_N.rpt.
+ECO_ROUNDS ?= 3
+eco: route
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco$${round}_in.odb && \
+	    ODB=$(RESULTS)/5_2_route_eco$${round}_in.odb OUTPUT_ODB=$(RESULTS)/5_2_route.odb \
+	        REPORT=$(BUILD)/eco_$$round.rpt $(ORFS) run RUN_SCRIPT=$(REPO)/flow/route_eco_run.tcl \
+	        RUN_LOG_NAME_STEM=5_2_route_eco$$round || exit 1; \
+	done
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+
 # Final database, netlist and GDS at the paths that sign-off reads
-final: route
+final: eco
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds

@@ -130,9 +130,12 @@ set_input_delay  {*}$fab_outside -min 0.0          [get_ports rst_fab_n]
 # rst_dsp_n and rst_fab_n are asynchronous and reach only the first stage
 # of their synchronizer (and the bypass muxes in scan mode), so they are
 # bounded to one clk_dsp period and have no hold check.
-set reset_inputs [get_ports {rst_dsp_n rst_fab_n}]
-set_max_delay 8.51 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# Shift mode holds both at 1.
+if {$mode ne "shift"} {
+    set reset_inputs [get_ports {rst_dsp_n rst_fab_n}]
+    set_max_delay 8.51 -ignore_clock_latency -from $reset_inputs
+    set_false_path -hold -from $reset_inputs
+}
 
 # ----------------------------------------------------------------
 # Clock domain crossings

@@ -8,6 +8,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/clock_sinks.tcl
 estimate_parasitics -placement
 
 report_clock_min_period

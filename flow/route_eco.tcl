@@ -5,8 +5,13 @@
 # The routed partition missed setup by 1.9 ns on the readback nets that
 # cross the M1 and M2 span, which the parasitics estimated at global route
 # had passed, and hold by 0.1 ns at the SRAM inputs. Slew, setup and hold
-# are repaired again here with extracted parasitics, and the design is
-# routed again on the updated guides.
+# are repaired here with extracted parasitics.
+#
+# The router here neither reads back its own off-grid access to ports and
+# macro pins (DRT-1010) nor keeps the wires of nets that it does not
+# route: with only the touched nets' wires removed, it routed every net
+# again over the old wires (124,000 markers). So every signal and clock
+# net loses its wires and is routed again on the updated guides.
 set block [ord::get_db_block]
 
 # A net that shares an instance's name breaks the netlist and the SPEF.
@@ -16,29 +21,40 @@ foreach net [$block getNets] {
     }
 }
 
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+# In a round of its own (route_eco_run.tcl) the layout is extracted already.
+if {![info exists ::eco_extracted]} {
+    set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
 remove_fillers
 global_route -start_incremental
+source $::env(FLOW_DIR)/clock_sinks.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
+
 # Sign-off extracts with 1.12 times the capacitance at the slow corner,
 # so slew, load and setup keep margins.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.45 -verbose
-repair_timing -hold -setup_margin 0.2 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# The flow drops HOLD_SLACK_MARGIN in its routing step, where this file
+# runs first.
+set hold_margin 0.05
+if {[info exists ::env(HOLD_SLACK_MARGIN)]} {
+    set hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+repair_timing -hold -setup_margin 0.2 -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement
+
 global_route -end_incremental
 
-# Rerouted nets
-# The router neither reads back its own off-grid access to the macro pins
-# (DRT-1010) nor clears old wires under new guides, so every signal net
-# loses its wires and is routed again on the incremental guides.
+# Nets to route again
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -47,6 +63,7 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 990 "Nets rerouted after repair: $rerouted"
+
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -1,14 +1,66 @@
 # ----------------------------------------------------------------
-# route_eco_run.tcl  Timing repair of a routed database on its own
+# route_eco_run.tcl  One round of timing repair on a routed database
 # ----------------------------------------------------------------
+# ODB in, OUTPUT_ODB out, and REPORT with the round's extracted slack and
+# electrical misses after it. A round whose input is already clean in the
+# flow's extraction (setup slack of 0.05 ns, no hold, slew or load miss;
+# OpenSTA's fanout count crashes on this database) copies the database unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
+proc ::eco_state {label} {
+    set setup [sta::worst_slack -max]
+    set hold  [sta::worst_slack -min]
+    set slew  [sta::max_slew_violation_count]
+    set cap   [sta::max_capacitance_violation_count]
+    return [format "%s setup %.3f hold %.3f slew %d capacitance %d" \
+        $label $setup $hold $slew $cap]
+}
+
+proc ::eco_timing {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CONSTRAINTS_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_propagated_clock [all_clocks]
+}
+
+proc ::eco_extract {name} {
+    if {![info exists ::eco_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::eco_corner X
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $name
+    read_spef $name
+}
+
+read_db $::env(ODB)
+::eco_timing
+::eco_extract $::env(RESULTS_DIR)/5_2_route_eco_in.spef
+set before [::eco_state "before"]
+utl::info FLW 991 $before
+
+set clean [expr {[sta::worst_slack -max] >= 0.05 && [sta::worst_slack -min] >= 0.0 &&
+                 [sta::max_slew_violation_count] == 0 &&
+                 [sta::max_capacitance_violation_count] == 0}]
+if {$clean} {
+    utl::info FLW 992 "Input is clean: no repair in this round"
+    set fh [open $::env(REPORT) w]
+    puts $fh "$before\nunchanged"
+    close $fh
+    exec cp $::env(ODB) $::env(OUTPUT_ODB)
+    exit
+}
+
+set ::eco_extracted 1
 source $::env(FLOW_DIR)/route_eco.tcl
 write_db $::env(OUTPUT_ODB)
+
+# The round's result, extracted from the database just written
+::eco_extract $::env(RESULTS_DIR)/5_2_route_eco_out.spef
+set after [::eco_state "after"]
+utl::info FLW 993 $after
+set fh [open $::env(REPORT) w]
+puts $fh "$before\n$after"
+close $fh

@@ -34,6 +34,33 @@ proc core_side_net {port} {
     return $net
 }
 
+# Net that a chain's first flop reads from a scan input port. A port with
+# no buffer of its own (an input that the RTL leaves unread until
+# stitching) gets one, so no flop hangs on the port directly.
+proc chain_input_net {port} {
+    set net [core_side_net $port]
+    set bterm [$::scan_block findBTerm $port]
+    if {$net ne [$bterm getNet]} {
+        return $net
+    }
+    set index  [string map {[ {} ] {}} [string range $port 7 end]]
+    set inner  [odb::dbNet_create $::scan_block "scan_in_net_$index"]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $::scan_block $master "scan_in_buffer_$index"]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $inner
+}
+
 # Drives an output port from a chain's last flop, past the port buffer
 proc connect_output {port net} {
     set bterm    [$::scan_block findBTerm $port]
@@ -214,7 +241,7 @@ foreach clock [lsort [array names chains]] {
             set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
         }
 
-        set previous [core_side_net $scan_in]
+        set previous [chain_input_net $scan_in]
         foreach inst $order {
             [$inst findITerm SCE] connect $scan_enable
             [$inst findITerm SCD] connect $previous
