@@ -43,6 +43,7 @@ if {($top_spef eq "") != ($partition_spef eq "")} {
     stop "parasitics are given for one level only"
 }
 set parasitics [expr {$top_spef ne ""}]
+set floating   0
 
 set inputs [concat $libraries $netlists $sdc_files]
 if {$parasitics} {
@@ -104,15 +105,40 @@ if {$parasitics} {
         }
     }
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> missing] || \
         ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         stop "the parasitic annotation report was not understood"
     }
-    if {$missing + $partial > 0} {
-        lappend failures "[expr {$missing + $partial}] drivers without complete parasitics"
+
+    # The tree builder's dummy loads (clkload) drive no net, so their
+    # outputs have no parasitics to annotate. Every other listed driver
+    # counts.
+    set listed 0
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        incr listed
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            stop "the parasitic annotation report names an unknown pin $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+            incr floating
+        }
     }
+    if {$listed != $missing + $partial} {
+        stop "the parasitic annotation report lists $listed drivers, not [expr {$missing + $partial}]"
+    }
+    set incomplete [expr {$missing + $partial - $floating}]
+    if {$incomplete > 0} {
+        lappend failures "$incomplete drivers without complete parasitics"
+    }
+
     set ::clock_tree_built 1
     set source_note "parasitics of both levels, propagated clocks"
 } else {
@@ -194,6 +220,9 @@ if {$unstitched} {
 
 if {[llength $physical]} {
     lappend figures "physical cells left out: [join $physical {, }]"
+}
+if {$floating} {
+    lappend figures "$floating drivers of no load left out"
 }
 
 # ----------------------------------------------------------------

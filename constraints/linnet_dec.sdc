@@ -51,6 +51,13 @@ set_timing_derate -late  1.05
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The flow buffers to 1.0 ns of slew. Long top nets left at the library's
+# 2.5 ns moved by up to 0.7 ns between repair and the rerouted layout (the
+# reset to the partitions behind a buf_1 at 2.3 ns).
+if {$mode eq "flow"} {
+    set_max_transition 1.0 [current_design]
+}
+
 # Port delays count from the mean clock arrival at the registers, once the
 # tree is built
 source /opt/signoff/sdc.tcl

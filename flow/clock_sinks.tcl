@@ -6,9 +6,12 @@
 # buffers, at the far end of a long wire. Their clock pins then switched
 # at 231 ps at the typical corner, against 150 ps. Each such register is
 # moved to the nearest leaf buffer on the same branch, which adds one leaf
-# stage, as for the registers around it.
-set block [ord::get_db_block]
-set moved 0
+# stage, as for the registers around it. A leaf takes at most eight
+# sinks, the kit's fanout limit, so where every leaf is full the register
+# gets a leaf buffer of its own.
+set block       [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set moved       0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -34,12 +37,28 @@ foreach net [$block getNets] {
         set nearest  ""
         set distance 0
         foreach leaf $leaves {
+            if {[llength [[[$leaf findITerm X] getNet] getITerms]] > 8} {
+                continue
+            }
             lassign [$leaf getLocation] leaf_x leaf_y
             set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$nearest eq "" || $d < $distance} {
                 set nearest  $leaf
                 set distance $d
             }
+        }
+        if {$nearest eq ""} {
+            set index 0
+            while {[$block findInst "clkbuf_sink_$index"] ne "NULL"} {
+                incr index
+            }
+            set nearest  [odb::dbInst_create $block $leaf_master "clkbuf_sink_$index"]
+            set leaf_net [odb::dbNet_create $block "clknet_sink_$index"]
+            $leaf_net setSigType CLOCK
+            [$nearest findITerm A] connect $net
+            [$nearest findITerm X] connect $leaf_net
+            $nearest setLocation $x $y
+            $nearest setPlacementStatus PLACED
         }
         set leaf_net [[$nearest findITerm X] getNet]
         $iterm disconnect

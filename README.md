@@ -59,9 +59,15 @@ per level:
 
     make DESIGN=dec_channel place views
     make DESIGN=linnet_dec place
+    make DESIGN=dec_channel final   # route, ECO rounds, fill and GDS
     make hierarchy        # both levels from clean folders to GDS
     make signoff          # hierarchy, then signoff at both levels and the project checks
     make cases            # regenerates tests/cases from the reference model
+
+The routed database goes through `ECO_ROUNDS` rounds (3 by default) of
+extraction, slew, setup and hold repair and a full reroute before fill.
+Each round writes its slack and electrical misses to `eco_N.rpt` in the
+level's build folder, and a round whose input is clean copies it.
 
 The project's own checks (`checks/`, run by `make project-checks`) cover
 what the sign-off command does not measure: a four-state reset simulation
