@@ -25,7 +25,7 @@ export FLOW_HOME PDK_ROOT PYTHON_EXE REPO
 export MEMORY_DIR  := $(BUILD)/memories
 
 
-.PHONY: all synth floorplan place cts route eco final report-final views hierarchy check-macros \
+.PHONY: all synth floorplan place cts route eco eco-fill gds final report-final views hierarchy check-macros \
         check-floorplan ci-flow memories flow-checks report-place congestion gp \
         picture clean-design
 all: place
@@ -132,7 +132,8 @@ route: cts
 
 # Rounds of timing repair on the routed layout with its own extraction,
 # after the one at the end of detailed routing. A round with a clean input
-# copies it. Each writes its slack and electrical misses to eco_N.rpt.
+# copies it. Each writes its slack and electrical misses to eco_N.rpt, and
+# the best round's database goes on to fill.
 ECO_ROUNDS ?= 3
 eco: route
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
@@ -141,11 +142,18 @@ eco: route
 	        REPORT=$(BUILD)/eco_$$round.rpt $(ORFS) run RUN_SCRIPT=$(REPO)/flow/route_eco_run.tcl \
 	        RUN_LOG_NAME_STEM=5_2_route_eco$$round || exit 1; \
 	done
+	$(MAKE) --no-print-directory eco-fill
+
+eco-fill:
+	if [ $(ECO_ROUNDS) -gt 0 ]; then tclsh flow/eco_pick.tcl $(BUILD) $(RESULTS) $(ECO_ROUNDS); fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 
 # Final database, netlist and GDS at the paths that sign-off reads
 final: eco
+	$(MAKE) --no-print-directory gds
+
+gds:
 	$(ORFS) finish
 	cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds

@@ -19,4 +19,7 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 06    dec_channel  ECO 4, sign-off   +0.125    0         +0.040    0          0     348,870
 07    linnet_dec   GDS, sign-off     -0.548    -18.96    met       n/a        n/a   n/a
 07    linnet_dec   GDS, repair 2     -0.18     -0.34     +0.13     0          0     190,000
+08    dec_channel  ECO 4, full run   +0.125    0         +0.040    0          0     348,866
+09    linnet_dec   GDS, full run     -0.287    -0.86     +0.147    0          0     188,638
+10    dec_channel  GDS from clean    +0.051    0         +0.028    0          n/a   345,698
 ===== ============ ================= ========= ========= ========= ========== ===== ============
