@@ -59,4 +59,8 @@ explains). Flat timing failed at both corners: setup -1.309 ns at slow in
 func, on the same reset reaching the partitions' registers as a recovery
 path, and 1,163 drivers without parasitics. Those drivers are all the
 clock tree's dummy loads (``clkload``), which drive no net; the check now
-leaves drivers without loads out and counts the rest.
+leaves drivers without loads out and counts the rest. On a copy of this
+top's parasitics with five nets removed it fails with "5 drivers without
+complete parasitics" in every session, and on the layout itself it passes
+hold at fast (+0.014 ns) and fails setup at slow (-1.309 ns in func,
+-0.105 ns in shift).
