@@ -5,8 +5,8 @@ Run 08: full sign-off of the partition's ECO 4
 The fourth ECO of run 06 (the layout whose timing run gave setup
 +0.125 ns) was run through the sign-off command in full, with every mode
 and corner, and its figures were recorded in ``runs/signoff.csv``. Its
-views, written one corner a session, are the ones that the top of run 09
-was built on.
+views, written one corner a session, are the ones that the tops of runs
+09 and 11 were built on.
 
 ================= ===================================================================
 Check             Result

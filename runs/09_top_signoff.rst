@@ -6,8 +6,9 @@ The top was built from synthesis to GDS on the views of run 08's
 partition (``make DESIGN=linnet_dec ECO_ROUNDS=1 final`` at 4 threads:
 the repair round at the end of detailed routing and one ECO round), and
 run through the sign-off command in full with the partition's run 08 at
-its side. Its figures were recorded in ``runs/signoff.csv``. The kit's
-extra DRC rules were left out, as a release does above 10,000 cells.
+its side. Its figures were recorded in ``runs/signoff.csv`` until run 11
+replaced them. The kit's extra DRC rules were left out, as a release does
+above 10,000 cells.
 
 ================= ===================================================================
 Check             Result

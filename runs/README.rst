@@ -22,4 +22,5 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 08    dec_channel  ECO 4, full run   +0.125    0         +0.040    0          0     348,866
 09    linnet_dec   GDS, full run     -0.287    -0.86     +0.147    0          0     188,638
 10    dec_channel  GDS from clean    +0.051    0         +0.028    0          n/a   345,698
+11    linnet_dec   GDS, full run     -0.131    -0.19     +0.126    0          0     218,797
 ===== ============ ================= ========= ========= ========= ========== ===== ============

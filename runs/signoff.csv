@@ -19,16 +19,16 @@ linnet_dec,bench_latency_cycles,11
 linnet_dec,bench_out_samples_per_kcycle,2001
 linnet_dec,bench_traffic_end_ns,584545
 linnet_dec,bench_traffic_start_ns,411185
-linnet_dec,cell_area_um2,188638
+linnet_dec,cell_area_um2,218797
 linnet_dec,core_area_um2,6.52131e+06
 linnet_dec,die_area_um2,6.6109e+06
-linnet_dec,excepted_endpoints,746
+linnet_dec,excepted_endpoints,744
 linnet_dec,exceptions,11
-linnet_dec,hold_slack_ns,0.147236
+linnet_dec,hold_slack_ns,0.126354
 linnet_dec,max_delays_ns,8.51
 linnet_dec,period_ns,8.51
-linnet_dec,power_mw,269.059
-linnet_dec,setup_slack_ns,-0.287443
+linnet_dec,power_mw,269.524
+linnet_dec,setup_slack_ns,-0.131094
 linnet_dec,synth_cells,9009
-linnet_dec,timed_endpoints,6508
-linnet_dec,wire_length_um,2.14311e+06
+linnet_dec,timed_endpoints,6507
+linnet_dec,wire_length_um,2.1514e+06
