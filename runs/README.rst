@@ -23,4 +23,5 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 09    linnet_dec   GDS, full run     -0.287    -0.86     +0.147    0          0     188,638
 10    dec_channel  GDS from clean    +0.051    0         +0.028    0          n/a   345,698
 11    linnet_dec   GDS, full run     -0.131    -0.19     +0.126    0          0     218,797
+12    linnet_dec   GDS from clean    -0.106    -0.32     met       0          n/a   n/a
 ===== ============ ================= ========= ========= ========= ========== ===== ============

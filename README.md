@@ -107,9 +107,11 @@ The partition of runs 08, 09 and 11 is the fourth ECO of run 06, whose
 repair rounds were run one at a time before the flow carried them as its
 ECO stage; the tops of runs 09 and 11 were built by the flow on that
 partition's views. `make hierarchy` has since rebuilt the partition from
-clean (run 10, which meets setup and hold in the sign-off command's timing
-checks). No top has been built on those views yet, so `make signoff` has
-not been run from end to end.
+clean (run 10) and then its top (run 12), and both went through the
+sign-off command: the partition stands open on electrical only, and the
+top misses setup by 0.106 ns on FIFO 3, with its decks not finished.
+`make signoff` has not yet been run from end to end as one command, and
+`signoff/pending` follows run 12.
 
 On the layouts of runs 08 and 11 the project's checks gave: no unknown
 control output after reset on the RTL and on both synthesized netlists;
