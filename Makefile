@@ -172,10 +172,59 @@ views:
 	    ODB=$(VIEW_SOURCE) VIEW_DIR=$(BUILD) $(ORFS) CORNERS=$$corner run \
 	        RUN_SCRIPT=$(REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	tclsh flow/check_views.tcl $(BUILD)/$(DESIGN)_slow.lib $(BUILD)/$(DESIGN)_typ.lib $(BUILD)/$(DESIGN)_fast.lib
 
 $(WORK)/dec_channel/dec_channel_slow.lib:
 	$(MAKE) --no-print-directory DESIGN=dec_channel final
 	$(MAKE) --no-print-directory DESIGN=dec_channel views
+
+# ----------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------
+# Views, netlists, parasitics and constraints of both levels, taken from
+# the signed-off layouts and the sign-off runs under SIGNOFF_OUT, with a
+# manifest of where each file came from. The partition's Liberty is written
+# on the sign-off run's parasitics, from the constraints that run read, one
+# corner a session. The target fails at the end if any check failed.
+HANDOFF         := $(WORK)/handoff
+HANDOFF_SOURCE  := $(HANDOFF)/work
+HANDOFF_RUN     ?=
+HANDOFF_CORNERS := fast:fast_1p32V_m40C typ:typ_1p20V_25C slow:slow_1p08V_125C
+OPENROAD_RUN    := openroad -no_splash -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: handoff
+handoff:
+	@test "$(DESIGN)" = dec_channel || { echo "make handoff runs with DESIGN=dec_channel"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_SOURCE)/boundary
+	tclsh flow/handoff.tcl sources $(HANDOFF) $(SIGNOFF_OUT)
+	for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    ODB=$(WORK)/dec_channel/final.odb VIEW_STAGE=6 VIEW_DIR=$(HANDOFF_SOURCE) \
+	    VIEW_SPEF=$(SIGNOFF_OUT)/dec_channel/parasitics/$${pair#*:}.spef \
+	    SDC_PATH=$(HANDOFF_SOURCE)/sources/constraints/dec_channel.sdc \
+	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(REPO)/flow/views.tcl RUN_LOG_NAME_STEM=handoff_views_$$corner || exit 1; \
+	done
+	ODB=$(WORK)/dec_channel/final.odb HANDOFF_DIR=$(HANDOFF_SOURCE) WRAPPER=$(HANDOFF_SOURCE)/boundary/dec_channel_boundary.v \
+	    RESULT=$(HANDOFF_SOURCE)/dec_channel_lef.tsv $(OPENROAD_RUN) $(REPO)/flow/handoff_layout.tcl \
+	    > $(HANDOFF_SOURCE)/dec_channel_layout.log
+	ODB=$(WORK)/linnet_dec/final.odb HANDOFF_DIR=$(HANDOFF_SOURCE) WRITE_LEF=1 \
+	    RESULT=$(HANDOFF_SOURCE)/linnet_dec_lef.tsv $(OPENROAD_RUN) $(REPO)/flow/handoff_layout.tcl \
+	    > $(HANDOFF_SOURCE)/linnet_dec_layout.log
+	for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    ODB=$(WORK)/dec_channel/final.odb VIEW_SDC=$(HANDOFF_SOURCE)/views_$$corner.sdc \
+	    VIEW_SPEF=$(SIGNOFF_OUT)/dec_channel/parasitics/$${pair#*:}.spef \
+	    BOUNDARY_DIR=$(HANDOFF_SOURCE)/boundary BOUNDARY_SIDE=layout \
+	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(REPO)/flow/boundary_timing.tcl \
+	        RUN_LOG_NAME_STEM=handoff_boundary_layout_$$corner || exit 1; \
+	    MODEL=$(HANDOFF_SOURCE)/dec_channel_$$corner.lib ABSTRACT=$(HANDOFF_SOURCE)/dec_channel.lef \
+	    WRAPPER=$(HANDOFF_SOURCE)/boundary/dec_channel_boundary.v VIEW_SDC=$(HANDOFF_SOURCE)/views_$$corner.sdc \
+	    BOUNDARY_DIR=$(HANDOFF_SOURCE)/boundary BOUNDARY_SIDE=model \
+	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(REPO)/flow/boundary_timing.tcl \
+	        RUN_LOG_NAME_STEM=handoff_boundary_model_$$corner || exit 1; \
+	done
+	tclsh flow/handoff.tcl manifest $(HANDOFF) $(SIGNOFF_OUT) $(WORK) "$(HANDOFF_RUN)"
 
 # ----------------------------------------------------------------
 # Hierarchy
@@ -198,12 +247,52 @@ NETLISTS ?= $(MACRO_NETLISTS_$(DESIGN))
 check-macros:
 	tclsh flow/check_macros.tcl $(DESIGN) $(NETLISTS)
 
-ODB ?= $(BUILD)/placed.odb
+# On a routed layout the check also reports the placed figure beside it.
+ODB        ?= $(BUILD)/placed.odb
+PLACED_ODB ?= $(BUILD)/placed.odb
 check-floorplan:
-	ODB=$(ODB) $(ORFS) run RUN_SCRIPT=$(REPO)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	ODB=$(ODB) PLACED_ODB=$(PLACED_ODB) $(ORFS) run RUN_SCRIPT=$(REPO)/flow/check_floorplan.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan
 
 flow-checks:
 	ODB=$(ODB) $(ORFS) run RUN_SCRIPT=$(REPO)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+
+# Bad inputs of the floorplan check. Each case script in tests/cases turns a
+# level's placed database into a bad one, names the level, at most one flow
+# setting to override and the FAIL lines that the check must print. The
+# target fails when the check passes a case or misses one of its lines.
+FLOORPLAN_CASES          ?= $(wildcard tests/cases/floorplan_bad*.tcl)
+CASE_ODB_dec_channel     ?= $(WORK)/dec_channel/placed.odb
+CASE_ODB_linnet_dec      ?= $(WORK)/linnet_dec/placed.odb
+CASE_DIR                 := $(WORK)/cases
+.PHONY: floorplan-cases
+floorplan-cases:
+	mkdir -p $(CASE_DIR)
+	status=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	    name=$$(basename $$case .tcl); \
+	    level=$$(sed -n 's/^# Level: *//p' $$case); \
+	    setting=$$(sed -n 's/^# Setting: *//p' $$case); \
+	    case $$level in \
+	        dec_channel) input=$(CASE_ODB_dec_channel) ;; \
+	        linnet_dec)  input=$(CASE_ODB_linnet_dec) ;; \
+	        *) echo "$$name: no level"; status=1; continue ;; \
+	    esac; \
+	    IN=$$input OUT=$(CASE_DIR)/$$name.odb openroad -no_splash -no_init -exit $$case \
+	        > $(CASE_DIR)/$$name.build.log 2>&1 || { echo "$$name: bad input not built"; status=1; continue; }; \
+	    if $(MAKE) --no-print-directory DESIGN=$$level ODB=$(CASE_DIR)/$$name.odb \
+	        PLACED_ODB=$(CASE_DIR)/$$name.odb $${setting:+"$$setting"} check-floorplan \
+	        > $(CASE_DIR)/$$name.log 2>&1; then \
+	        echo "$$name: check-floorplan passed a bad input"; status=1; continue; \
+	    fi; \
+	    sed -n 's/^# Expect: *//p' $$case > $(CASE_DIR)/$$name.expect; \
+	    missing=0; \
+	    while read -r line; do \
+	        grep -q -F -- "$$line" $(CASE_DIR)/$$name.log || { echo "$$name: no FAIL line with '$$line'"; missing=1; }; \
+	    done < $(CASE_DIR)/$$name.expect; \
+	    if [ $$missing = 0 ]; then echo "$$name: failed as expected"; else status=1; fi; \
+	done; \
+	exit $$status
 
 # The partition from a clean folder through global placement.
 ci-flow:
@@ -266,7 +355,7 @@ ci-early:
 export CHECK_DIR := $(WORK)/checks
 SIGNOFF_OUT      := $(WORK)/signoff
 PROJECT_CHECKS   := xprop-rtl xprop-synth scan-dec_channel scan-linnet_dec flat-timing \
-                    tm2-spacing ir-shared clock-dec_channel clock-linnet_dec
+                    tm2-spacing ir-shared clock-dec_channel clock-linnet_dec floorplan-dec_channel
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 project-checks: $(addprefix check-,$(PROJECT_CHECKS))
@@ -291,6 +380,8 @@ check-clock-dec_channel:
 	checks/clock_tree.sh dec_channel $(SIGNOFF_OUT)/dec_channel
 check-clock-linnet_dec:
 	PARTITION_VIEWS=$(WORK)/dec_channel checks/clock_tree.sh linnet_dec $(SIGNOFF_OUT)/linnet_dec
+check-floorplan-dec_channel:
+	$(MAKE) --no-print-directory DESIGN=dec_channel ODB=$(WORK)/dec_channel/final.odb check-floorplan
 
 # ----------------------------------------------------------------
 # Sign-off

@@ -106,6 +106,27 @@ set_output_delay {*}$dsp_outside -max $output_budget $sample_outputs
 set_output_delay {*}$dsp_outside -min 0.0            $sample_outputs
 
 # ----------------------------------------------------------------
+# Memory test port
+# ----------------------------------------------------------------
+# The command leaves top registers at the top's south pins and the flags
+# end at top registers, like the table port.
+set test_inputs  [get_ports {bist_en bist_wen bist_ren bist_clear bist_addr[*] bist_data[*]}]
+set test_outputs [get_ports {bist_fail[*]}]
+
+set_input_delay  {*}$dsp_outside -max $input_budget  $test_inputs
+set_input_delay  {*}$dsp_outside -min 0.0            $test_inputs
+set_output_delay {*}$dsp_outside -max $output_budget $test_outputs
+set_output_delay {*}$dsp_outside -min 0.0            $test_outputs
+
+# A_BIST_EN switches the macro's input and clock muxes and has no timing
+# arc in the macro's Liberty, so no check ends there and no constraint can
+# name the pin (set_max_delay and set_false_path refuse it as an endpoint).
+# Its exception stands in words instead: the band registers change it only
+# while A_MEN and A_BIST_MEN are low in the cycle before and the cycle
+# after, which the testbench asserts at every macro (assertion
+# bist_en_guard), so the change falls outside every access window.
+
+# ----------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------
 set_input_delay  {*}$dsp_outside -max $input_budget  [get_ports {scan_in[*]}]

@@ -99,6 +99,19 @@ set_output_delay {*}$fab_outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$fab_outside -min 0.0            $fabric_outputs
 
 # ----------------------------------------------------------------
+# Memory test port
+# ----------------------------------------------------------------
+# The chip's memory test controller runs on clk_dsp and has a quarter of the
+# period on each side, like the other test ports.
+set test_inputs  [get_ports {bist_en bist_wen bist_ren bist_clear bist_addr[*] bist_data[*]}]
+set test_outputs [get_ports {bist_fail[*]}]
+
+set_input_delay  {*}$dsp_outside -max $dsp_quarter $test_inputs
+set_input_delay  {*}$dsp_outside -min 0.0          $test_inputs
+set_output_delay {*}$dsp_outside -max $dsp_quarter $test_outputs
+set_output_delay {*}$dsp_outside -min 0.0          $test_outputs
+
+# ----------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------
 # Chains 0 to 7 run through the partitions and chain 8 through the top's

@@ -45,7 +45,7 @@ switch $design {
         set signal_layer Metal5
         set grid_layers  {Metal1 Metal4 Metal5 TopMetal1}
         set pin_edges {
-            clk_dsp south mod_data* south scan_* south
+            clk_dsp south mod_data* south scan_* south bist_* south
             * north
         }
     }
@@ -53,7 +53,7 @@ switch $design {
         set signal_layer TopMetal1
         set grid_layers  {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
         set pin_edges {
-            mod*_data* south clk_dsp south rst_dsp_n south scan_* south
+            mod*_data* south clk_dsp south rst_dsp_n south scan_* south bist_* south
             fab_* north clk_fab north rst_fab_n north
         }
     }
@@ -69,36 +69,76 @@ puts [format "  die  %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
 # Utilization
 # ----------------------------------------------------------------
 # Standard-cell area without fill over the rows, which cover the core less
-# the macros, their halos and any keep-out.
-set cell_area 0.0
-set cells     0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "BLOCK" || [$master isFiller] ||
-        [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
-        continue
+# the macros, their halos and any keep-out. A placement is held only from
+# above, since the clock tree and repair still add cells. A routed layout
+# is held to the target both ways, with its placement (PLACED_ODB) beside it.
+proc utilization {block} {
+    set cell_area 0.0
+    set cells     0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" || [$master isFiller] ||
+            [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr cells
     }
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    incr cells
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    return [list $cell_area $cells $row_area]
 }
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
 }
+
+lassign [utilization $block] cell_area cells row_area
 if {$row_area == 0} {
     fail "no rows"
 } else {
-    set utilization [expr {100.0 * $cell_area / $row_area}]
-    puts [format "  utilization %.1f%% (%d cells, %.0f um2 over %.0f um2 of rows)" \
-        $utilization $cells $cell_area $row_area]
+    set figure [expr {100.0 * $cell_area / $row_area}]
+    puts [format "  utilization %.1f%% %s (%d cells, %.0f um2 over %.0f um2 of rows)" \
+        $figure [expr {$routed ? "routed" : "placed"}] $cells $cell_area $row_area]
+    if {$routed} {
+        if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
+            fail "routed layout without a readable placed database (PLACED_ODB) to report beside it"
+        } else {
+            set placed_db [odb::dbDatabase_create]
+            odb::read_db $placed_db $::env(PLACED_ODB)
+            lassign [utilization [[$placed_db getChip] getBlock]] placed_area placed_cells placed_rows
+            if {$placed_rows == 0} {
+                fail "no rows in [file tail $::env(PLACED_ODB)]"
+            } else {
+                puts [format "  utilization %.1f%% placed (%d cells, %.0f um2 over %.0f um2 of rows, %s)" \
+                    [expr {100.0 * $placed_area / $placed_rows}] $placed_cells $placed_area $placed_rows \
+                    [file tail $::env(PLACED_ODB)]]
+            }
+        }
+    }
+
     # The target is the partition's, and the top is reported only.
     if {$design eq "dec_channel"} {
-        puts [format "  target %.0f%%, failing above %.0f%%" $target_utilization \
-            [expr {$target_utilization + $utilization_tolerance}]]
-    }
-    if {$design eq "dec_channel" && $utilization > $target_utilization + $utilization_tolerance} {
-        fail [format "utilization %.1f%% above %.0f%% + %.0f" $utilization $target_utilization $utilization_tolerance]
+        set low  [expr {$target_utilization - $utilization_tolerance}]
+        set high [expr {$target_utilization + $utilization_tolerance}]
+        if {$routed} {
+            puts [format "  target %.0f%%, held to %.0f%% to %.0f%%" $target_utilization $low $high]
+            if {$figure < $low || $figure > $high} {
+                fail [format "routed utilization %.1f%% outside %.0f%% to %.0f%%" $figure $low $high]
+            }
+        } else {
+            puts [format "  target %.0f%%, failing above %.0f%%" $target_utilization $high]
+            if {$figure > $high} {
+                fail [format "utilization %.1f%% above %.0f%% + %.0f" $figure $target_utilization $utilization_tolerance]
+            }
+        }
     }
 }
 
@@ -334,6 +374,506 @@ if {$design eq "linnet_dec"} {
             fail "north pin $name east of the west three quarters"
         }
     }
+}
+
+# ----------------------------------------------------------------
+# Modulator bus order
+# ----------------------------------------------------------------
+# The four modulator buses enter the top's south edge in channel order,
+# west to east.
+if {$design eq "linnet_dec"} {
+    set previous_east ""
+    foreach index {0 1 2 3} {
+        set west ""
+        set east ""
+        foreach {name edges low high} $pin_boxes {
+            if {[string match "mod${index}_data*" $name]} {
+                if {$west eq "" || $low < $west} {
+                    set west $low
+                }
+                if {$east eq "" || $high > $east} {
+                    set east $high
+                }
+            }
+        }
+        if {$west eq ""} {
+            fail "no pins of mod${index}_data"
+            continue
+        }
+        if {$previous_east ne "" && $west < $previous_east} {
+            fail [format "mod%d_data starts at x %.2f, west of the end of mod%d_data at %.2f" \
+                $index $west [expr {$index - 1}] $previous_east]
+        }
+        set previous_east $east
+    }
+    puts "  modulator buses checked in channel order"
+}
+
+# ----------------------------------------------------------------
+# Macro halos and orientation at the top
+# ----------------------------------------------------------------
+# No row and no standard cell lies within the flow's halo (ROW_HALO)
+# around a macro or partition. Cells are held only once they are legalized,
+# since global placement and resizing (3_1 to 3_4) still overlap them.
+set legalized [expr {![regexp {^3_[1234]_} [file tail $::env(ODB)]]}]
+proc grown {box x y} {
+    global dbu
+    return [list [expr {[$box xMin] - round($x * $dbu)}] [expr {[$box yMin] - round($y * $dbu)}] \
+        [expr {[$box xMax] + round($x * $dbu)}] [expr {[$box yMax] + round($y * $dbu)}]]
+}
+
+if {![info exists ::env(ROW_HALO)] || [llength $::env(ROW_HALO)] != 2} {
+    fail "flow setting ROW_HALO is missing, so the macro halos cannot be held"
+} else {
+    lassign $::env(ROW_HALO) halo_x halo_y
+    set halos {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend halos [$inst getName] [grown [$inst getBBox] $halo_x $halo_y]
+        }
+    }
+    set intruders 0
+    foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK" || [$master isFiller]} {
+            continue
+        }
+        foreach {name halo} $halos {
+            if {[overlaps [$inst getBBox] {*}$halo]} {
+                if {$intruders < 5} {
+                    fail "cell [$inst getName] within the halo of $name"
+                }
+                incr intruders
+            }
+        }
+    }
+    if {$intruders > 5} {
+        fail "[expr {$intruders - 5}] more cells within macro halos"
+    }
+    set rows_inside 0
+    foreach row [$block getRows] {
+        foreach {name halo} $halos {
+            if {[overlaps [$row getBBox] {*}$halo]} {
+                if {$rows_inside < 5} {
+                    fail "row [$row getName] within the halo of $name"
+                }
+                incr rows_inside
+            }
+        }
+    }
+    if {$rows_inside > 5} {
+        fail "[expr {$rows_inside - 5}] more rows within macro halos"
+    }
+    puts [format "  halos of %.1f x %.1f um around %d macros checked%s" $halo_x $halo_y [expr {[llength $halos] / 2}] \
+        [expr {$legalized ? "" : ", rows only before legalization"}]]
+}
+
+if {$design eq "linnet_dec"} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "dec_channel" && [$inst getOrient] ne "R0"} {
+            fail "[$inst getName] is [$inst getOrient], planned R0 with its modulator pins south"
+        }
+    }
+}
+
+# ----------------------------------------------------------------
+# Top keep-out in the flow's settings
+# ----------------------------------------------------------------
+# Later stages hold the keep-out only through the flow's KEEP_OUT, a hard
+# placement blockage and an obstruction on every layer below TopMetal2.
+if {$design eq "linnet_dec"} {
+    set planned [lmap value $keep {expr {$value / $dbu}}]
+    if {![info exists ::env(KEEP_OUT)] || [llength $::env(KEEP_OUT)] != 4} {
+        fail "flow setting KEEP_OUT is missing"
+    } else {
+        foreach value $::env(KEEP_OUT) plan $planned {
+            if {abs($value - $plan) > 1.0} {
+                fail "flow setting KEEP_OUT is {$::env(KEEP_OUT)}, planned {[lmap value $planned {format %.2f $value}]}"
+                break
+            }
+        }
+    }
+    proc covers {box x_low y_low x_high y_high} {
+        return [expr {[$box xMin] <= $x_low && [$box yMin] <= $y_low &&
+                      [$box xMax] >= $x_high && [$box yMax] >= $y_high}]
+    }
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [covers [$blockage getBBox] {*}$keep]} {
+            set blocked 1
+        }
+    }
+    if {!$blocked} {
+        fail "no hard placement blockage covers the keep-out"
+    }
+    foreach layer [lrange $layer_order 0 end-1] {
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq $layer && [covers $box {*}$keep]} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            fail "no $layer obstruction covers the keep-out"
+        }
+    }
+    puts "  keep-out blockage and obstructions checked"
+}
+
+# ----------------------------------------------------------------
+# Supply pin layers
+# ----------------------------------------------------------------
+# The partition's supply pins are its TopMetal1 straps, and the top's are
+# on TopMetal2.
+set supply_pin_layer [dict get {dec_channel TopMetal1 linnet_dec TopMetal2} $design]
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ne $supply_pin_layer} {
+                fail "supply pin [$bterm getName] on $layer, planned $supply_pin_layer"
+            }
+            incr supply_pins
+        }
+    }
+}
+if {$supply_pins == 0} {
+    fail "no supply pins"
+}
+puts "  supply pin shapes checked on $supply_pin_layer: $supply_pins"
+
+# ----------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------
+# Chains by level: scan input, scan output and clock of each chain that the
+# level stitches itself, and each partition chain that the top passes on.
+switch $design {
+    dec_channel {
+        set own_chains {
+            scan_in[0] scan_out[0] clk_dsp
+            scan_in[1] scan_out[1] clk_dsp
+        }
+        set passed_chains {}
+    }
+    linnet_dec {
+        set own_chains {
+            scan_in[8] scan_out[8] clk_dsp
+            scan_in[9] scan_out[9] clk_fab
+        }
+        set passed_chains {}
+        foreach index {0 1 2 3} {
+            foreach part {0 1} {
+                set port [expr {2 * $index + $part}]
+                lappend passed_chains "scan_in\[$port\]" "scan_out\[$port\]" u_chan$index $part
+            }
+        }
+    }
+}
+set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] && $::env(SCAN_NOT_LAST) ne "" ?
+    $::env(SCAN_NOT_LAST) : "*stage_q*"}]
+
+# Flow setting: the chains that the stitcher builds
+if {![info exists ::env(SCAN_CHAINS)]} {
+    fail "flow setting SCAN_CHAINS is missing"
+} else {
+    set flow_chains [lsort [lmap {scan_in scan_out clock} $::env(SCAN_CHAINS) {list $scan_in $scan_out $clock}]]
+    set plan_chains [lsort [lmap {scan_in scan_out clock} $own_chains {list $scan_in $scan_out $clock}]]
+    if {$flow_chains ne $plan_chains} {
+        fail "flow setting SCAN_CHAINS is {$::env(SCAN_CHAINS)}, planned {[join $own_chains]}"
+    }
+}
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+# A cell with one signal input, one signal output and no clock, such as a
+# buffer, inverter or delay cell, passes a chain on unchanged.
+proc passes_on {inst} {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [$master findMTerm CLK] ne "NULL"} {
+        return ""
+    }
+    set inputs {}
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        switch [$mterm getIoType] {
+            INPUT  { lappend inputs $mterm }
+            OUTPUT { lappend outputs $mterm }
+        }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+        return ""
+    }
+    return [$inst findITerm [[lindex $outputs 0] getName]]
+}
+
+proc is_latch {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm D] ne "NULL" && [$master findMTerm CLK] eq "NULL" &&
+                  ([$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL")}]
+}
+
+proc is_scan_flop {inst} {
+    return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+# Chain sinks on a net, through cells that pass a chain on: scan data
+# inputs, lockup latch inputs, partition scan inputs and output ports
+proc chain_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach current $nets {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                    lappend sinks port [$bterm getName]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin  [[$iterm getMTerm] getName]
+                if {[is_scan_flop $inst] && $pin eq "SCD"} {
+                    lappend sinks flop $inst
+                } elseif {[is_latch $inst] && $pin eq "D"} {
+                    lappend sinks latch $inst
+                } elseif {[[$inst getMaster] getType] eq "BLOCK" && [string match scan_in* $pin]} {
+                    lappend sinks partition "[$inst getName]/$pin"
+                } else {
+                    set output [passes_on $inst]
+                    if {$output ne "" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+# Input port behind a net, back through cells that pass it on
+proc source_port {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [passes_on $driver] eq ""} {
+            return ""
+        }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# Clock port behind a flop's clock pin, back through buffers and gates,
+# kept by net since every flop of a branch asks the same
+array unset clock_of_net
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm GATE_N]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return [net_clock_port [$iterm getNet] 0]
+}
+
+proc net_clock_port {net depth} {
+    global clock_of_net
+    if {[info exists clock_of_net($net)]} {
+        return $clock_of_net($net)
+    }
+    set port ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set port [$bterm getName]
+        }
+    }
+    if {$port eq "" && $depth < 40} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver ne ""} {
+            set iterm [$driver findITerm CLK]
+            if {$iterm eq "NULL"} {
+                set iterm [$driver findITerm A]
+            }
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set port [net_clock_port [$iterm getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    set clock_of_net($net) $port
+    return $port
+}
+
+array unset on_chain
+array unset chain_lengths
+array unset enable_of_net
+foreach {scan_in scan_out clock} $own_chains {
+    set bterm [$block findBTerm $scan_in]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "chain $scan_in: no port"
+        continue
+    }
+    set net [$bterm getNet]
+    set flops {}
+    set latches 0
+    set ended 0
+    set previous_clock $clock
+    while {1} {
+        set sinks [chain_sinks $net]
+        if {[llength $sinks] != 2} {
+            set found [lmap {kind name} $sinks {plain [expr {$kind eq "port" ? $name : ($kind eq "partition" ? $name : [$name getName])}]}]
+            if {[llength $sinks]} {
+                fail [format "chain %s forks after %d flops (%s)" $scan_in [llength $flops] [join [lrange $found 0 3] {, }]]
+            } else {
+                fail [format "chain %s breaks after %d flops" $scan_in [llength $flops]]
+            }
+            break
+        }
+        lassign $sinks kind sink
+        if {$kind eq "port"} {
+            if {$sink ne $scan_out} {
+                fail "chain $scan_in ends at $sink, planned $scan_out"
+            }
+            set ended 1
+            break
+        }
+        if {$kind eq "partition"} {
+            fail "chain $scan_in runs into $sink"
+            break
+        }
+        if {[info exists on_chain($sink)]} {
+            fail "chain $scan_in reaches [plain [$sink getName]] a second time"
+            break
+        }
+        set on_chain($sink) $scan_in
+        if {$kind eq "latch"} {
+            incr latches
+            set previous_clock ""
+        } else {
+            lappend flops $sink
+            set flop_clock [clock_port $sink]
+            if {$flop_clock ne $clock} {
+                fail "chain $scan_in on $clock holds [plain [$sink getName]] on [expr {$flop_clock eq "" ? "no clock port" : $flop_clock}]"
+            } elseif {$previous_clock ne "" && $previous_clock ne $flop_clock} {
+                fail "chain $scan_in changes clock at [plain [$sink getName]] without a lockup latch"
+            }
+            set previous_clock $flop_clock
+            set enable [[$sink findITerm SCE] getNet]
+            if {$enable eq "NULL"} {
+                set enable_port ""
+            } elseif {[info exists enable_of_net($enable)]} {
+                set enable_port $enable_of_net($enable)
+            } else {
+                set enable_port [source_port $enable]
+                set enable_of_net($enable) $enable_port
+            }
+            if {$enable_port ne "scan_en"} {
+                fail "scan enable of [plain [$sink getName]] does not come from scan_en"
+            }
+        }
+        set net [[$sink findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            fail "chain $scan_in breaks at the open output of [plain [$sink getName]]"
+            break
+        }
+    }
+    if {$ended && [llength $flops]} {
+        set last [plain [[lindex $flops end] getName]]
+        if {[string match $not_last $last]} {
+            fail "chain $scan_in ends on $last, a synchronizer stage ($not_last)"
+        }
+    }
+    lappend chain_lengths($clock) [llength $flops]
+    puts [format "  chain %-11s to %-12s on %-7s %5d flops, %d lockup latches%s" $scan_in $scan_out $clock \
+        [llength $flops] $latches [expr {$ended ? "" : ", open"}]]
+}
+
+# Chains of one clock are cut equal
+foreach clock [array names chain_lengths] {
+    set lengths $chain_lengths($clock)
+    set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
+    foreach length $lengths {
+        if {abs($length - $mean) > 0.05 * $mean + 1} {
+            fail "chains on $clock are unequal ([join $lengths {, }] flops)"
+            break
+        }
+    }
+}
+
+# Full scan: every flop is a scan flop on a chain
+set off_chain {}
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [$master findMTerm CLK] eq "NULL" || [string match sg13g2_*lgcp* [$master getName]]} {
+        continue
+    }
+    if {![is_scan_flop $inst]} {
+        lappend plain_flops [plain [$inst getName]]
+    } elseif {![info exists on_chain($inst)]} {
+        lappend off_chain [plain [$inst getName]]
+    }
+}
+if {[llength $plain_flops]} {
+    fail "[llength $plain_flops] flops are not scan flops, first [lindex $plain_flops 0]"
+}
+if {[llength $off_chain]} {
+    fail "[llength $off_chain] scan flops are on no chain, first [lindex $off_chain 0]"
+}
+
+# Partition chains passed through the top
+foreach {scan_in scan_out partition part} $passed_chains {
+    set inst [$block findInst $partition]
+    set bterm [$block findBTerm $scan_in]
+    if {$inst eq "NULL" || $bterm eq "NULL"} {
+        fail "no $partition or no port $scan_in"
+        continue
+    }
+    set sinks [chain_sinks [$bterm getNet]]
+    if {$sinks ne [list partition "$partition/scan_in\[$part\]"]} {
+        fail "$scan_in reaches [expr {[llength $sinks] ? [join [lmap {kind name} $sinks {plain [expr {$kind eq "flop" || $kind eq "latch" ? [$name getName] : $name}]}] {, }] : "nothing"}], planned $partition/scan_in\[$part\] alone"
+    }
+    set output [$inst findITerm "scan_out\[$part\]"]
+    set sinks [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? {} : [chain_sinks [$output getNet]]}]
+    if {$sinks ne [list port $scan_out]} {
+        fail "$partition/scan_out\[$part\] does not reach $scan_out alone"
+    }
+}
+if {[llength $passed_chains]} {
+    puts "  partition chains passed through: [expr {[llength $passed_chains] / 4}]"
 }
 
 # ----------------------------------------------------------------

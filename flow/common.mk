@@ -67,9 +67,17 @@ export SCAN_NETLIST           = $(WORK_HOME)/scan.v
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
-# Liberty's fanout limit of 8 also binds the tree.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# Liberty's fanout limit of 8 also binds the tree, so leaf clusters hold 8
+# sinks at most. The tree builder hangs a register that no cluster takes
+# straight on a branch net, at the far end of a long wire. On the placed
+# partition, clusters of 50 um across (the default) left 29 such registers
+# and 200 um one or none. At 300 um, clusters reached across the
+# partition's 250 um macro span and their leaf nets overflowed the side
+# columns. CTS_ARGS replaces the flow's own cluster and distance settings,
+# so they are given here as flags.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 8 -sink_clustering_max_diameter 200 \
+                                -distance_between_buffers 100
 export HOLD_SLACK_MARGIN      = 0.05
 
 # Timing is repaired once the constraints are read on the built tree,

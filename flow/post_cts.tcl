@@ -15,6 +15,13 @@ report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 
+# Span repeaters for nets that repair has split or joined, and their slew
+if {[info exists ::env(SPAN_REPEATERS)]} {
+    source $::env(SPAN_REPEATERS)
+    estimate_parasitics -placement
+    repair_design_helper
+}
+
 # Setup and hold repair at both corners
 repair_timing_helper
 detailed_placement

@@ -4,22 +4,18 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/extract.tcl
 read_db $::env(ODB)
 
 # A sign-off mode file, when given, is read ahead of the flow's constraints.
 set mode flow
+set constraints {}
 if {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne ""} {
     set mode [file rootname [file tail $::env(MODE_SDC)]]
-    read_sdc $::env(MODE_SDC)
+    lappend constraints $::env(MODE_SDC)
 }
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final_$::env(CORNERS).spef
-read_spef $::env(RESULTS_DIR)/6_final_$::env(CORNERS).spef
+lappend constraints $::env(CONSTRAINTS_SDC)
+read_extracted $::env(RESULTS_DIR)/6_final.spef $constraints
 
 set report $::env(REPORT)
 set channel [open $report w]
@@ -27,10 +23,10 @@ puts $channel "Final timing of $::env(DESIGN_NAME), [file tail $::env(ODB)], $mo
 close $channel
 
 # Summary
-tee -quiet -file $report -append {report_worst_slack -max}
-tee -quiet -file $report -append {report_tns -max}
-tee -quiet -file $report -append {report_worst_slack -min}
-tee -quiet -file $report -append {report_tns -min}
+tee -quiet -file $report -append {report_worst_slack -max -digits 3}
+tee -quiet -file $report -append {report_tns -max -digits 3}
+tee -quiet -file $report -append {report_worst_slack -min -digits 3}
+tee -quiet -file $report -append {report_tns -min -digits 3}
 tee -quiet -file $report -append {report_clock_min_period}
 tee -quiet -file $report -append {report_clock_latency -include_internal_latency}
 

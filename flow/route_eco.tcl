@@ -23,12 +23,8 @@ foreach net [$block getNets] {
 
 # In a round of its own (route_eco_run.tcl) the layout is extracted already.
 if {![info exists ::eco_extracted]} {
-    set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
+    source $::env(FLOW_DIR)/extract.tcl
+    read_extracted $::env(RESULTS_DIR)/5_2_route_eco.spef [list $::env(CONSTRAINTS_SDC)]
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -37,11 +33,16 @@ remove_fillers
 global_route -start_incremental
 source $::env(FLOW_DIR)/clock_sinks.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
+if {[info exists ::env(SPAN_REPEATERS)]} {
+    source $::env(SPAN_REPEATERS)
+}
 
-# Sign-off extracts with 1.12 times the capacitance at the slow corner,
-# so slew, load and setup keep margins.
+# Nets that repair adds or changes are timed on estimates until the next
+# extraction, and rerouting moves others, so slew, load and setup keep
+# margins. The extraction here reads the sign-off corners' capacitance, so
+# setup no longer needs the 0.45 ns that once stood in for it.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.45 -verbose
+repair_timing -setup -setup_margin 0.15 -verbose
 # The flow drops HOLD_SLACK_MARGIN in its routing step, where this file
 # runs first.
 set hold_margin 0.05

@@ -8,6 +8,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
 proc ::eco_state {label} {
     set setup [sta::worst_slack -max]
@@ -18,26 +19,10 @@ proc ::eco_state {label} {
         $label $setup $hold $slew $cap]
 }
 
-proc ::eco_timing {} {
-    set ::clock_tree_built 1
-    read_sdc $::env(CONSTRAINTS_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_propagated_clock [all_clocks]
-}
-
-proc ::eco_extract {name} {
-    if {![info exists ::eco_corner]} {
-        define_process_corner -ext_model_index 0 X
-        set ::eco_corner X
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $name
-    read_spef $name
-}
-
+# Layer RC serves the nets that repair adds, until the next extraction.
 read_db $::env(ODB)
-::eco_timing
-::eco_extract $::env(RESULTS_DIR)/5_2_route_eco_in.spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_extracted $::env(RESULTS_DIR)/5_2_route_eco_in.spef [list $::env(CONSTRAINTS_SDC)]
 set before [::eco_state "before"]
 utl::info FLW 991 $before
 
@@ -58,7 +43,7 @@ source $::env(FLOW_DIR)/route_eco.tcl
 write_db $::env(OUTPUT_ODB)
 
 # The round's result, extracted from the database just written
-::eco_extract $::env(RESULTS_DIR)/5_2_route_eco_out.spef
+read_extracted $::env(RESULTS_DIR)/5_2_route_eco_out.spef [list $::env(CONSTRAINTS_SDC)]
 set after [::eco_state "after"]
 utl::info FLW 993 $after
 set fh [open $::env(REPORT) w]

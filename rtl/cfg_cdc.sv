@@ -21,6 +21,7 @@ module cfg_cdc (
   input  logic [3:0]  ctrl_mute,
   output logic        cmd_idle,
   output logic        cmd_done,
+  output logic        cmd_refused,
   output logic [15:0] cmd_resp,
 
   // clk_dsp side
@@ -28,6 +29,7 @@ module cfg_cdc (
   input  logic        dsp_xrst_n,
   input  logic        dsp_xclr_n,
   input  logic        op_done,
+  input  logic        op_refused,
   input  logic [15:0] op_resp,
   output logic        op_start,
   output logic        op_ctrl,
@@ -143,7 +145,8 @@ module cfg_cdc (
 
   always_ff @(posedge clk_dsp) begin
     if (finish) begin
-      cmd_resp <= op_resp;
+      cmd_refused <= op_refused;
+      cmd_resp    <= op_resp;
     end
   end
 

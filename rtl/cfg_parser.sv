@@ -14,14 +14,15 @@ module cfg_parser (
   // Registers
   input  logic [3:0]  ctrl_en,
   input  logic [3:0]  ctrl_mute,
-  input  logic [5:0]  status,
+  input  logic [7:0]  status,
   output logic        ctrl_write,
-  output logic [5:0]  status_clear,
-  output logic [5:0]  status_set,
+  output logic [7:0]  status_clear,
+  output logic [6:0]  status_set,
 
   // Handshake commands
   input  logic        cmd_idle,
   input  logic        cmd_done,
+  input  logic        cmd_refused,
   input  logic [15:0] cmd_resp,
   output logic        cmd_load,
   output logic        cmd_send,
@@ -141,7 +142,7 @@ module cfg_parser (
   assign load_last = word_count_q == '0;
 
   assign ctrl_write   = accept & write_ctrl;
-  assign status_clear = (accept & write_status) ? fab_in_data[5:0] : '0;
+  assign status_clear = (accept & write_status) ? fab_in_data[7:0] : '0;
 
   // ----------------------------------------------------------------
   // Handshake commands
@@ -167,10 +168,12 @@ module cfg_parser (
   logic cut_off;
   logic done_tbl_rd;
   logic done_stat_rd;
+  logic refused;
 
   assign cut_off      = !fab_xrst_n & (pending_tbl_wr_q | pending_tbl_rd_q | pending_stat_rd_q);
   assign done_tbl_rd  = cmd_done & pending_tbl_rd_q;
   assign done_stat_rd = cmd_done & pending_stat_rd_q;
+  assign refused      = cmd_done & cmd_refused & (pending_tbl_wr_q | pending_tbl_rd_q);
 
   // ----------------------------------------------------------------
   // Status events
@@ -181,6 +184,7 @@ module cfg_parser (
   assign status_set[3] = accept & load_header & !load_any;
   assign status_set[4] = cut_off & pending_tbl_wr_q;
   assign status_set[5] = cut_off & (pending_tbl_rd_q | pending_stat_rd_q);
+  assign status_set[6] = refused;
 
   // ----------------------------------------------------------------
   // Packet state
@@ -271,7 +275,7 @@ module cfg_parser (
     end else if (reply_header) begin
       reply_kind_q  <= reply_register ? REPLY_REG : REPLY_ERROR;
       reply_value_q <= !reply_register ? '0 : read_id ? dec_pkg::ID_VALUE : {20'd0, ctrl_mute, 4'd0, ctrl_en};
-    end else if (reply_cut_off) begin
+    end else if (reply_cut_off | (done_tbl_rd & cmd_refused)) begin
       reply_kind_q  <= REPLY_ERROR;
       reply_value_q <= '0;
     end else if (done_tbl_rd) begin
@@ -279,7 +283,7 @@ module cfg_parser (
       reply_value_q <= {16'd0, cmd_resp};
     end else if (done_stat_rd) begin
       reply_kind_q  <= REPLY_REG;
-      reply_value_q <= {16'd0, cmd_resp[15:8], 2'd0, status};
+      reply_value_q <= {16'd0, cmd_resp[15:8], status};
     end
   end
 

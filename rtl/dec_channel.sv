@@ -23,6 +23,13 @@ module dec_channel (
   output logic [15:0] smp_data,
   output logic        smp_valid,
   output logic        sat_event,
+  input  logic        bist_en,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic        bist_clear,
+  input  logic [7:0]  bist_addr,
+  input  logic [3:0]  bist_data,
+  output logic [3:0]  bist_fail,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
@@ -77,10 +84,72 @@ module dec_channel (
   logic [3:0][63:0] read_data_q;
   logic [3:0]       fold_q;
 
+  // ----------------------------------------------------------------
+  // Memory test command
+  // ----------------------------------------------------------------
+  logic       test_en;
+  logic       test_wen;
+  logic       test_ren;
+  logic       test_clear;
+  logic [7:0] test_addr;
+  logic [3:0] test_data;
+
+  dec_bist_port u_bist_port (
+    .clk        (clk_dsp),
+    .rst_n      (rst_n),
+    .bist_en    (bist_en),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_clear (bist_clear),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .test_en    (test_en),
+    .test_wen   (test_wen),
+    .test_ren   (test_ren),
+    .test_clear (test_clear),
+    .test_addr  (test_addr),
+    .test_data  (test_data)
+  );
+
+  // Band 0 drives M0 and M1, band 1 drives M2 and M3
+  logic [1:0]       band_func_allow;
+  logic [1:0]       band_bist_en;
+  logic [1:0]       band_bist_select;
+  logic [1:0]       band_bist_write;
+  logic [1:0]       band_bist_read;
+  logic [1:0][7:0]  band_bist_address;
+  logic [1:0][63:0] band_bist_data;
+  logic [3:0]       func_allow;
+
+  for (genvar band = 0; band < 2; band++) begin : g_band
+    dec_bist_band u_bist_band (
+      .clk                (clk_dsp),
+      .rst_n              (rst_n),
+      .test_en            (test_en),
+      .test_wen           (test_wen),
+      .test_ren           (test_ren),
+      .test_clear         (test_clear),
+      .test_addr          (test_addr),
+      .test_data          (test_data),
+      .read_data_q        (read_data_q[2 * band +: 2]),
+      .func_allow         (band_func_allow[band]),
+      .macro_bist_en      (band_bist_en[band]),
+      .macro_bist_select  (band_bist_select[band]),
+      .macro_bist_write   (band_bist_write[band]),
+      .macro_bist_read    (band_bist_read[band]),
+      .macro_bist_address (band_bist_address[band]),
+      .macro_bist_data    (band_bist_data[band]),
+      .bist_fail          (bist_fail[2 * band +: 2])
+    );
+
+    assign func_allow[2 * band +: 2] = {2{band_func_allow[band]}};
+  end
+
   dec_table_port u_table_port (
     .clk              (clk_dsp),
     .rst_n            (rst_n),
     .chan_en          (chan_en),
+    .func_allow       (func_allow),
     .tbl_wr           (tbl_wr),
     .tbl_rd           (tbl_rd),
     .tbl_branch       (tbl_branch),
@@ -103,13 +172,19 @@ module dec_channel (
   // ----------------------------------------------------------------
   for (genvar branch = 0; branch < 4; branch++) begin : g_branch
     dec_table_sram u_table (
-      .clk        (clk_dsp),
-      .select     (macro_select[branch]),
-      .write      (macro_write[branch]),
-      .address    (macro_address[branch]),
-      .write_data (macro_write_data),
-      .write_mask (macro_write_mask),
-      .read_data  (read_data[branch])
+      .clk          (clk_dsp),
+      .select       (macro_select[branch]),
+      .write        (macro_write[branch]),
+      .address      (macro_address[branch]),
+      .write_data   (macro_write_data),
+      .write_mask   (macro_write_mask),
+      .bist_en      (band_bist_en[branch / 2]),
+      .bist_select  (band_bist_select[branch / 2]),
+      .bist_write   (band_bist_write[branch / 2]),
+      .bist_read    (band_bist_read[branch / 2]),
+      .bist_address (band_bist_address[branch / 2]),
+      .bist_data    (band_bist_data[branch / 2]),
+      .read_data    (read_data[branch])
     );
 
     dec_read_register u_read_register (

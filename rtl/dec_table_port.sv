@@ -5,6 +5,7 @@ module dec_table_port (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             chan_en,
+  input  logic [3:0]       func_allow,
   input  logic             tbl_wr,
   input  logic             tbl_rd,
   input  logic [1:0]       tbl_branch,
@@ -47,7 +48,7 @@ module dec_table_port (
       write_data_q <= '0;
     end else begin
       access_q     <= access_next;
-      macro_select <= access_next | {4{chan_en}};
+      macro_select <= (access_next | {4{chan_en}}) & func_allow;
       macro_write  <= access_next & {4{tbl_wr}};
       field_mask_q <= 4'b0001 << tbl_field;
       address_q    <= tbl_addr;

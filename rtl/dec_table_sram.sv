@@ -8,6 +8,12 @@ module dec_table_sram (
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask,
+  input  logic        bist_en,
+  input  logic        bist_select,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic [63:0] bist_data,
   output logic [63:0] read_data
 );
 
@@ -26,14 +32,14 @@ module dec_table_sram (
     .A_DLY       (1'b1),
     .A_DOUT      (read_data),
     .A_BM        (write_mask),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (8'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_select),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_data),
+    .A_BIST_BM   ({64{1'b1}})
   );
 
 endmodule

@@ -19,7 +19,12 @@ module dsp_ctrl (
   input  logic [7:0]       op_addr,
   input  logic [63:0]      op_data,
   output logic             op_done,
+  output logic             op_refused,
   output logic [15:0]      op_resp,
+
+  // Memory test
+  input  logic             test_en,
+  input  logic             test_mode,
 
   // Channel partitions
   input  logic [3:0][15:0] smp_data,
@@ -66,15 +71,19 @@ module dsp_ctrl (
   // ----------------------------------------------------------------
   // Enable and mute copies
   // ----------------------------------------------------------------
+  // The memory test overwrites the tables, so every mute bit is set while
+  // the macros are in test mode, whatever CTRL writes
+  logic       busy;
   logic       ctrl_update;
   logic [3:0] new_en;
   logic [3:0] new_mute;
   logic [3:0] turned_on;
 
+  assign busy        = test_en | test_mode;
   assign ctrl_update = op_start & op_ctrl;
   // Register data of CTRL and STATUS writes sits in the upper word
   assign new_en      = op_data[35:32];
-  assign new_mute    = op_data[43:40];
+  assign new_mute    = op_data[43:40] | {4{busy}};
   assign turned_on   = new_en & ~new_mute & ~(chan_en & ~chan_mute);
 
   always_ff @(posedge clk_dsp) begin
@@ -84,6 +93,8 @@ module dsp_ctrl (
     end else if (ctrl_update) begin
       chan_en   <= new_en;
       chan_mute <= new_mute;
+    end else if (busy) begin
+      chan_mute <= 4'hF;
     end
   end
 
@@ -146,13 +157,24 @@ module dsp_ctrl (
   // edge before dsp_xrst_n falls, so a write is acknowledged only when the
   // partitions have taken all four fields.
   logic       sequencer_run;
+  logic       table_op;
+  logic       refuse;
+  logic       accept_wr;
+  logic       accept_rd;
   logic       write_active;
   logic       write_done;
   logic       read_active_q;
   logic       read_done;
+  logic       refused_q;
   logic [1:0] next_field;
 
+  // A table command is refused while the macros are in test mode, and one
+  // in progress when test mode starts is reported as refused
   assign sequencer_run = dsp_rst_n & dsp_xrst_n;
+  assign table_op      = op_start & (op_tbl_wr | op_tbl_rd);
+  assign refuse        = table_op & busy;
+  assign accept_wr     = op_start & op_tbl_wr & !busy;
+  assign accept_rd     = op_start & op_tbl_rd & !busy;
   assign write_active  = |tbl_wr;
   assign next_field    = tbl_field + 2'd1;
 
@@ -165,19 +187,20 @@ module dsp_ctrl (
       tbl_addr      <= '0;
       tbl_wdata     <= '0;
       read_active_q <= 1'b0;
+      refused_q     <= 1'b0;
     end else begin
-      tbl_rd <= (op_start & op_tbl_rd) ? op_sel : '0;
+      tbl_rd <= accept_rd ? op_sel : '0;
 
-      if (op_start & (op_tbl_wr | op_tbl_rd)) begin
+      if (accept_wr | accept_rd) begin
         tbl_branch <= op_branch;
         tbl_addr   <= op_addr;
       end
 
-      if (op_start & op_tbl_wr) begin
+      if (accept_wr) begin
         tbl_wr    <= op_sel;
         tbl_field <= 2'd0;
         tbl_wdata <= op_data[15:0];
-      end else if (op_start & op_tbl_rd) begin
+      end else if (accept_rd) begin
         tbl_field <= op_field;
       end else if (write_active) begin
         if (tbl_field == 2'd3) begin
@@ -188,10 +211,16 @@ module dsp_ctrl (
         end
       end
 
-      if (op_start & op_tbl_rd) begin
+      if (accept_rd) begin
         read_active_q <= 1'b1;
       end else if (read_done) begin
         read_active_q <= 1'b0;
+      end
+
+      if (accept_wr | accept_rd | write_done | read_done) begin
+        refused_q <= 1'b0;
+      end else if (busy & (write_active | read_active_q)) begin
+        refused_q <= 1'b1;
       end
     end
   end
@@ -210,7 +239,8 @@ module dsp_ctrl (
 
   assign write_done = sequencer_run & write_active & (tbl_field == 2'd3);
   assign read_done  = sequencer_run & read_active_q & |(tbl_rvalid & op_sel);
-  assign op_done    = (op_start & (op_ctrl | op_stat_rd | op_stat_clr)) | write_done | read_done;
+  assign op_done    = (op_start & (op_ctrl | op_stat_rd | op_stat_clr)) | refuse | write_done | read_done;
+  assign op_refused = refuse | ((write_done | read_done) & (refused_q | busy));
   assign op_resp    = read_active_q ? read_data : {sat_q, 3'd0, overflow_q, 8'd0};
 
 endmodule

@@ -29,7 +29,16 @@ module linnet_dec (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [9:0]  scan_out
+  output logic [9:0]  scan_out,
+
+  // Memory test
+  input  logic        bist_en,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic        bist_clear,
+  input  logic [7:0]  bist_addr,
+  input  logic [3:0]  bist_data,
+  output logic [15:0] bist_fail
 );
 
   assign scan_out[9:8] = '0;
@@ -49,6 +58,7 @@ module linnet_dec (
   /* verilator lint_on SYNCASYNCNET */
   logic dsp_xclr_n;
   logic fab_xrst_n;
+  logic [3:0] chan_rst_n;
 
   rst_ctrl u_rst_ctrl (
     .clk_dsp    (clk_dsp),
@@ -57,6 +67,7 @@ module linnet_dec (
     .rst_fab_n  (rst_fab_n),
     .scan_mode  (scan_mode),
     .dsp_rst_n  (dsp_rst_n),
+    .chan_rst_n (chan_rst_n),
     .fab_rst_n  (fab_rst_n),
     .dsp_xrst_n (dsp_xrst_n),
     .dsp_xclr_n (dsp_xclr_n),
@@ -64,16 +75,57 @@ module linnet_dec (
   );
 
   // ----------------------------------------------------------------
+  // Memory test, clk_dsp
+  // ----------------------------------------------------------------
+  logic        test_en;
+  logic        test_wen;
+  logic        test_ren;
+  logic        test_clear;
+  logic [7:0]  test_addr;
+  logic [3:0]  test_data;
+  logic        test_mode;
+  logic        test_mode_fab;
+  logic [15:0] chan_fail;
+
+  bist_ctrl u_bist_ctrl (
+    .clk_dsp    (clk_dsp),
+    .dsp_rst_n  (dsp_rst_n),
+    .bist_en    (bist_en),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_clear (bist_clear),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .chan_fail  (chan_fail),
+    .test_en    (test_en),
+    .test_wen   (test_wen),
+    .test_ren   (test_ren),
+    .test_clear (test_clear),
+    .test_addr  (test_addr),
+    .test_data  (test_data),
+    .test_mode  (test_mode),
+    .bist_fail  (bist_fail)
+  );
+
+  cdc_sync u_test_mode_sync (
+    .clk   (clk_fab),
+    .rst_n (fab_rst_n),
+    .d     (test_mode),
+    .q     (test_mode_fab)
+  );
+
+  // ----------------------------------------------------------------
   // Configuration, clk_fab
   // ----------------------------------------------------------------
   logic [3:0]  ctrl_en;
   logic [3:0]  ctrl_mute;
-  logic [5:0]  status;
+  logic [7:0]  status;
   logic        ctrl_write;
-  logic [5:0]  status_clear;
-  logic [5:0]  status_set;
+  logic [7:0]  status_clear;
+  logic [6:0]  status_set;
   logic        cmd_idle;
   logic        cmd_done;
+  logic        cmd_refused;
   logic [15:0] cmd_resp;
   logic        cmd_load;
   logic        cmd_send;
@@ -106,6 +158,7 @@ module linnet_dec (
     .status_set   (status_set),
     .cmd_idle     (cmd_idle),
     .cmd_done     (cmd_done),
+    .cmd_refused  (cmd_refused),
     .cmd_resp     (cmd_resp),
     .cmd_load     (cmd_load),
     .cmd_send     (cmd_send),
@@ -132,6 +185,7 @@ module linnet_dec (
     .write_mute   (fab_in_data[11:8]),
     .status_clear (status_clear),
     .status_set   (status_set),
+    .test_mode    (test_mode_fab),
     .ctrl_en      (ctrl_en),
     .ctrl_mute    (ctrl_mute),
     .status       (status)
@@ -152,6 +206,7 @@ module linnet_dec (
   logic [7:0]  op_addr;
   logic [63:0] op_data;
   logic        op_done;
+  logic        op_refused;
   logic [15:0] op_resp;
 
   cfg_cdc u_cfg_cdc (
@@ -173,11 +228,13 @@ module linnet_dec (
     .ctrl_mute    (ctrl_mute),
     .cmd_idle     (cmd_idle),
     .cmd_done     (cmd_done),
+    .cmd_refused  (cmd_refused),
     .cmd_resp     (cmd_resp),
     .clk_dsp      (clk_dsp),
     .dsp_xrst_n   (dsp_xrst_n),
     .dsp_xclr_n   (dsp_xclr_n),
     .op_done      (op_done),
+    .op_refused   (op_refused),
     .op_resp      (op_resp),
     .op_start     (op_start),
     .op_ctrl      (op_ctrl),
@@ -228,7 +285,10 @@ module linnet_dec (
     .op_addr     (op_addr),
     .op_data     (op_data),
     .op_done     (op_done),
+    .op_refused  (op_refused),
     .op_resp     (op_resp),
+    .test_en     (test_en),
+    .test_mode   (test_mode),
     .smp_data    (smp_data),
     .sat_event   (sat_event),
     .tbl_rdata   (tbl_rdata),
@@ -257,7 +317,7 @@ module linnet_dec (
 
   dec_channel u_chan0 (
     .clk_dsp    (clk_dsp),
-    .rst_n      (dsp_rst_n),
+    .rst_n      (chan_rst_n[0]),
     .mod_data   (mod0_data),
     .dec_phase  (dec_phase),
     .chan_en    (chan_en[0]),
@@ -275,13 +335,20 @@ module linnet_dec (
     .sat_event  (sat_event[0]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
+    .bist_en    (test_en),
+    .bist_wen   (test_wen),
+    .bist_ren   (test_ren),
+    .bist_clear (test_clear),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_fail  (chan_fail[3:0]),
     .scan_in    (scan_in[1:0]),
     .scan_out   (scan_out[1:0])
   );
 
   dec_channel u_chan1 (
     .clk_dsp    (clk_dsp),
-    .rst_n      (dsp_rst_n),
+    .rst_n      (chan_rst_n[1]),
     .mod_data   (mod1_data),
     .dec_phase  (dec_phase),
     .chan_en    (chan_en[1]),
@@ -299,13 +366,20 @@ module linnet_dec (
     .sat_event  (sat_event[1]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
+    .bist_en    (test_en),
+    .bist_wen   (test_wen),
+    .bist_ren   (test_ren),
+    .bist_clear (test_clear),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_fail  (chan_fail[7:4]),
     .scan_in    (scan_in[3:2]),
     .scan_out   (scan_out[3:2])
   );
 
   dec_channel u_chan2 (
     .clk_dsp    (clk_dsp),
-    .rst_n      (dsp_rst_n),
+    .rst_n      (chan_rst_n[2]),
     .mod_data   (mod2_data),
     .dec_phase  (dec_phase),
     .chan_en    (chan_en[2]),
@@ -323,13 +397,20 @@ module linnet_dec (
     .sat_event  (sat_event[2]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
+    .bist_en    (test_en),
+    .bist_wen   (test_wen),
+    .bist_ren   (test_ren),
+    .bist_clear (test_clear),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_fail  (chan_fail[11:8]),
     .scan_in    (scan_in[5:4]),
     .scan_out   (scan_out[5:4])
   );
 
   dec_channel u_chan3 (
     .clk_dsp    (clk_dsp),
-    .rst_n      (dsp_rst_n),
+    .rst_n      (chan_rst_n[3]),
     .mod_data   (mod3_data),
     .dec_phase  (dec_phase),
     .chan_en    (chan_en[3]),
@@ -347,6 +428,13 @@ module linnet_dec (
     .sat_event  (sat_event[3]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
+    .bist_en    (test_en),
+    .bist_wen   (test_wen),
+    .bist_ren   (test_ren),
+    .bist_clear (test_clear),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_fail  (chan_fail[15:12]),
     .scan_in    (scan_in[7:6]),
     .scan_out   (scan_out[7:6])
   );
@@ -356,7 +444,6 @@ module linnet_dec (
   // ----------------------------------------------------------------
   logic             fifo_empty;
   logic             fifo_rd;
-  logic [3:0]       fifo_wr_addr;
   logic [3:0]       fifo_rd_addr;
   logic [3:0][15:0] fifo_data;
 
@@ -365,7 +452,6 @@ module linnet_dec (
     .dsp_xclr_n (dsp_xclr_n),
     .wr_en      (fifo_wr),
     .wr_full    (fifo_full),
-    .wr_addr    (fifo_wr_addr),
     .clk_fab    (clk_fab),
     .fab_xrst_n (fab_xrst_n),
     .rd_en      (fifo_rd),
@@ -375,12 +461,12 @@ module linnet_dec (
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_fifo
     smp_fifo u_fifo (
-      .clk_dsp (clk_dsp),
-      .wr_en   (fifo_wr),
-      .wr_addr (fifo_wr_addr),
-      .wr_data (fifo_wdata[channel]),
-      .rd_addr (fifo_rd_addr),
-      .rd_data (fifo_data[channel])
+      .clk_dsp    (clk_dsp),
+      .dsp_xclr_n (dsp_xclr_n),
+      .wr_en      (fifo_wr),
+      .wr_data    (fifo_wdata[channel]),
+      .rd_addr    (fifo_rd_addr),
+      .rd_data    (fifo_data[channel])
     );
   end
 

@@ -7,7 +7,8 @@ module rst_ctrl (
   input  logic rst_dsp_n,
   input  logic rst_fab_n,
   input  logic scan_mode,
-  output logic dsp_rst_n,
+  output logic       dsp_rst_n,
+  output logic [3:0] chan_rst_n,
   output logic fab_rst_n,
   output logic dsp_xrst_n,
   output logic dsp_xclr_n,
@@ -17,11 +18,14 @@ module rst_ctrl (
   // ----------------------------------------------------------------
   // Own domain
   // ----------------------------------------------------------------
-  rst_sync u_dsp_rst_sync (
+  // Copies 1 to 4 reset the channel partitions
+  rst_sync #(
+    .COPIES (5)
+  ) u_dsp_rst_sync (
     .clk       (clk_dsp),
     .rst_in_n  (rst_dsp_n),
     .scan_mode (scan_mode),
-    .rst_out_n (dsp_rst_n)
+    .rst_out_n ({chan_rst_n, dsp_rst_n})
   );
 
   rst_sync u_fab_rst_sync (
@@ -48,7 +52,10 @@ module rst_ctrl (
     dsp_xrst_q <= dsp_rst_n & fab_rst_dsp_n;
   end
 
-  assign dsp_xrst_n = scan_mode ? dsp_rst_n : dsp_xrst_q;
+  // With the synchronizers bypassed in scan mode, each crossing reset takes
+  // both reset ports directly, so neither side accepts a transfer while the
+  // other is held in reset
+  assign dsp_xrst_n = scan_mode ? dsp_rst_n & fab_rst_n : dsp_xrst_q;
 
   // ----------------------------------------------------------------
   // Crossing state, clk_fab side
@@ -67,7 +74,7 @@ module rst_ctrl (
     fab_xrst_q <= fab_rst_n & dsp_xrst_fab_n;
   end
 
-  assign fab_xrst_n = scan_mode ? fab_rst_n : fab_xrst_q;
+  assign fab_xrst_n = scan_mode ? fab_rst_n & dsp_rst_n : fab_xrst_q;
 
   // ----------------------------------------------------------------
   // Late clear of the clk_dsp crossing outputs

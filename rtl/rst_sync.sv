@@ -1,20 +1,35 @@
 // ----------------------------------------------------------------
 // rst_sync.sv  Reset synchronizer with scan bypass
 // ----------------------------------------------------------------
-module rst_sync (
-  input  logic clk,
-  input  logic rst_in_n,
-  input  logic scan_mode,
-  output logic rst_out_n
+module rst_sync #(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_in_n,
+  input  logic              scan_mode,
+  output logic [COPIES-1:0] rst_out_n
 );
 
   // No reset pins, so the output asserts and releases at clock edges
-  logic [1:0] stage_q;
+  logic stage_q;
 
   always_ff @(posedge clk) begin
-    stage_q <= {stage_q[0], rst_in_n};
+    stage_q <= rst_in_n;
   end
 
-  assign rst_out_n = scan_mode ? rst_in_n : stage_q[1];
+  // Output stage, one register for each copy. Each copy is placed beside
+  // its load (a partition's rst_n pin), so the long route sits ahead of a
+  // register and no reset net crosses the top; keep stops synthesis from
+  // merging them.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    logic out_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      out_q <= stage_q;
+    end
+
+    assign rst_out_n[copy] = scan_mode ? rst_in_n : out_q;
+  end
 
 endmodule

@@ -7,7 +7,6 @@ module smp_fifo_ctrl (
   input  logic       dsp_xclr_n,
   input  logic       wr_en,
   output logic       wr_full,
-  output logic [3:0] wr_addr,
 
   // Read side
   input  logic       clk_fab,
@@ -51,7 +50,6 @@ module smp_fifo_ctrl (
   );
 
   assign wr_full = wr_gray_q == {~rd_gray_dsp[4:3], rd_gray_dsp[2:0]};
-  assign wr_addr = wr_bin_q[3:0];
 
   // ----------------------------------------------------------------
   // Read pointer

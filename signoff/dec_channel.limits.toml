@@ -25,3 +25,7 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"            # outline at 52% utilization of the rows, with the memory test access logic
+max = 1135000

@@ -65,3 +65,7 @@ min = 1998
 figure = "bench_latency_cycles"           # FIGURE latency_cycles: modulator port register to FIFO write
 min = 11
 max = 11
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 outline set by four partitions, three 25 um channels and 40 um margins
+max = 6611000

@@ -12,6 +12,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 export SCAN_CHAINS            = scan_in[0] scan_out[0] clk_dsp scan_in[1] scan_out[1] clk_dsp
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/dec_channel/post_global_place.tcl
 
+# Nets across the M1 and M2 span get a repeater at a side column. Setup
+# repair on placement estimates removed some of them as buffers that
+# cost delay, so it removes no buffers here.
+export SPAN_REPEATERS         = $(FLOW_DIR)/dec_channel/span_repeaters.tcl
+export SKIP_BUFFER_REMOVAL    = 1
+
 # ----------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------

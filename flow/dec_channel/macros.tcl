@@ -57,7 +57,9 @@ foreach {branch y orient} [list \
 
 # Side columns along M1 and M2
 # Every net between the two bands climbs here, so the columns beside the
-# back-to-back pair hold no cells and keep Metal2 for routing.
+# back-to-back pair hold no cells and keep Metal2 and Metal4 for routing.
+# Rows there would bring the grid's Metal1 to TopMetal1 via stacks into
+# the columns, and global routing then overflowed across the span.
 lassign $::env(ROW_HALO) halo_x halo_y
 set span_low  [expr {[[$table(1) getBBox] yMin] - round($halo_y * $dbu)}]
 set span_high [expr {[[$table(2) getBBox] yMax] + round($halo_y * $dbu)}]

@@ -8,8 +8,12 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
+# The growth over the netlist is measured. After the clock tree the cells
+# came to 1.173 times the netlist as placed, hold cells included, and run
+# 10 grew by another 0.5% from there to the routed layout. With the
+# planned hold cells counted on top, 1.15 puts the routed layout at 52%.
 set utilization  0.52
-set growth       1.2
+set growth       1.15
 set hold_cells   556
 set hold_master  sg13g2_dlygate4sd3_1
 set column       $::env(SIDE_COLUMN)
@@ -18,6 +22,27 @@ set back_gap     2.0
 set die_margin_x 2.4
 set die_margin_y 3.78
 set l1_minimum   90.0
+
+# The specification's die area goal, from the sign-off limits
+set limits [file join $::env(REPO) signoff $::env(DESIGN_NAME).limits.toml]
+set channel [open $limits]
+set die_goal ""
+set in_goal 0
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*\[} $line]} {
+        set in_goal 0
+    }
+    if {[regexp {^\s*figure\s*=\s*"die_area_um2"} $line]} {
+        set in_goal 1
+    }
+    if {$in_goal && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} {
+        set die_goal $value
+    }
+}
+close $channel
+if {$die_goal eq ""} {
+    utl::error FLW 951 "No die_area_um2 goal in $limits"
+}
 
 proc master_area {name} {
     set master [[ord::get_db] findMaster $name]
@@ -101,10 +126,22 @@ while 1 {
     set row_area [expr {$rows * $row_height * $core_width -
                         ($cut_m0 + $cut_m3) * $row_height * ($macro_width + 2 * $halo) -
                         $cut_m12 * $row_height * $core_width}]
+    set die_area [expr {($core_width + 2 * $die_margin_x) * ($core_height + 2 * $die_margin_y)}]
     if {$row_area >= $row_target} {
         break
     }
+    # The die never grows past the specification's goal. The rows then run
+    # fuller than 52%, which the floorplan check reports on the layout.
+    set next_area [expr {($core_width + 2 * $die_margin_x) * ($core_height + $row_height + 2 * $die_margin_y)}]
+    if {$next_area > $die_goal} {
+        utl::warn FLW 952 [format "Rows of %.0f um2 need a die over the goal of %.0f um2; held at %.0f um2" \
+            $row_target $die_goal $die_area]
+        break
+    }
     incr rows
+}
+if {$die_area > $die_goal} {
+    utl::error FLW 953 [format "Smallest outline %.0f um2 exceeds the die area goal of %.0f um2" $die_area $die_goal]
 }
 set die_width  [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
@@ -117,11 +154,12 @@ set lines [list \
     [format "  less ABC buffers         %6d  %10.0f um2" $buffers $buffer_area] \
     [format "  plus scan flops          %6d  %10.0f um2" $flops $scan_area] \
     [format "Netlist as placed                  %10.0f um2" $netlist_area] \
-    [format "x %.2f plus %d hold cells          %10.0f um2" $growth $hold_cells $placed_area] \
+    [format "x %.3f plus %d hold cells         %10.0f um2" $growth $hold_cells $placed_area] \
     [format "Rows needed at %.0f%%               %10.0f um2" [expr {100 * $utilization}] $row_target] \
     [format "Core %.2f x %.2f um, rows %.0f um2, band L1 %.0f um (%.0f%% of flops)" \
         $core_width $core_height $row_area $band_l1 [expr {100 * $l1_share}]] \
-    [format "Die  %.2f x %.2f um" $die_width $die_height]]
+    [format "Die  %.2f x %.2f um, %.0f um2 (goal at most %.0f um2)" $die_width $die_height $die_area $die_goal] \
+    [format "Rows expected at %.1f%%" [expr {100.0 * $placed_area / $row_area}]]]
 puts [join $lines "\n"]
 
 set channel [open $::env(OUTLINE) w]

@@ -12,7 +12,7 @@ set core  [$block getCoreArea]
 # above a side column.
 set groups {
     south west {clk_dsp mod_data*}
-    south east {scan_en scan_mode scan_in* scan_out*}
+    south east {scan_en scan_mode scan_in* scan_out* bist_en bist_wen bist_ren bist_clear bist_addr* bist_data* bist_fail*}
     north west {rst_n dec_phase chan_en chan_mute tbl_wr tbl_rd tbl_branch* tbl_field* tbl_addr* tbl_wdata*}
     north east {smp_data* smp_valid sat_event tbl_rdata* tbl_rvalid}
 }

@@ -57,13 +57,32 @@ foreach index {0 1 2 3} {
 
 # Clock, reset and test controls in the channel between u_chan1 and u_chan2
 # The top's own logic and all four partitions are reached from there.
-set centre [expr {$partition_x0 + 2 * $partition_pitch - $::env(CHANNEL_GAP) / 2.0}]
-set x [expr {$centre - 4 * 2.4}]
-foreach name {scan_in[8] scan_out[8] scan_en rst_dsp_n clk_dsp scan_mode scan_in[9] scan_out[9]} {
-    place_top_pin $name $x south
-    lappend placed $name
-    set x [expr {$x + 2.4}]
+proc place_pin_row {names centre} {
+    set x [expr {$centre - ([llength $names] - 1) / 2.0 * 2.4}]
+    foreach name $names {
+        place_top_pin $name $x south
+        set x [expr {$x + 2.4}]
+    }
 }
+
+set controls {scan_in[8] scan_out[8] scan_en rst_dsp_n clk_dsp scan_mode scan_in[9] scan_out[9]}
+set centre [expr {$partition_x0 + 2 * $partition_pitch - $::env(CHANNEL_GAP) / 2.0}]
+place_pin_row $controls $centre
+lappend placed {*}$controls
+
+# Memory test port in the channel between u_chan2 and u_chan3, so that its
+# registers stay clear of the clk_dsp root and its delay buffers
+set memory_test {}
+foreach pattern {bist_en bist_wen bist_ren bist_clear bist_addr* bist_data* bist_fail*} {
+    lappend memory_test {*}[lsort -dictionary [lmap bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name]} continue
+        set name
+    }]]
+}
+set centre [expr {$partition_x0 + 3 * $partition_pitch - $::env(CHANNEL_GAP) / 2.0}]
+place_pin_row $memory_test $centre
+lappend placed {*}$memory_test
 
 # Fabric streams in the west three quarters of the north edge
 set north {}

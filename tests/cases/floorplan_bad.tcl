@@ -2,6 +2,9 @@
 # floorplan_bad.tcl  Placed partition that breaks the floorplan
 # ----------------------------------------------------------------
 # Usage: IN=placed.odb OUT=bad.odb openroad -exit floorplan_bad.tcl
+# Level: dec_channel
+# Expect: pin smp_valid on the south edge, planned north
+# Expect: M1 is MX, planned R0
 # M1 is turned to MX and smp_valid moves to the south edge, so the
 # floorplan check must report both.
 
