@@ -8,6 +8,8 @@
     "rtl/dec_input_capture.sv",
     "rtl/dec_table_port.sv",
     "rtl/dec_read_register.sv",
+    "rtl/dec_bist_port.sv",
+    "rtl/dec_bist_band.sv",
     "rtl/dec_group_sum.sv",
     "rtl/dec_chain.sv",
     "rtl/dec_hb_tap.sv",
@@ -21,6 +23,7 @@
     "rtl/cfg_regs.sv",
     "rtl/cfg_parser.sv",
     "rtl/cfg_cdc.sv",
+    "rtl/bist_ctrl.sv",
     "rtl/dsp_ctrl.sv",
     "rtl/smp_fifo_ctrl.sv",
     "rtl/smp_fifo.sv",

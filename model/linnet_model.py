@@ -29,10 +29,18 @@ RD_LIVE   = 1 << 2
 LOAD_NONE = 1 << 3
 WR_LOST   = 1 << 4
 RD_ABORT  = 1 << 5
+TEST_REFUSED = 1 << 6
+TABLES_LOST  = 1 << 7
 
 # clk_dsp status, held as bits 15:8
 OVERFLOW = 1 << 0
 SAT_BASE = 4
+
+# Memory test pipeline, in clk_dsp edges after the top samples its pins
+BIST_ACCESS  = 4
+BIST_FLAG    = 6
+BIST_HISTORY = 8
+TEST_HOLD    = 4
 
 
 class ModelError(Exception):
@@ -191,6 +199,24 @@ def ready_pattern(spec, count):
     raise ModelError(f"unknown out_ready kind {spec['kind']}")
 
 
+def bist_pins(steps, count):
+    """Memory test pins sampled at clk_dsp edges 0..count-1, from (edge, en, wen, ren,
+    clear, addr, data) steps that hold from their edge on."""
+    pins = [(0, 0, 0, 0, 0, 0)] * count
+    steps = sorted((list(step) for step in steps), key=lambda step: step[0])
+    for number, step in enumerate(steps):
+        last = steps[number + 1][0] if number + 1 < len(steps) else count
+        value = tuple(int(item) for item in step[1:7])
+        for edge in range(max(step[0], 0), min(last, count)):
+            pins[edge] = value
+    return pins
+
+
+def background(data):
+    nibble = data & 0xF
+    return nibble * 0x1111
+
+
 def edge_times(first, period, end):
     return list(range(first, end, period))
 
@@ -220,7 +246,7 @@ SYNC_DONE    = 2
 
 class Command:
     __slots__ = ("kind", "header", "value", "channels", "channel", "branch", "field", "address",
-                 "fields", "lost", "sent", "start", "acknowledged", "done", "outcome")
+                 "fields", "lost", "sent", "start", "acknowledged", "done", "outcome", "refused")
 
     def __init__(self, kind, header=0, value=0, channels=0, channel=0, branch=0, field=0,
                  address=0, fields=(0, 0, 0, 0)):
@@ -236,6 +262,7 @@ class Command:
         self.lost = []
         self.sent = self.start = self.acknowledged = self.done = None
         self.outcome = None
+        self.refused = False
 
     def record(self):
         return [self.kind, self.header, self.sent, self.start, self.acknowledged, self.done,
@@ -272,6 +299,9 @@ class Channel:
         # last edge at which the datapath clock did not run or rst_n was low
         self.last_stale = -1
         self.last_access = -1 << 30
+
+        # memory test fail flags, one per branch
+        self.flags = 0
 
         # precomputed samples of the current live run
         self.chunk_first = None
@@ -310,6 +340,7 @@ class LinnetModel:
                                        len(self.fab_times))
         self.inbound = [(int(edge), int(word) & 0xFFFFFFFF)
                         for edge, word in scenario.get("inbound", [])]
+        self.bist = bist_pins(scenario.get("bist", []), len(self.dsp_times))
 
         # reset synchronizers, all flops start in reset
         self.rd1 = self.rd2 = self.fsd1 = self.fsd2 = self.dxr = 0
@@ -340,6 +371,17 @@ class LinnetModel:
         self.fifo = [None] * FIFO_DEPTH
 
         self.channels = [Channel(c) for c in range(CHANNELS)]
+
+        # memory test: pin samples by edge (None while held in reset), fail pins,
+        # the top's test mode register and its clk_fab synchronizer
+        self.bist_samples = {}
+        self.bist_fail = 0
+        self.test_mode = 0
+        self.fts1 = self.fts2 = self.fab_seen = 0
+        self.bist_pending = {}
+        self.fail_values = []
+        self.test_edges = []
+        self.bist_accesses = []
 
         # clk_fab side of the handshake
         self.req_toggle = 0
@@ -409,6 +451,9 @@ class LinnetModel:
             "y_edges": self.y_edges,
             "unreported_losses": self.unreported_losses,
             "commands": [command.record() for command in self.commands],
+            "fail_values": self.fail_values,
+            "test_edges": self.test_edges,
+            "bist_accesses": self.bist_accesses,
             "status": self.fab_status | (self.dsp_status << 8),
             "hb_taps": self.hb_taps,
             "settle_count": self.settle,
@@ -430,7 +475,9 @@ class LinnetModel:
         return self.rd2
 
     def dsp_x_out(self, time):
-        return self.dsp_rst_out(time) if inside(self.scan_mode, time) else self.dxr
+        if inside(self.scan_mode, time):
+            return 0 if pin_low(self.rst_dsp, time) or pin_low(self.rst_fab, time) else 1
+        return self.dxr
 
     def fab_rst_out(self, time):
         if inside(self.scan_mode, time):
@@ -438,7 +485,9 @@ class LinnetModel:
         return self.rf2
 
     def fab_x_out(self, time):
-        return self.fab_rst_out(time) if inside(self.scan_mode, time) else self.fxr
+        if inside(self.scan_mode, time):
+            return 0 if pin_low(self.rst_dsp, time) or pin_low(self.rst_fab, time) else 1
+        return self.fxr
 
     # ------------------------------------------------------------
     # clk_dsp edge
@@ -477,7 +526,13 @@ class LinnetModel:
         else:
             self.rq_seen = 0
 
-        # table command sequencer, reset synchronously
+        # memory test pipeline
+        self.bist_edge(edge, pre_rst)
+        testing = self.in_test_mode(edge - 1)
+
+        # table command sequencer, reset synchronously. A table command is refused at
+        # its start in test mode, with no access, or refused in progress when bist_en
+        # is sampled high before its acknowledge, with its accesses as they fall.
         port_before = self.table_port
         acknowledge = None
         if pre_x and pre_rst:
@@ -487,6 +542,14 @@ class LinnetModel:
                     raise ModelError(f"clk_dsp edge {edge}: table command while one is running")
                 sequence = [start, 0]
             port = None
+            if sequence is not None and sequence[1] == 0 and testing:
+                sequence[0].refused = True
+                acknowledge = (sequence[0], 0, None)
+                sequence = None
+            if sequence is not None and self.bist_en_at(edge):
+                last = 4 if sequence[0].kind == CMD_TABLE_WRITE else 5
+                if sequence[1] < last:
+                    sequence[0].refused = True
             if sequence is not None:
                 command, step = sequence
                 if command.kind == CMD_TABLE_WRITE:
@@ -503,7 +566,8 @@ class LinnetModel:
                         port = ("read", 1 << command.channel, command.branch, command.field,
                                 command.address, 0, command)
                     if step == 5:
-                        acknowledge = (command, 0, self.channels[command.channel].rdata)
+                        acknowledge = (command, 0, None if command.refused
+                                       else self.channels[command.channel].rdata)
                         sequence = None
                     else:
                         sequence = [command, step + 1]
@@ -514,7 +578,7 @@ class LinnetModel:
         # dsp_ctrl
         enable_before = self.enable
         if x_live:
-            self.dsp_ctrl_edge(edge, start, pre_rst)
+            self.dsp_ctrl_edge(edge, start, pre_rst, testing)
             if start is not None and start.kind in (CMD_CTRL, CMD_SYNC, CMD_STATUS_CLEAR):
                 acknowledge = (start, 0, None)
             if start is not None and start.kind == CMD_STATUS_READ:
@@ -542,7 +606,91 @@ class LinnetModel:
         for channel in self.channels:
             self.partition_edge(channel, edge, port_before, enable_before, pre_rst, post_rst)
 
-    def dsp_ctrl_edge(self, edge, start, partitions_running):
+    # ------------------------------------------------------------
+    # Memory test access
+    # ------------------------------------------------------------
+    def bist_en_at(self, edge):
+        sample = self.bist_samples.get(edge)
+        return sample is not None and sample[0] == 1
+
+    def functional_allowed(self, edge):
+        """A_MEN may be high at macro edge e only when bist_en was sampled low at the
+        three edges that would carry a test access to edge e - 1, e and e + 1."""
+        return not any(self.bist_en_at(edge - k) for k in (3, 4, 5))
+
+    def bist_edge(self, edge, pre_rst):
+        pins = self.bist[edge]
+        self.bist_samples[edge] = pins if pre_rst else None
+        self.bist_samples.pop(edge - BIST_HISTORY - 4, None)
+
+        # fail pins from the flags as held before this edge
+        before = 0
+        for channel in self.channels:
+            before |= channel.flags << (4 * channel.index)
+        self.bist_fail = before if pre_rst else 0
+
+        # test access at the macros, of the command sampled at s = edge - 4
+        first = edge - BIST_ACCESS
+        command = self.bist_samples.get(first)
+        carried = (command is not None and (command[1] or command[2])
+                   and all(self.bist_en_at(first + k) for k in (-1, 0, 1))
+                   and all(self.bist_samples.get(first + k) is not None for k in range(0, 4)))
+        if carried and command[1] and command[2]:
+            raise ModelError(f"clk_dsp edge {first}: bist_wen and bist_ren both high")
+        mismatch = [0] * CHANNELS
+        if carried and pre_rst:
+            _, write, read, _, address, data = command
+            word = background(data)
+            self.bist_accesses.append((edge, "write" if write else "read", address, data))
+            for channel in self.channels:
+                if write:
+                    channel.fields[:, address, :] = signed16(word)
+                    channel.written[:, address, :] = True
+                    channel.version += 1
+                    continue
+                for branch in range(4):
+                    if not channel.written[branch, address].all():
+                        raise ModelError(f"clk_dsp edge {first}: memory test read of word "
+                                         f"{address} of channel {channel.index} branch {branch}, "
+                                         "which holds a field never written")
+                    stored = channel.fields[branch, address] & 0xFFFF
+                    if any(int(value) != word for value in stored):
+                        mismatch[channel.index] |= 1 << branch
+            self.bist_pending[edge - BIST_ACCESS + BIST_FLAG] = mismatch
+
+        # fail flags, a read sampled with or after a clear is flagged after it
+        flagged = self.bist_pending.pop(edge, [0] * CHANNELS)
+        cleared = self.bist_samples.get(edge - BIST_FLAG)
+        clear = cleared is not None and cleared[3] == 1
+        for channel in self.channels:
+            if not pre_rst:
+                channel.flags = 0
+                continue
+            if clear:
+                channel.flags = 0
+            channel.flags |= flagged[channel.index]
+
+        # datapath reads that the macros do not serve
+        if not self.functional_allowed(edge):
+            for channel in self.channels:
+                channel.last_access = edge
+
+        # top test mode register: any of the four pin samples before this edge high
+        was = self.test_mode
+        recent = any(self.bist_en_at(edge - k) for k in range(1, TEST_HOLD + 1))
+        self.test_mode = int(pre_rst and recent)
+        if self.test_mode and not was:
+            self.test_edges.append(("enter", edge))
+        elif was and not self.test_mode:
+            self.test_edges.append(("leave", edge))
+        self.fail_values.append(self.bist_fail)
+
+    def in_test_mode(self, edge):
+        """The clk_dsp side is in test mode after edge e when bist_en was sampled high at
+        one of the edges e-4 to e."""
+        return any(self.bist_en_at(edge - k) for k in range(0, TEST_HOLD + 1))
+
+    def dsp_ctrl_edge(self, edge, start, partitions_running, muting=False):
         self.status_before = self.dsp_status
 
         events = 0
@@ -582,13 +730,15 @@ class LinnetModel:
         clear = 0
         if start is not None and start.kind in (CMD_CTRL, CMD_SYNC):
             enable = start.value & 0xF
-            mute = (start.value >> 8) & 0xF
+            mute = ((start.value >> 8) & 0xF) | (0xF if muting else 0)
             was_on = self.enable & ~self.mute & 0xF
             now_on = enable & ~mute & 0xF
             for c in range(CHANNELS):
                 if (now_on >> c) & 1 and not (was_on >> c) & 1:
                     self.settle_count[c] = self.settle
             self.enable, self.mute = enable, mute
+        if muting:
+            self.mute = 0xF
         if start is not None and start.kind == CMD_STATUS_CLEAR:
             clear = start.value & 0xFF
         self.dsp_status = (self.dsp_status & ~clear) | events
@@ -598,9 +748,14 @@ class LinnetModel:
         if not ((enable_before >> c) & 1 and pre_rst and post_rst):
             channel.last_stale = edge
 
-        # macro access from the port register
+        # macro access from the port register; the partition drops it next to a change
+        # of A_BIST_EN
         macro_out = None
         access = channel.port
+        if access is not None and not self.functional_allowed(edge):
+            if access[0] == "write":
+                access[5].lost.append((c, access[1], access[3], access[2]))
+            access = None
         if access is not None:
             kind, branch, field, address, data, command = access
             channel.last_access = edge
@@ -757,8 +912,9 @@ class LinnetModel:
 
         # cfg_parser and cfg_regs; the parser only loads an empty slot
         send = None
+        testing = self.fts2
         if pre_frst:
-            send, loaded = self.parser_edge(edge, word, completion, pre_fx)
+            send, loaded = self.parser_edge(edge, word, completion, pre_fx, testing)
             if send is not None:
                 self.commands.append(send)
             if loaded is not None:
@@ -767,13 +923,18 @@ class LinnetModel:
                 self.slot = loaded
             elif took_reply:
                 self.slot = None
+        if pre_frst and post_frst:
+            self.fts1, self.fts2 = self.test_mode, self.fts1
+            self.fab_seen = testing
         if not post_frst:
+            self.fab_seen = 0
             self.parse_state = ("header",)
             self.waiting = None
             self.slot = None
             self.ctrl = CTRL_RESET
             self.fab_status = 0
             self.beat_valid = False
+            self.fts1 = self.fts2 = 0
 
         # clk_fab side of the handshake and FIFO read side
         if fx_live:
@@ -808,7 +969,7 @@ class LinnetModel:
             self.sync_state = SYNC_PENDING
             self.ws1 = self.ws2 = self.rptr = 0
 
-    def parser_edge(self, edge, word, completion, pre_fx):
+    def parser_edge(self, edge, word, completion, pre_fx, testing=0):
         send = None
         slot = None
         events = 0
@@ -819,8 +980,12 @@ class LinnetModel:
         # completion seen at G
         if completion is not None and completion is waiting:
             if completion.kind == CMD_STATUS_READ:
-                data = (self.fab_status & 0x3F) | ((self.ack_status & 0xFF) << 8)
+                data = (self.fab_status & 0xFF) | ((self.ack_status & 0xFF) << 8)
                 slot = (REPLY_REGISTER, completion.header, data)
+            elif completion.refused:
+                events |= TEST_REFUSED
+                if completion.kind == CMD_TABLE_READ:
+                    slot = (REPLY_ERROR, completion.header, 0)
             elif completion.kind == CMD_TABLE_READ:
                 if self.ack_rdata is None:
                     raise ModelError(f"clk_fab edge {edge}: table readback of a field "
@@ -882,10 +1047,10 @@ class LinnetModel:
             elif state[0] == "write_data":
                 address = state[1] & 0xFF
                 if address == 0x04:
-                    self.ctrl = word & 0x0F0F
+                    self.ctrl = (word & 0x0F0F) | (0xF00 if testing else 0)
                     send = Command(CMD_CTRL, header=state[1], value=self.ctrl)
                 elif address == 0x08:
-                    clear = word & 0x3F
+                    clear = word & 0xFF
                     send = Command(CMD_STATUS_CLEAR, header=state[1], value=(word >> 8) & 0xFF)
                 else:
                     events |= BAD_ADDR
@@ -906,6 +1071,11 @@ class LinnetModel:
             elif state[0] == "drop":
                 remaining = state[1] - 1
                 self.parse_state = ("drop", remaining) if remaining else ("header",)
+
+        # test mode first seen by clk_fab
+        if testing and not self.fab_seen:
+            self.ctrl |= 0xF00
+            events |= TABLES_LOST
 
         if send is not None:
             waiting = send

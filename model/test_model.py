@@ -329,14 +329,16 @@ def test_dsp_reset_in_scan_mode(scan):
            if PULSE[0] < edge_time(DSP_FIRST, DSP_PERIOD, edge) <= PULSE[1]]
 
     if scan:
-        # dsp_xrst_n follows the pin between edges, and the clk_fab side runs on
+        # Both crossing resets follow both pins between edges, so both sides are held
         release = dsp_edge_before(PULSE[1])
+        fab_release = (PULSE[1] - FAB_FIRST) // FAB_PERIOD
         assert result["x_edges"][1] == release
         assert gap == []
         assert min(edge for edge in result["write_edges"] if edge > release) == release + 2
-        assert len(result["y_edges"]) == 1
-        assert kinds == ["sync", "ctrl"]
-        assert (model.enable, model.settle_count) == (0, [0] * 4)
+        assert result["y_edges"][1] == fab_release
+        assert kinds == ["sync", "ctrl", "sync"]
+        assert result["commands"][2][2] == fab_release + 1
+        assert (model.enable, model.mute) == (0xF, 0xF)
     else:
         assert result["x_edges"][1] == third_edge_after(DSP_FIRST, DSP_PERIOD, PULSE[1])
         assert len(result["y_edges"]) == 2
@@ -347,11 +349,75 @@ def test_dsp_reset_in_scan_mode(scan):
 def test_fab_reset_in_scan_mode():
     model, result = pulse_scenario("rst_fab", True)
 
-    # The clk_dsp side runs through the pulse, and CTRL sync sends the reset CTRL
-    assert len(result["x_edges"]) == 1
-    assert all(b - a == 2 for a, b in zip(result["write_edges"], result["write_edges"][1:]))
+    # The clk_dsp side is held through the pulse too, and CTRL sync sends the reset CTRL
     fab_release = (PULSE[1] - FAB_FIRST) // FAB_PERIOD
+    assert result["x_edges"][1] == dsp_edge_before(PULSE[1])
     assert result["y_edges"][1] == fab_release
     assert [command[0] for command in result["commands"]] == ["sync", "ctrl", "sync"]
     assert result["commands"][2][2] == fab_release + 1
     assert (model.enable, model.mute) == (0, 0xF)
+
+
+# ----------------------------------------------------------------
+# Memory test access
+# ----------------------------------------------------------------
+def session(start, commands):
+    """bist_en from edge start, commands from start + 1, low two edges after the last."""
+    steps = [[start, 1, 0, 0, 0, 0, 0]]
+    edge = start + 1
+    for write, read, clear, address, data in commands:
+        steps.append([edge, 1, write, read, clear, address, data])
+        edge += 1
+    steps += [[edge, 1, 0, 0, 0, 0, 0], [edge + 1, 0, 0, 0, 0, 0, 0]]
+    return steps, edge + 1
+
+
+def test_bist_flag_timing_and_clear():
+    start = 40
+    commands = [(1, 0, 0, 7, 0xA), (0, 1, 0, 7, 0xA), (0, 1, 0, 7, 0x5)]
+    commands += [(0, 0, 0, 0, 0)] * 12 + [(0, 0, 1, 0, 0)] + [(0, 0, 0, 0, 0)] * 10
+    steps, _ = session(start, commands)
+    run = scenario(200)
+    run["bist"] = steps
+    values = lm.simulate(run)["fail_values"]
+
+    # The failing read is sampled at start + 3, the clear at start + 16
+    assert all(value == 0 for value in values[:start + 3 + 7])
+    assert values[start + 3 + 7] == 0xFFFF
+    assert values[start + 16 + 6] == 0xFFFF
+    assert values[start + 16 + 7] == 0
+
+
+def test_bist_guard_drops_edge_commands():
+    start = 40
+    steps, low = session(start, [(1, 0, 0, 9, 0x3), (0, 1, 0, 9, 0x3)])
+    steps[0] = [start, 1, 1, 0, 0, 9, 0xC]
+    steps[-2] = [low - 1, 1, 0, 1, 0, 9, 0x0]
+    run = scenario(200)
+    run["bist"] = steps
+    result = lm.simulate(run)
+    assert [access[1] for access in result["bist_accesses"]] == ["write", "read"]
+    assert [access[0] for access in result["bist_accesses"]] == [start + 5, start + 6]
+    assert max(result["fail_values"]) == 0
+
+
+def test_test_mode_mutes_channels():
+    fill, _ = session(40, [(1, 0, 0, address, 0x5) for address in range(256)])
+    inbound = packet_words(packets.reg_write(packets.ADDR_CTRL, 0x000F), earliest=400)
+    inbound += packet_words(packets.reg_read(packets.ADDR_STATUS), earliest=1100)
+    inbound += packet_words(packets.reg_read(packets.ADDR_CTRL))
+    start = 1000
+    test, low = session(start, [(0, 0, 0, 0, 0)] * 20)
+    run = scenario(2000, inbound)
+    run["bist"] = fill + test
+    result = lm.simulate(run)
+
+    written = dict(zip(result["write_edges"], result["samples"]))
+    assert any(written[start])
+    assert all(samples == [0, 0, 0, 0] for edge, samples in written.items() if edge >= start + 2)
+    assert ("enter", start + 1) in result["test_edges"]
+    assert ("leave", low + 4) in result["test_edges"]
+
+    replies = [beat[2] for beat in result["beats"] if beat[1]]
+    assert replies[0] & 0xFF == lm.TABLES_LOST
+    assert replies[1] & 0xFFFF == 0x0F0F

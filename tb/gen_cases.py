@@ -13,8 +13,8 @@ sys.path.append(ROOT)
 
 import numpy as np  # noqa: E402
 
-from model.linnet_model import (first_stage, halfband, load_hb_coefficients,  # noqa: E402
-                                read_hb_taps, round_saturate, simulate)
+from model.linnet_model import (TEST_HOLD, first_stage, halfband,  # noqa: E402
+                                load_hb_coefficients, read_hb_taps, round_saturate, simulate)
 
 # ----------------------------------------------------------------
 # Clocks, resets and files
@@ -46,7 +46,7 @@ PARAMS = ["magic", "dsp_period_ps", "fab_period_ps", "dsp_first_ps", "fab_first_
           "alts", "latency_on", "latency_first", "latency_last", "write_parity", "rate_on",
           "rate_first", "rate_last", "settle_checks", "settle_word0", "settle_channel0",
           "settle_word1", "settle_channel1", "settle_word2", "settle_channel2", "settle_word3",
-          "settle_channel3", "end_magic"]
+          "settle_channel3", "bist_steps", "fail_steps", "end_magic"]
 
 
 class CaseError(Exception):
@@ -227,6 +227,7 @@ class Case:
         self.live_ctrl = LIVE_CTRL
         self.access_checks = []
         self.summary = []
+        self.bist = []
 
     # Inbound words
     def send(self, packet, at=None, exact=False):
@@ -308,7 +309,7 @@ class Replay:
     """Follows CTRL, the parser and the table images through the accepted words, to
     find the fields a reset may leave old or new and the words each live channel needs."""
 
-    def __init__(self, case, accepts, beats):
+    def __init__(self, case, accepts, beats, bist_writes=()):
         self.case = case
         self.ctrl = 0xF00
         self.state = ("header",)
@@ -330,6 +331,8 @@ class Replay:
         for number, (edge, reply, data) in enumerate(beats):
             if reply:
                 events.append((t_fab(edge), 1, number))
+        for edge, address, data in bist_writes:
+            events.append((t_dsp(edge), 3, (address, data)))
         events.sort()
         self.beats = beats
         for time, what, value in events:
@@ -337,6 +340,8 @@ class Replay:
                 self.on_reset(value, time)
             elif what == 1:
                 self.on_reply(value)
+            elif what == 3:
+                self.on_test_write(*value)
             else:
                 self.on_word(case.inbound[value][1], time)
 
@@ -361,6 +366,12 @@ class Replay:
             self.state = ("header",)
         self.reads = []
         self.check_live(self.live_mask(), time)
+
+    def on_test_write(self, address, data):
+        word = {(data & 0xF) * 0x1111}
+        for channel in range(4):
+            for branch in range(4):
+                self.image[channel][branch][address] = [set(word) for _ in range(4)]
 
     def uncertain(self, time):
         return any(time - 100000 <= start <= time + 250000 for start in self.asserts)
@@ -479,6 +490,37 @@ def mod_steps(words):
     return steps
 
 
+def bist_steps(case):
+    """Memory test pins as steps, en, wen, ren, clear, addr and data packed in bits 16:0."""
+    steps = []
+    for edge, en, wen, ren, clear, address, data in sorted(case.bist, key=lambda step: step[0]):
+        pins = en << 16 | wen << 15 | ren << 14 | clear << 13 | address << 4 | data
+        if steps and steps[-1][0] == edge:
+            raise CaseError(f"{case.name}: two memory test steps at clk_dsp edge {edge}")
+        if not steps or steps[-1][1] != pins:
+            steps.append((edge, pins))
+    return steps
+
+
+def fail_steps(case, result, end_ps):
+    """bist_fail as held before each clk_dsp edge, with the bits judged there: none
+    until a clk_dsp reset has acted and for eight edges after its release."""
+    values = result["fail_values"]
+    quiet = []
+    for kind, start, stop in case.resets:
+        if kind == DSP:
+            quiet.append((dsp_after(start) + 1 if start > 0 else 0, dsp_after(stop) + 8))
+    for start, stop in case.scan:
+        quiet.append((dsp_after(start), dsp_after(stop) + 8))
+    steps = []
+    for edge in range(1, dsp_after(end_ps)):
+        judged = 0 if any(first <= edge <= last for first, last in quiet) else 0xFFFF
+        token = judged << 16 | (values[edge - 1] if judged else 0)
+        if not steps or steps[-1][1] != token:
+            steps.append((edge, token))
+    return steps
+
+
 def write_tokens(path, lines):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -499,6 +541,7 @@ def scenario_of(case, end_edge):
         "mod": dict(case.mod),
         "inbound": case.inbound,
         "out_ready": case.ready,
+        "bist": [list(step) for step in case.bist],
     }
     if case.codes:
         scenario["mod"]["codes"] = list(case.codes)
@@ -546,7 +589,9 @@ def build(case):
             seen = accepts[index] if index < len(accepts) else None
             raise CaseError(f"{case.name}: word {index} accepted at {seen}, planned at {edge}")
 
-    replay = Replay(case, accepts, beats)
+    bist_writes = [(edge, address, data) for edge, kind, address, data in result["bist_accesses"]
+                   if kind == "write"]
+    replay = Replay(case, accepts, beats, bist_writes)
 
     # An inbound word is presented at the first clk_fab edge after each trial reset
     for release in case.access_checks:
@@ -620,8 +665,6 @@ def build(case):
     for name in os.listdir(folder):
         if name.endswith(".hex"):
             os.remove(os.path.join(folder, name))
-    write_tokens(os.path.join(folder, "params.hex"),
-                 [f"{params[name]:x}  // {name}" for name in PARAMS])
     pulses = case.resets + [(SCAN, start, stop) for start, stop in case.scan]
     write_tokens(os.path.join(folder, "resets.hex"),
                  [f"{kind:x} {start:x} {stop:x}" for kind, start, stop in sorted(pulses,
@@ -641,6 +684,15 @@ def build(case):
     write_tokens(os.path.join(folder, "alts.hex"),
                  [f"{number:x} {data:x}" for number, data in sorted(replay.alts.items())])
 
+    pins = bist_steps(case)
+    fails = fail_steps(case, result, end_ps)
+    params.update(bist_steps=len(pins), fail_steps=len(fails))
+    write_tokens(os.path.join(folder, "bist.hex"), [f"{edge:x} {value:x}" for edge, value in pins])
+    write_tokens(os.path.join(folder, "fails.hex"),
+                 [f"{edge:x} {value:x}" for edge, value in fails])
+    write_tokens(os.path.join(folder, "params.hex"),
+                 [f"{params[name]:x}  // {name}" for name in PARAMS])
+
     if case.mod["kind"] == "list":
         write_tokens(os.path.join(folder, "mod.hex"),
                      [f"{edge:x} {w[3] << 36 | w[2] << 24 | w[1] << 12 | w[0]:x}"
@@ -655,6 +707,154 @@ def build(case):
           f"{replies} replies, {len(case.resets)} resets, {len(replay.alts)} old-or-new fields")
     for line in case.summary:
         print(f"    {line}")
+
+
+# ----------------------------------------------------------------
+# Memory test access
+# ----------------------------------------------------------------
+# Backgrounds by word address: solid, checkerboard, and their inverses
+BACKGROUNDS = [
+    lambda address: 0x0,
+    lambda address: 0xF,
+    lambda address: 0x5 if address % 2 == 0 else 0xA,
+    lambda address: 0xA if address % 2 == 0 else 0x5,
+]
+
+
+def march(backgrounds):
+    commands = []
+    for pattern in backgrounds:
+        commands += [("write", address, pattern(address)) for address in range(256)]
+        commands += [("read", address, pattern(address)) for address in range(256)]
+    return commands
+
+
+def idle(edges):
+    return [("idle", 0, 0)] * edges
+
+
+def test_session(case, start, commands):
+    """bist_en high from clk_dsp edge start, one command an edge from start + 1, and low
+    two edges after the last one, so that every command has its guard cycles. Returns
+    the edge at which bist_en is first sampled low."""
+    case.bist.append((start, 1, 0, 0, 0, 0, 0))
+    edge = start + 1
+    for kind, address, data in commands:
+        case.bist.append((edge, 1, int(kind == "write"), int(kind == "read"), int(kind == "clear"),
+                          address, data))
+        edge += 1
+    case.bist.append((edge, 1, 0, 0, 0, 0, 0))
+    case.bist.append((edge + 1, 0, 0, 0, 0, 0, 0))
+    return edge + 1
+
+
+def test_start(case, margin=2):
+    """First clk_dsp edge after the inbound traffic so far has settled."""
+    case.sync()
+    return dsp_after(t_fab(case.cursor)) + margin
+
+
+def after_test(case, low):
+    """Holds the inbound stream until the test mode window has closed on both sides."""
+    case.until(fab_after(t_dsp(low + TEST_HOLD + 2)) + 6)
+
+
+def fault_test(case, channel, branch, address, field, enable):
+    """A word changed through the fabric between the march's write and its read raises
+    the flag of its macro alone, and bist_clear clears it."""
+    pattern = BACKGROUNDS[-1]
+    case.send(reg_write(ADDR_CTRL, ctrl(enable, 1 << channel)))
+    fields = [pattern(address) * 0x1111] * 4
+    fields[field] ^= 0x0400
+    case.send(tbl_load(branch, address, [tuple(fields)]))
+    start = test_start(case)
+    commands = [("read", a, pattern(a)) for a in range(256)]
+    commands += idle(10) + [("clear", 0, 0)] + idle(10)
+    commands += [("read", address, pattern(address))] + idle(3) + [("clear", 0, 0)]
+    commands += [("read", a, pattern(a)) for a in range(256) if a != address]
+    commands += [("write", address, pattern(address))]
+    low = test_session(case, start, commands)
+    after_test(case, low)
+    case.send(reg_read(ADDR_STATUS))
+    case.summary.append(f"word {address} of channel {channel} branch {branch} changed through "
+                        f"the fabric with CTRL {ctrl(enable, 1 << channel):03x}: flag "
+                        f"{4 * channel + branch} alone, cleared by bist_clear")
+
+
+def table_commands(case, first_sent):
+    result = simulate(scenario_of(case, case.cursor + 60))
+    return [command for command in result["commands"]
+            if command[0] in ("table_write", "table_read") and command[2] is not None
+            and command[2] >= first_sent]
+
+
+def refusal_test(case):
+    """bist_en raised and dropped next to table writes and readbacks: the commands that
+    meet the test mode window are refused with STATUS bit 6 and error replies."""
+    rng = case.rng
+    case.send(reg_write(ADDR_CTRL, ctrl(0x0, 0xF)))
+    known = [header_safe(tuple(rng.randrange(1 << 16) for _ in range(4))) for _ in range(4)]
+    case.send(tbl_load(1, 0x10, known))
+    case.send(reg_write(ADDR_STATUS, 0xFF))
+    case.sync()
+
+    # Raised during a load, one clk_dsp edge after the fourth word's command starts,
+    # so that word is stopped in progress and the words after it are refused
+    mark = case.cursor
+    case.until(mark)
+    case.send(tbl_load(2, 0x20, [header_safe(tuple(rng.randrange(1 << 16) for _ in range(4)))
+                                 for _ in range(8)]))
+    writes = table_commands(case, mark)
+    start = writes[3][3] + 1
+    low = test_session(case, start, idle(80))
+    case.sync()
+
+    # Dropped just before a readback starts at clk_dsp, which is refused, and the
+    # next readback is served
+    sent = None
+    for edge in range(fab_after(t_dsp(low - 8)), fab_after(t_dsp(low + 6))):
+        if dsp_after(t_fab(edge)) + 2 == low + 3 and edge >= case.cursor:
+            sent = edge
+            break
+    if sent is None:
+        raise CaseError(f"{case.name}: no clk_fab edge starts a readback at clk_dsp edge {low + 3}")
+    case.send(tbl_read(1, 1, 0, 0x10), at=sent, exact=True)
+    case.send(tbl_read(1, 1, 1, 0x10))
+    case.send(reg_read(ADDR_STATUS))
+    case.sync()
+
+    # Raised while a readback is in progress, and one edge after one completes
+    for offset in (1, 5):
+        mark = case.cursor
+        case.until(mark)
+        case.send(tbl_read(2, 1, 2, 0x11))
+        reads = table_commands(case, mark)
+        start = reads[0][3] + offset
+        low = test_session(case, start, idle(6))
+        after_test(case, low)
+        case.send(tbl_read(3, 1, 3, 0x12))
+        case.send(reg_read(ADDR_STATUS))
+        case.send(reg_write(ADDR_STATUS, 0xC0))
+        case.send(reg_read(ADDR_STATUS))
+        case.sync()
+
+    # Commands sampled at the first and the last edge of bist_en high are dropped: a
+    # write that would change word 0x33, and a read that expects the wrong background
+    pattern = BACKGROUNDS[-1]
+    start = test_start(case)
+    commands = [("read", 0x33, pattern(0x33)), ("read", 0x34, pattern(0x34))]
+    case.bist.append((start, 1, 1, 0, 0, 0x33, pattern(0x33) ^ 0xF))
+    edge = start + 1
+    for kind, address, data in commands:
+        case.bist.append((edge, 1, 0, int(kind == "read"), 0, address, data))
+        edge += 1
+    case.bist.append((edge, 1, 0, 1, 0, 0x34, pattern(0x34) ^ 0xF))
+    case.bist.append((edge + 1, 0, 0, 0, 0, 0, 0))
+    after_test(case, edge + 1)
+    case.send(reg_read(ADDR_STATUS))
+    case.send(reg_write(ADDR_STATUS, 0xC0))
+    case.summary.append("bist_en raised and dropped next to table writes and readbacks, "
+                        "and with commands at its first and last edge")
 
 
 # ----------------------------------------------------------------
@@ -745,7 +945,73 @@ def trial_recovery(case, kind, release, reads):
     case.until(first + 95)
 
 
-def sweep_case(case, kinds, write_trials, read_trials, fifo_trials, full_readback):
+def entry_trials(case, kind, count):
+    """Resets of one domain in each cycle of the crossing that brings test mode to
+    clk_fab, from before the top's test mode register rises to after clk_fab sees it."""
+    for number in range(count):
+        start = test_start(case)
+        low = test_session(case, start, idle(60))
+        pulse = t_dsp(start + 1) - 20000 + number * 4300
+        release = case.reset(DSP if kind == "dsp" else FAB, pulse)
+        first = fab_after(release)
+        case.send(reg_read(ADDR_STATUS), at=first if first >= case.cursor else None)
+        case.access_checks.append(release)
+        case.send(reg_read(ADDR_CTRL))
+        after_test(case, low)
+        case.send(reg_write(ADDR_STATUS, 0xFF))
+        case.send(reg_read(ADDR_STATUS))
+    case.summary.append(f"{count} {kind} resets across the entry of test mode into clk_fab")
+
+
+def reset_in_test(case, kind, tables):
+    """A reset of one domain while a read of a failing word repeats in test mode."""
+    case.send(reg_read(ADDR_STATUS))
+    low = test_session(case, test_start(case), [("write", a, 0x0) for a in range(256)])
+    after_test(case, low)
+    case.send(reg_write(ADDR_CTRL, ctrl(0x0, 0x8)))
+    case.send(tbl_load(1, 0x40, [(0x0000, 0x0010, 0x0000, 0x0000)]))
+    start = test_start(case)
+
+    # The reset falls among repeated reads of the failing word. Writes of word 0x41
+    # are given only while the reset holds the port, so a later read finds them
+    # dropped, or carried out where the reset is rst_fab_n. Good words are read for
+    # 100 edges after the release before the failing word again.
+    pulse = snap(t_dsp(start + 290) + 3000)
+    held = range(dsp_after(pulse) + 3, dsp_after(pulse + RESET_MIN))
+    commands = [("read", a, 0x0) for a in range(256)]
+    for number in range(64):
+        if start + 1 + len(commands) in held:
+            commands.append(("write", 0x41, 0xF))
+        else:
+            commands += [("read", 0x40, 0x0) if number % 4 == 0 else ("idle", 0, 0)]
+    if ("write", 0x41, 0xF) not in commands:
+        raise CaseError(f"{case.name}: no test write falls inside the reset")
+    commands += [("read", a, 0x0) for a in range(0x80, 0x100)]
+    commands += [("read", 0x41, 0x0 if kind == "dsp" else 0xF), ("read", 0x40, 0x0)]
+    commands += idle(20) + [("clear", 0, 0)]
+    low = test_session(case, start, commands)
+    release = case.reset(DSP if kind == "dsp" else FAB, pulse)
+    if t_dsp(start + 256 + 64 + 100) < release:
+        raise CaseError(f"{case.name}: good words read for less than 100 edges after the reset")
+    case.until(fab_after(release) + 12)
+    case.send(reg_read(ADDR_STATUS))
+    case.send(reg_read(ADDR_CTRL))
+    if case.cursor >= fab_after(t_dsp(low)):
+        raise CaseError(f"{case.name}: status read after the reset comes after the test")
+    after_test(case, low)
+    case.send(reg_read(ADDR_STATUS))
+    entry_trials(case, kind, 12)
+    case.send(reg_write(ADDR_CTRL, ctrl(0xF, 0xF)))
+    case.load_words(tables[0], [sorted(needed_words(case.codes))] * 4)
+    case.send(reg_write(ADDR_CTRL, case.live_ctrl))
+    case.send(reg_write(ADDR_STATUS, 0xFF))
+    case.send(reg_read(ADDR_STATUS))
+    case.run_dsp_cycles(600)
+    case.summary.append(f"{kind} reset while a failing word is read in test mode")
+
+
+def sweep_case(case, kinds, write_trials, read_trials, fifo_trials, full_readback,
+               test_reset=None):
     case.start_reset()
     case.codes = LIVE_CODES
     tables = [da_table(fir_taps(case.rng)) for _ in range(2)]
@@ -807,21 +1073,23 @@ def sweep_case(case, kinds, write_trials, read_trials, fifo_trials, full_readbac
                 for field in range(4):
                     case.send(tbl_read(3, branch, field, address))
         case.summary.append("channel 3 read back, every field of every word")
+    if test_reset:
+        reset_in_test(case, test_reset, tables)
     case.wait(20)
     case.finish()
 
 
 def case_reset_dsp(case):
-    sweep_case(case, [("dsp", 0)], 32, 32, 13, full_readback=True)
+    sweep_case(case, [("dsp", 0)], 32, 32, 13, full_readback=True, test_reset="dsp")
 
 
 def case_reset_fab(case):
-    sweep_case(case, [("fab", 0)], 30, 30, 13, full_readback=False)
+    sweep_case(case, [("fab", 0)], 30, 30, 13, full_readback=False, test_reset="fab")
 
 
 def case_reset_both(case):
     skews = [0, 3000, -3000, 8000, -8000, 20000, -20000, 40000, -40000, 60000, -60000]
-    sweep_case(case, [("both", skew) for skew in skews], 11, 11, 6, full_readback=False)
+    sweep_case(case, [("both", skew) for skew in skews], 32, 32, 13, full_readback=False)
 
 
 def case_reset_random(case):
@@ -913,12 +1181,53 @@ def case_enable(case):
     case.wait(30)
     case.send(reg_write(ADDR_CTRL, ctrl(0xF, 0x0)))
     case.run_dsp_cycles(1200)
+
+    # Memory test started with every channel live: zeros from its start until the
+    # tables are loaded again and the channels unmuted
+    start = test_start(case, margin=301)
+    low = test_session(case, start, march(BACKGROUNDS[2:3]))
+
+    # A CTRL write in test mode takes its EN bits and leaves every MUTE bit set
+    case.send(reg_write(ADDR_CTRL, ctrl(0x7, 0x0)), at=fab_after(t_dsp(start + 200)))
+    case.send(reg_read(ADDR_CTRL))
+    after_test(case, low)
+    case.send(reg_read(ADDR_STATUS))
+    case.send(reg_read(ADDR_CTRL))
+    case.run_dsp_cycles(300)
+    small_load(case, first, case.codes)
+    case.send(reg_write(ADDR_CTRL, ctrl(0xF, 0x4)))
+    small_load(case, second, case.codes)
+    case.send(reg_read(ADDR_CTRL))
+    case.send(reg_write(ADDR_CTRL, ctrl(0xF, 0x0)))
+    case.send(reg_write(ADDR_STATUS, 0xFF))
+    case.send(reg_read(ADDR_STATUS))
+    case.run_dsp_cycles(1200)
+    case.summary.append("memory test started in traffic, tables loaded again and channels unmuted")
     case.finish()
 
 
 def case_memory(case):
     case.start_reset()
     case.codes = LIVE_CODES
+
+    # Memory test of all 16 macros with every channel disabled, then one word
+    # changed through the fabric with every channel disabled and with its own enabled
+    case.send(reg_read(ADDR_STATUS))
+    low = test_session(case, test_start(case, margin=40), march(BACKGROUNDS))
+    after_test(case, low)
+    case.summary.append("march of all 16 macros, solid and checkerboard backgrounds and inverses")
+
+    # The last background read back through the table port, an even and an odd word
+    # of every macro, so that the written data is checked on a path of its own
+    for channel in range(4):
+        for branch in range(4):
+            for address in (8 * channel + 2 * branch, 0xF1 - 8 * channel - 2 * branch):
+                case.send(tbl_read(channel, branch, (channel + branch) % 4, address))
+    case.summary.append("32 words of the last background read back through the table port")
+    fault_test(case, 2, 1, 0x5A, 3, enable=0x0)
+    fault_test(case, 1, 3, 0xC3, 0, enable=0x2)
+    refusal_test(case)
+    case.send(reg_write(ADDR_STATUS, 0xFF))
 
     # Every word of every macro with its own value, one channel muted at a time
     for channel in range(4):
@@ -1146,10 +1455,8 @@ def case_soak(case):
 
 
 def scan_reset(case, length=RESET_MIN + 20000):
-    """rst_dsp_n pulsed in scan mode, which leaves the clk_fab side running. The pulse
-    follows the FIFO write that brings the write pointer round to zero, after an even
-    number of handshake commands, so that the cleared pointer and request state still
-    match the clk_fab side."""
+    """rst_dsp_n pulsed in scan mode, which holds both sides of the crossing through the
+    bypassed synchronizers."""
     case.sync()
     result = simulate(scenario_of(case, case.cursor + 200))
     y_edge = result["y_edges"][-1]
@@ -1175,14 +1482,13 @@ def scan_reset(case, length=RESET_MIN + 20000):
     release = case.reset(DSP, pulse, length)
     case.until(fab_after(release) + 100)
 
-    # CTRL keeps its value, but the channels write zeros until it is written again
+    # Both sides were held, and CTRL sync brings the channels back after their settle count
     case.send(reg_read(ADDR_CTRL))
     case.send(reg_read(ADDR_STATUS))
-    word = case.send(reg_write(ADDR_CTRL, case.live_ctrl)) + 1
-    case.settle += [(word, channel) for channel in range(4)]
+    case.send(reg_write(ADDR_CTRL, case.live_ctrl))
     case.run_dsp_cycles(300)
     case.send(reg_read(ADDR_STATUS))
-    case.summary.append(f"rst_dsp_n pulsed in scan mode at {pulse} ps, CTRL written again after it")
+    case.summary.append(f"rst_dsp_n pulsed in scan mode at {pulse} ps, CTRL sync after it")
 
 
 def case_stalls(case):

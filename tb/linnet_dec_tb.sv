@@ -17,6 +17,8 @@ module linnet_dec_tb;
   localparam int ALT_TOKENS        = 1 << 12;
   localparam int MOD_TOKENS        = 1 << 12;
   localparam int READY_TOKENS      = 1 << 13;
+  localparam int BIST_TOKENS       = 1 << 16;
+  localparam int FAIL_TOKENS       = 1 << 12;
   localparam int SPEC_LATENCY      = 11;
 
   // Parameter words, in the order tb/gen_cases.py writes them
@@ -49,7 +51,9 @@ module linnet_dec_tb;
   localparam int P_RATE_LAST       = 36;
   localparam int P_SETTLE_CHECKS   = 37;
   localparam int P_SETTLE          = 38;
-  localparam int P_END_MAGIC       = 46;
+  localparam int P_BIST_STEPS      = 46;
+  localparam int P_FAIL_STEPS      = 47;
+  localparam int P_END_MAGIC       = 48;
 
   // ----------------------------------------------------------------
   // Ports
@@ -70,6 +74,13 @@ module linnet_dec_tb;
   logic        scan_mode;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
+  logic        bist_en;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic        bist_clear;
+  logic [7:0]  bist_addr;
+  logic [3:0]  bist_data;
+  logic [15:0] bist_fail;
 
   linnet_dec dut (
     .clk_dsp       (clk_dsp),
@@ -90,7 +101,14 @@ module linnet_dec_tb;
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    .scan_out      (scan_out),
+    .bist_en       (bist_en),
+    .bist_wen      (bist_wen),
+    .bist_ren      (bist_ren),
+    .bist_clear    (bist_clear),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data),
+    .bist_fail     (bist_fail)
   );
 
   // ----------------------------------------------------------------
@@ -103,6 +121,8 @@ module linnet_dec_tb;
   logic [63:0] alt_file     [ALT_TOKENS];
   logic [63:0] mod_file     [MOD_TOKENS];
   logic [63:0] ready_file   [READY_TOKENS];
+  logic [63:0] bist_file    [BIST_TOKENS];
+  logic [63:0] fail_file    [FAIL_TOKENS];
 
   string       test_name;
   string       case_dir;
@@ -128,6 +148,11 @@ module linnet_dec_tb;
   int          ready_windows;
   int          ready_next;
   logic [31:0] ready_state;
+  int          bist_steps;
+  int          bist_next;
+  int          fail_steps;
+  int          fail_next;
+  int          fail_checks;
 
   // Expected traffic
   longint      in_earliest [];
@@ -264,6 +289,7 @@ module linnet_dec_tb;
 
     $display("%s: %0d of %0d beats and %0d of %0d inbound words checked, %0d fields of a cut load read back with the value the model did not pick",
              test_name, beat_next, beat_count, in_next, inbound_count, alt_taken);
+    $display("%s: bist_fail checked at %0d clk_dsp edges", test_name, fail_checks);
     if (fail_count == 0)
       $display("BENCH PASS");
     else
@@ -318,6 +344,8 @@ module linnet_dec_tb;
     ready_kind     = int'(param_file[P_READY_KIND]);
     ready_percent  = int'(param_file[P_READY_PERCENT]);
     ready_windows  = int'(param_file[P_READY_WINDOWS]);
+    bist_steps     = int'(param_file[P_BIST_STEPS]);
+    fail_steps     = int'(param_file[P_FAIL_STEPS]);
     inbound_count  = int'(param_file[P_INBOUND]);
     beat_count     = int'(param_file[P_BEATS]);
     alt_count      = int'(param_file[P_ALTS]);
@@ -351,7 +379,8 @@ module linnet_dec_tb;
 
     if (reset_count * 3 >= RESET_TOKENS || inbound_count * 3 >= INBOUND_TOKENS ||
         beat_count * 2 >= BEAT_TOKENS || alt_count * 2 >= ALT_TOKENS ||
-        mod_steps * 2 >= MOD_TOKENS || ready_windows * 2 >= READY_TOKENS || settle_checks > 4) begin
+        mod_steps * 2 >= MOD_TOKENS || ready_windows * 2 >= READY_TOKENS || settle_checks > 4 ||
+        bist_steps * 2 >= BIST_TOKENS || fail_steps * 2 >= FAIL_TOKENS) begin
       $display("BENCH FAIL: %s exceeds the testbench's file sizes", case_dir);
       ok = 0;
       return;
@@ -365,12 +394,16 @@ module linnet_dec_tb;
       $readmemh({case_dir, "/mod.hex"}, mod_file);
     if (ready_kind == 2)
       $readmemh({case_dir, "/ready.hex"}, ready_file);
+    $readmemh({case_dir, "/bist.hex"}, bist_file);
+    $readmemh({case_dir, "/fails.hex"}, fail_file);
     if (!sealed("resets.hex", reset_file[3 * reset_count]) ||
         !sealed("inbound.hex", inbound_file[3 * inbound_count]) ||
         !sealed("beats.hex", beat_file[2 * beat_count]) ||
         !sealed("alts.hex", alt_file[2 * alt_count]) ||
         (mod_kind == 1 && !sealed("mod.hex", mod_file[2 * mod_steps])) ||
-        (ready_kind == 2 && !sealed("ready.hex", ready_file[2 * ready_windows]))) begin
+        (ready_kind == 2 && !sealed("ready.hex", ready_file[2 * ready_windows])) ||
+        !sealed("bist.hex", bist_file[2 * bist_steps]) ||
+        !sealed("fails.hex", fail_file[2 * fail_steps])) begin
       ok = 0;
       return;
     end
@@ -431,6 +464,42 @@ module linnet_dec_tb;
           word[3 * k +: 3] = code_table[int'(raw[3 * k +: 3]) % code_count];
       mod_data[c] = word;
     end
+  endtask
+
+  // Memory test pins of clk_dsp edge k, held as steps: the edge from which
+  // they hold, and en, wen, ren, clear, addr and data packed in bits 16:0
+  task automatic drive_bist(longint clock_edge);
+    logic [16:0] pins;
+
+    while (bist_next < bist_steps && longint'(bist_file[2 * bist_next]) <= clock_edge)
+      bist_next++;
+    pins = (bist_next > 0) ? bist_file[2 * bist_next - 1][16:0] : '0;
+    bist_en    = pins[16];
+    bist_wen   = pins[15];
+    bist_ren   = pins[14];
+    bist_clear = pins[13];
+    bist_addr  = pins[11:4];
+    bist_data  = pins[3:0];
+  endtask
+
+  // bist_fail as held before clk_dsp edge k, against the model's value after
+  // edge k-1 in the bits that the case judges
+  task automatic check_fail(longint clock_edge);
+    logic [15:0] expected;
+    logic [15:0] judged;
+
+    while (fail_next < fail_steps && longint'(fail_file[2 * fail_next]) <= clock_edge)
+      fail_next++;
+    if (fail_next == 0 || finished)
+      return;
+    expected = fail_file[2 * fail_next - 1][15:0];
+    judged   = fail_file[2 * fail_next - 1][31:16];
+    if (judged == '0)
+      return;
+    fail_checks++;
+    if (((bist_fail ^ expected) & judged) != '0)
+      fail($sformatf("dsp edge %0d: bist_fail %04h, expected %04h (judged bits %04h)", clock_edge,
+                     bist_fail, expected, judged));
   endtask
 
   // fab_out_ready of clk_fab edge j, called once per edge in order
@@ -516,9 +585,7 @@ module linnet_dec_tb;
     if (fab_low_edges >= 4 && (fab_in_ready || fab_out_valid))
       fail($sformatf("fab edge %0d: rst_fab_n low for %0d edges, fab_in_ready %b, fab_out_valid %b",
                      clock_edge, fab_low_edges, fab_in_ready, fab_out_valid));
-    // Scan mode bypasses the synchronizers, so rst_dsp_n alone leaves the
-    // clk_fab side running
-    if (!rst_dsp_n && !scan_mode && now - dsp_low_since >= 70000 && fab_in_ready)
+    if (!rst_dsp_n && now - dsp_low_since >= 70000 && fab_in_ready)
       fail($sformatf("fab edge %0d: fab_in_ready high with rst_dsp_n low since %0d ps", clock_edge,
                      dsp_low_since));
   endtask
@@ -704,9 +771,11 @@ module linnet_dec_tb;
     clock_edge = 0;
     while (t_dsp(clock_edge) < end_ps) begin
       #((t_dsp(clock_edge) - now) * 1ps);
+      check_fail(clock_edge);
       clk_dsp = 1'b1;
       #1ps;
       drive_mod(clock_edge + 1);
+      drive_bist(clock_edge + 1);
       #((dsp_period / 2 - 1) * 1ps);
       clk_dsp = 1'b0;
       now = t_dsp(clock_edge) + dsp_period / 2;
@@ -791,6 +860,15 @@ module linnet_dec_tb;
     scan_en        = 1'b0;
     scan_mode      = 1'b0;
     scan_in        = '0;
+    bist_en        = 1'b0;
+    bist_wen       = 1'b0;
+    bist_ren       = 1'b0;
+    bist_clear     = 1'b0;
+    bist_addr      = '0;
+    bist_data      = '0;
+    bist_next      = 0;
+    fail_next      = 0;
+    fail_checks    = 0;
     in_next        = 0;
     beat_next      = 0;
     fail_count     = 0;
@@ -830,6 +908,7 @@ module linnet_dec_tb;
              test_name, beat_count, inbound_count, reset_count, judge_edge, end_ps);
 
     drive_mod(0);
+    drive_bist(0);
     drive_fab(0);
     case_loaded = 1;
 
