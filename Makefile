@@ -329,15 +329,16 @@ cases:
 # ----------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------
-# Function at both levels, the partition through global placement with its
-# checks, then the early sign-off runs on the placed partition and on the
-# synthesized top.
-ci: model-test ci-signoff ci-flow ci-early
+# Function at both levels and the internal checks on RTL, the partition
+# through global placement with its checks, then the early sign-off runs on
+# the placed partition and on the synthesized top.
+ci: model-test check-internal-rtl ci-signoff ci-flow ci-early
 
+# The goals are left to the full runs, since the die area goal needs a layout
 ci-signoff:
 	$(SIGNOFF) run signoff/dec_channel.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/signoff-dec_channel
-	$(SIGNOFF) run signoff/linnet_dec.toml --only lock,design,bench,coverage,mutants,goals \
+	$(SIGNOFF) run signoff/linnet_dec.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/signoff-linnet_dec
 
 ci-early:
@@ -355,7 +356,8 @@ ci-early:
 export CHECK_DIR := $(WORK)/checks
 SIGNOFF_OUT      := $(WORK)/signoff
 PROJECT_CHECKS   := xprop-rtl xprop-synth scan-dec_channel scan-linnet_dec flat-timing \
-                    tm2-spacing ir-shared clock-dec_channel clock-linnet_dec floorplan-dec_channel
+                    tm2-spacing ir-shared clock-dec_channel clock-linnet_dec floorplan-dec_channel \
+                    internal-rtl
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 project-checks: $(addprefix check-,$(PROJECT_CHECKS))
@@ -382,6 +384,8 @@ check-clock-linnet_dec:
 	PARTITION_VIEWS=$(WORK)/dec_channel checks/clock_tree.sh linnet_dec $(SIGNOFF_OUT)/linnet_dec
 check-floorplan-dec_channel:
 	$(MAKE) --no-print-directory DESIGN=dec_channel ODB=$(WORK)/dec_channel/final.odb check-floorplan
+check-internal-rtl:
+	checks/internal.sh
 
 # ----------------------------------------------------------------
 # Sign-off

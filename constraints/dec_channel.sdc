@@ -123,8 +123,9 @@ set_output_delay {*}$dsp_outside -min 0.0            $test_outputs
 # name the pin (set_max_delay and set_false_path refuse it as an endpoint).
 # Its exception stands in words instead: the band registers change it only
 # while A_MEN and A_BIST_MEN are low in the cycle before and the cycle
-# after, which the testbench asserts at every macro (assertion
-# bist_en_guard), so the change falls outside every access window.
+# after, which the project's internal checks assert at every macro in every
+# testbench run (checks/internal_checks.sv, assertion bist_en_guard), so
+# the change falls outside every access window.
 
 # ----------------------------------------------------------------
 # Scan chains

@@ -748,6 +748,33 @@ def test_session(case, start, commands):
     return edge + 1
 
 
+def outside_test(case, first, commands):
+    """Commands with bist_en low, one an edge from clk_dsp edge first, then the pins at
+    rest. A rest step already placed at first is replaced. Returns the last command's edge."""
+    case.bist = [step for step in case.bist if step != (first, 0, 0, 0, 0, 0, 0)]
+    edge = first
+    for kind, address, data in commands:
+        case.bist.append((edge, 0, int(kind in ("write", "both")), int(kind in ("read", "both")),
+                          int(kind == "clear"), address, data))
+        edge += 1
+    case.bist.append((edge, 0, 0, 0, 0, 0, 0))
+    return edge - 1
+
+
+def stray_commands(pattern, addresses):
+    """Reads that expect another word than the stored one, writes of other data (every
+    third with bist_ren high too), and clears. The read backgrounds are none of the
+    march's, so a compare would fail whatever word the read register holds."""
+    commands = []
+    for number, address in enumerate(addresses):
+        stored = pattern(address)
+        commands.append(("read", address, stored ^ 0x9))
+        commands.append(("write" if number % 3 else "both", address, stored ^ 0x6))
+        if number % 4 == 3:
+            commands.append(("clear", 0, 0))
+    return commands
+
+
 def test_start(case, margin=2):
     """First clk_dsp edge after the inbound traffic so far has settled."""
     case.sync()
@@ -1213,9 +1240,23 @@ def case_memory(case):
     # Memory test of all 16 macros with every channel disabled, then one word
     # changed through the fabric with every channel disabled and with its own enabled
     case.send(reg_read(ADDR_STATUS))
-    low = test_session(case, test_start(case, margin=40), march(BACKGROUNDS))
+    start = test_start(case, margin=40)
+    early = stray_commands(BACKGROUNDS[0], range(0x10, 0x1C))
+    outside_test(case, start - 1 - len(early), early)
+    low = test_session(case, start, march(BACKGROUNDS))
     after_test(case, low)
     case.summary.append("march of all 16 macros, solid and checkerboard backgrounds and inverses")
+
+    # Commands with bist_en low up to two edges before the march, right after it and
+    # long before the next test make no access, no compare and no flag. The writes
+    # after the march go to words that the table port and the next test read back.
+    pattern = BACKGROUNDS[-1]
+    readback = [address for channel in range(4) for branch in range(4)
+                for address in (8 * channel + 2 * branch, 0xF1 - 8 * channel - 2 * branch)]
+    outside_test(case, low, stray_commands(pattern, readback[:8]))
+    distant = low + 200
+    last = outside_test(case, distant, stray_commands(pattern, range(0x81, 0x100, 8)))
+    position = len(case.summary)
 
     # The last background read back through the table port, an even and an odd word
     # of every macro, so that the written data is checked on a path of its own
@@ -1225,6 +1266,13 @@ def case_memory(case):
                 case.send(tbl_read(channel, branch, (channel + branch) % 4, address))
     case.summary.append("32 words of the last background read back through the table port")
     fault_test(case, 2, 1, 0x5A, 3, enable=0x0)
+    following = min(step[0] for step in case.bist if step[1] and step[0] > last)
+    if following < last + 100:
+        raise CaseError(f"{case.name}: test at clk_dsp edge {following} follows the commands "
+                        f"with bist_en low by less than 100 edges")
+    case.summary.insert(position, f"reads, writes and clears with bist_en low before the march, "
+                                  f"from the edge it falls after it and from edge {distant}, "
+                                  f"{following - distant} edges before the next test")
     fault_test(case, 1, 3, 0xC3, 0, enable=0x2)
     refusal_test(case)
     case.send(reg_write(ADDR_STATUS, 0xFF))
