@@ -6,17 +6,17 @@
 # Every round reroutes the whole design, so a later round can end worse
 # than an earlier one (on the partition: +0.443 ns and 6 electrical misses
 # after the second round, -0.055 ns and 12 after the third). The round
-# whose result meets setup and hold with the fewest slew and load misses,
-# then the most setup slack, is kept.
+# whose result meets setup and hold with the fewest slew and load misses
+# and registers on clock branch nets, then the most setup slack, is kept.
 
 lassign $argv build results rounds
 
 proc parse {line} {
-    if {![regexp {setup (-?[0-9.]+) hold (-?[0-9.]+) slew ([0-9]+) capacitance ([0-9]+)} $line -> setup hold slew cap]} {
+    if {![regexp {setup (-?[0-9.]+) hold (-?[0-9.]+) slew ([0-9]+) capacitance ([0-9]+) branch ([0-9]+)} $line -> setup hold slew cap branch]} {
         puts stderr "eco_pick: cannot read '$line'"
         exit 1
     }
-    return [list $setup $hold $slew $cap]
+    return [list $setup $hold $slew $cap $branch]
 }
 
 proc better {key other} {
@@ -45,9 +45,10 @@ for {set round 0} {$round <= $rounds} {incr round} {
     } else {
         set result [parse [lindex $lines end]]
     }
-    lassign $result setup hold slew cap
-    set key [list [expr {$setup >= 0 && $hold >= 0 ? 0 : 1}] [expr {$slew + $cap}] [expr {-$setup}]]
-    puts [format "eco_pick: round %d setup %.3f hold %.3f slew %d capacitance %d" $round $setup $hold $slew $cap]
+    lassign $result setup hold slew cap branch
+    set key [list [expr {$setup >= 0 && $hold >= 0 ? 0 : 1}] [expr {$slew + $cap + $branch}] [expr {-$setup}]]
+    puts [format "eco_pick: round %d setup %.3f hold %.3f slew %d capacitance %d branch %d" \
+        $round $setup $hold $slew $cap $branch]
     if {$best eq "" || [better $key $best_key]} {
         set best     $round
         set best_key $key

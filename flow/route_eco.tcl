@@ -32,6 +32,7 @@ report_worst_slack -min
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_DIR)/clock_sinks.tcl
+source $::env(FLOW_DIR)/clock_leaf_eco.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 if {[info exists ::env(SPAN_REPEATERS)]} {
     source $::env(SPAN_REPEATERS)

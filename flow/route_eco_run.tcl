@@ -3,20 +3,24 @@
 # ----------------------------------------------------------------
 # ODB in, OUTPUT_ODB out, and REPORT with the round's extracted slack and
 # electrical misses after it. A round whose input is already clean in the
-# flow's extraction (setup slack of 0.05 ns, no hold, slew or load miss;
+# flow's extraction (setup slack of 0.05 ns, no hold, slew or load miss,
+# no register on a clock branch net;
 # OpenSTA's fanout count crashes on this database) copies the database unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_DIR)/extract.tcl
 
+source $::env(FLOW_DIR)/clock_leaves.tcl
+
 proc ::eco_state {label} {
-    set setup [sta::worst_slack -max]
-    set hold  [sta::worst_slack -min]
-    set slew  [sta::max_slew_violation_count]
-    set cap   [sta::max_capacitance_violation_count]
-    return [format "%s setup %.3f hold %.3f slew %d capacitance %d" \
-        $label $setup $hold $slew $cap]
+    set setup  [sta::worst_slack -max]
+    set hold   [sta::worst_slack -min]
+    set slew   [sta::max_slew_violation_count]
+    set cap    [sta::max_capacitance_violation_count]
+    set branch [llength [::branch_clock_pins [ord::get_db_block]]]
+    return [format "%s setup %.3f hold %.3f slew %d capacitance %d branch %d" \
+        $label $setup $hold $slew $cap $branch]
 }
 
 # Layer RC serves the nets that repair adds, until the next extraction.
@@ -26,9 +30,11 @@ read_extracted $::env(RESULTS_DIR)/5_2_route_eco_in.spef [list $::env(CONSTRAINT
 set before [::eco_state "before"]
 utl::info FLW 991 $before
 
+# A register left on a clock branch net also needs the round
+set branch_pins [llength [::branch_clock_pins [ord::get_db_block]]]
 set clean [expr {[sta::worst_slack -max] >= 0.05 && [sta::worst_slack -min] >= 0.0 &&
                  [sta::max_slew_violation_count] == 0 &&
-                 [sta::max_capacitance_violation_count] == 0}]
+                 [sta::max_capacitance_violation_count] == 0 && $branch_pins == 0}]
 if {$clean} {
     utl::info FLW 992 "Input is clean: no repair in this round"
     set fh [open $::env(REPORT) w]
