@@ -97,12 +97,19 @@ congestion:
 	ODB=$(BUILD)/placed.odb REPORT_DIR=$(BUILD) $(ORFS) run \
 	    RUN_SCRIPT=$(REPO)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
-# Final timing from the extracted layout, one corner a session
+# Final timing from the extracted layout, one mode and corner a session, in
+# the sign-off modes. The flow's own constraints leave scan_en free, which
+# times the scan enable at the functional period, a path that neither mode
+# has (on one partition layout 0.71 ns worse than any path sign-off times).
+REPORT_MODES ?= func shift
 report-final:
-	for corner in slow fast; do \
-	    ODB=$(RESULTS)/6_final.odb REPORT=$(BUILD)/final_timing_$$corner.rpt \
-	        $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(REPO)/flow/report_final.tcl \
-	        RUN_LOG_NAME_STEM=report_final_$$corner || exit 1; \
+	for mode in $(REPORT_MODES); do \
+	    for corner in slow fast; do \
+	        ODB=$(RESULTS)/6_final.odb REPORT=$(BUILD)/final_timing_$${mode}_$$corner.rpt \
+	            MODE_SDC=$(REPO)/constraints/$(DESIGN)_$$mode.sdc \
+	            $(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(REPO)/flow/report_final.tcl \
+	            RUN_LOG_NAME_STEM=report_final_$${mode}_$$corner || exit 1; \
+	    done; \
 	done
 
 # Picture of the final layout for the run records, kept under 200 KB
