@@ -29,6 +29,13 @@ module xprop_tb;
   logic        scan_mode;
   logic [9:0]  scan_in;
   logic [9:0]  scan_out;
+  logic        bist_en;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic        bist_clear;
+  logic [7:0]  bist_addr;
+  logic [3:0]  bist_data;
+  logic [15:0] bist_fail;
 
   linnet_dec dut (.*);
 
@@ -66,6 +73,12 @@ module xprop_tb;
     scan_en       = 1'b0;
     scan_mode     = 1'b0;
     scan_in       = 10'h0;
+    bist_en       = 1'b0;
+    bist_wen      = 1'b0;
+    bist_ren      = 1'b0;
+    bist_clear    = 1'b0;
+    bist_addr     = 8'h0;
+    bist_data     = 4'h0;
     #(RESET_NS);
     rst_dsp_n = 1'b1;
     rst_fab_n = 1'b1;
@@ -121,11 +134,11 @@ module xprop_tb;
   task automatic look(input string clock);
     if ($realtime < RESET_NS) return;
     samples++;
-    if (unknown_bits({fab_in_ready, fab_out_valid, fab_out_reply, scan_out})) begin
+    if (unknown_bits({fab_in_ready, fab_out_valid, fab_out_reply, scan_out, bist_fail})) begin
       unknown++;
       if (unknown <= 10)
-        $display("%0.2f ns at %s: fab_in_ready %b fab_out_valid %b fab_out_reply %b scan_out %b",
-                 $realtime, clock, fab_in_ready, fab_out_valid, fab_out_reply, scan_out);
+        $display("%0.2f ns at %s: fab_in_ready %b fab_out_valid %b fab_out_reply %b scan_out %b bist_fail %b",
+                 $realtime, clock, fab_in_ready, fab_out_valid, fab_out_reply, scan_out, bist_fail);
     end
     if (fab_out_valid === 1'b1 && unknown_bits(fab_out_data)) begin
       unknown++;
