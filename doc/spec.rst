@@ -12,17 +12,19 @@ eight odd-symmetric levels), and returns 16-bit samples at 58.75 MS/s per
 channel on a 64-bit outbound stream. Each channel runs a 48-tap decimate-by-4
 FIR as distributed arithmetic (DA), a halfband decimate-by-2, and rounding and
 saturation. There is no CIC stage. Configuration arrives as in-band packets on
-a 32-bit inbound stream. Ports, registers, packets and their timing are given
-in *Linnet-DEC interface*.
+a 32-bit inbound stream. The chip's memory BIST controller reaches every table
+macro through a test port of its own (section 9). Ports, registers, packets
+and their timing are given in *Linnet-DEC interface*, and the placement of
+the block in the chip in *Linnet-DEC integration notes*.
 
 The block is built in two levels, listed below.
 
-=========== ============== ================ =================================== ==============
+=========== ============== ================ =================================== =====================
 Level       Module         Planned cells    Macros                              Copies
-=========== ============== ================ =================================== ==============
+=========== ============== ================ =================================== =====================
 Partition   dec_channel    about 16,000     4 x RM_IHPSG13_1P_256x64_c2_bm_bist 4 (u_chan0 to u_chan3)
 Top         linnet_dec     about 9,000 own  none of its own                     1
-=========== ============== ================ =================================== ==============
+=========== ============== ================ =================================== =====================
 
 The block holds about 73,000 placed cells and 16 SRAM macros.
 
@@ -100,16 +102,16 @@ Sample      16     [-32768, 32767]
 ------------
 
 The halfband has HB_TAPS taps (35, 39, 43, 47 or 51). The plan assumed 43,
-and 47 was chosen after the first synthesis, because it brings the
-partition nearest 16,000 placed cells. Its
-coefficients are integers c[k], k = 0..HB_TAPS-1, in units of 2^-17, symmetric
-about the centre tap M = (HB_TAPS-1)/2. The centre is 2^16, the taps at an
-even distance from the centre are zero, and every other tap is a sum of at
-most four signed powers of two, so the filter is built from shift-add
-constants with no multipliers. The coefficient sets for all five lengths are
-designed and quantized by the project's generator (a Kaiser-window halfband
-with its band edges at 0.2 and 0.3 of the input rate) and recorded in the
-generated package of the RTL and the model.
+and 47 was chosen after the first synthesis (run 01), because it brings the
+partition nearest 16,000 placed cells. Its coefficients are integers c[k],
+k = 0..HB_TAPS-1, in units of 2^-17, symmetric about the centre tap
+M = (HB_TAPS-1)/2. The centre is 2^16, the taps at an even distance from the
+centre are zero, and every other tap is a sum of at most four signed powers of
+two, so the filter is built from shift-add constants with no multipliers. The
+coefficient sets for all five lengths are designed and quantized by the
+project's generator (a Kaiser-window halfband with its band edges at 0.2 and
+0.3 of the input rate) and recorded in the generated package of the RTL and
+the model.
 
 The full-precision output for word n is
 
@@ -136,7 +138,8 @@ A table is 256 words of four 16-bit fields per branch, word a as defined in
 section 2.2. Packets carry one word as two data words (fields 0 and 1, then 2
 and 3), and the partition writes one field per cycle through its 16-bit table
 port with the macro's bit mask. Every word of every macro can be written and
-read back through the packets, which serves as the memory test path.
+read back through the packets. The memory test of section 9 overwrites the
+tables, which must then be loaded again.
 
 4 Pipeline and latency
 ======================
@@ -155,8 +158,8 @@ Stage  Register                             Logic ahead of it
 0      Modulator port register, 12 bits     Pin to register
 1      SRAM address, inside the macro       Sample history, address fold, table port mux
 2      Read data and fold flag, 4 x 65 bits Macro access only
-3      Group sums, carry-save               Field inversion, 4:2 compression, fold carry-ins
-4      Group sums S0 to S3, 19 bits         Carry-propagate add
+3      Pair sums, carry-save                Field inversion, pair adds, fold carry-ins
+4      Group sums S0 to S3, 19 bits         Sum of the two pairs, fold carry-ins
 5      First-stage output y1, 21 bits       S0 plus the transposed chain
 6      Halfband pre-adds                    Symmetric pairs from the y1 delay line
 7, 8   Halfband partial sums                Shift-add constants, compression
@@ -167,10 +170,15 @@ Stage  Register                             Logic ahead of it
 
 The address fold is a row of XOR gates in stage 1, where several nanoseconds
 are spare. The read data is registered straight from the macro pins, and the
-correction of the fold is an inversion and a carry-in in stage 3, so the fold
-adds no stage. The transposed chain holds S1 to S3 in delay lines of three
-cycles each, adding as it goes, so that y1[n] = S0[n] + S1[n-3] + S2[n-6] +
-S3[n-9].
+correction of the fold is an inversion and a carry-in in stages 3 and 4, so
+the fold adds no stage. Stage 3 forms the pair sums of branches 0 and 1 (band
+L1) and of branches 2 and 3 (band L2) separately, so that only the 68 pair-sum
+bits and the fold flags cross between the bands (run 02). The transposed
+chain holds S1 to S3 in delay lines of three cycles each, adding as it goes,
+so that y1[n] = S0[n] + S1[n-3] + S2[n-6] + S3[n-9].
+
+The memory test registers of section 9 are outside this pipeline. They add
+no mux to the functional address, fold or read paths.
 
 4.2 Decimation phase
 --------------------
@@ -186,8 +194,9 @@ stage 10 of word W-11. The decimation phase is common to all channels.
 The sample written at W uses table reads of words back to W-68 at 47 taps:
 11 stages, HB_TAPS-1 halfband delays, 9 chain delays and 2 history samples,
 which is W-21-HB_TAPS. When a channel is enabled or unmuted at edge D, its
-datapath clock runs from D+1, so (HB_TAPS+21)/2 zero samples cover every
-stale read. This is the settle count of *Linnet-DEC interface*, section 6.3.
+datapath clock runs from D+1, so (HB_TAPS+21)/2 zero samples (34 at 47 taps)
+cover every stale read. This is the settle count of *Linnet-DEC interface*,
+section 6.3.
 
 5 Clocks, resets and modes
 ==========================
@@ -208,36 +217,64 @@ clk_fab   clk_fab          10.0 ns      40 ns     0.30 / 0.05 ns             Nor
 Timing is signed off at slow_1p08V_125C with maximum RC and 5% OCV, and hold
 also at fast_1p32V_m40C with minimum RC. The crossings carry
 ``set_max_delay -ignore_clock_latency`` of one clk_dsp period with
-``set_false_path -hold``, and no clock groups.
+``set_false_path -hold``, and no clock groups. The memory test port is timed
+on clk_dsp alone.
 
-5.2 Clock gating
+5.2 Clock trees
+---------------
+
+Each level builds its own trees once its cells are placed. Leaf clusters hold
+at most eight sinks, the kit's fanout limit, within 200 um, and tree buffers
+stand at most 100 um apart. The flow stops where a clock net exceeds the
+fanout limit. A register that the tree builder leaves on a branch net is
+listed, and the routed repair rounds move it onto the nearest leaf buffer with
+room under the limit. Port budgets count from the mean clock arrival at the
+registers of the built tree, so timing is repaired once the constraints are
+read on it. The partition's Liberty view carries its insertion delay, and the
+top's tree reaches the partition clock pins earlier than its own registers by
+about that delay.
+
+5.3 Clock gating
 ----------------
 
 Each partition has one integrated clock gate, sg13g2_slgcp_1 behind a wrapper,
 enabled by ``chan_en`` with ``scan_en`` as its test enable. It clocks stage 0
-and stages 3 to 10. The macros, the stage 1 address and table port logic, the
-stage 2 read registers and the table read port stay on the free clock, so
-table loads and readback work on a disabled channel. A disabled channel's
-macros are deselected (A_MEN low) while no table access is pending.
+and stages 3 to 10. The following stay on the free clock, so that table
+loads, readback and the memory test work on a disabled channel:
 
-5.3 Resets
+* the macros (A_CLK, and A_BIST_CLK, which is joined to the same net),
+* the stage 1 address and table port logic,
+* the stage 2 read registers and the table read port,
+* every memory test register of section 9, in the partition and in the top.
+
+A disabled channel's macros are deselected (A_MEN low) while no table access
+is pending.
+
+5.4 Resets
 ----------
 
 Both resets are asynchronous and active low. Their synchronization, scope,
 minimum length of 100 ns and the behaviour of each reset alone are given in
 *Linnet-DEC interface*, section 3. Every datapath register and the sample
 history reset to zero. The datapath registers are cleared asynchronously by
-``rst_n``, because their clock is stopped while a channel is disabled. Registers that drive macro inputs (port and history
-registers, table port registers, macro selects) and the whole table command
-path are reset synchronously. SRAM contents survive both resets, except a
-table word in flight, which is either completed or reported lost.
+``rst_n``, because their clock is stopped while a channel is disabled.
+Registers that drive macro inputs (port and history registers, table port
+registers, macro selects, memory test band registers) and the whole table
+command path are reset synchronously, so a reset never moves a macro input
+inside a cycle. SRAM contents survive both resets, except a table word in
+flight, which is either completed or reported lost.
 
-5.4 Modes
+The ``rst_n`` of each partition is a register copy of the last stage of the
+dsp reset synchronizer, one register per partition placed beside its
+``rst_n`` pin, with the timing of dsp_rst_n.
+
+5.5 Modes
 ---------
 
 In functional mode (func) ``scan_mode`` and ``scan_en`` are low. In shift mode
 (shift) both are high by case analysis, both clocks run at 40 ns from their
-ports, the reset synchronizers are bypassed and the clock gates are open.
+ports, the reset pins are held inactive, the reset synchronizers are bypassed
+and the clock gates are open. The memory test runs in functional mode.
 
 6 Floorplan
 ===========
@@ -256,66 +293,119 @@ Row          Orientation   Content
 ============ ============= ============================================================
 M3 (north)   R0, pins down Branch 3
 Band L2                    M2 and M3 read registers and pair sums, group sums, chain,
-                           halfband, rounding
+                           halfband, rounding, M2 and M3 memory test registers
 M2           MX, pins up   Branch 2
 M1           R0, pins down Branch 1, back to back with M2
 Band L1                    Input capture, address and fold of all macros, M0 and M1
-                           read registers and pair sums
+                           read registers and pair sums, M0 and M1 memory test
+                           registers
 M0 (south)   MX, pins up   Branch 0
 ============ ============= ============================================================
 
 Metal5 is horizontal and TopMetal1 carries no partition signals, so vertical
 nets cannot cross the macros. Side columns of 40 um on both sides of the stack
-carry them. Across the M1 and M2 span they take about 145 nets (68 pair-sum
-bits, 22 address and control nets of M2 and M3, 29 table write nets, 16
-readback nets, control, scan and the clock trunk) on 333 vertical tracks of
-Metal2 and Metal4, 44% before the global-route adjustment. The modulator,
-clock and test pins are on the south edge and the top interface on the north
-edge. Partition signals use Metal1 to Metal5, the grid Metal5 and TopMetal1.
+carry them. Across the M1 and M2 span they take about 145 functional nets (68
+pair-sum bits, 22 address and control nets of M2 and M3, 29 table write nets,
+16 readback nets, control, scan and the clock trunk). The memory test port
+adds about 17 (its command to band L2 and the two fail flags of M2 and M3 on
+their way back), which gives about 162 nets on 333 vertical tracks of Metal2
+and Metal4, 49% before the global-route adjustment.
 
-Utilization is standard-cell area without fill over the core less the macros
-and their halos, at 52%, measured by the project's own floorplan check. (The
-sign-off figure utilisation_pct counts the macros and is not this target.) The
-outline is sized from placed area, taken as 1.2 times the synthesized cell
-area plus the hold cells, so that the clock tree and repair still fit at 52%.
-The SRAM inputs need about 1.05 ns of hold (A_DIN, A_BM) and 0.85 ns (A_ADDR)
-at the slow corner, so the hold delay is put on the 16 write data and 4 field
-nets ahead of their fan-out to the 128 DIN and BM pins of each macro. The plan
-gives about 865 x 1,310 um, and the first synthesis gives the real figure
-(section 6.3).
+The columns beside M1 and M2 hold no rows and no cells, because rows there
+would bring the grid's via stacks from Metal1 to TopMetal1 into them. A net
+across the span is routed through a column, while the estimates ahead of
+routing take the straight line over the macros. Each such net therefore gets a
+repeater at the mouth of a column, which drives the loads beyond the span. The
+net then runs in the estimates as long as on the layout, and repair sizes and
+buffers it for the real length. The step runs again after placement repair,
+after the clock tree and in each routed repair round. The columns run close to
+their capacity, so global routing reports any overflow and lets detailed
+routing take it, and the router's own markers judge the result. The modulator,
+clock, test and memory test pins are on the south edge and the top interface
+on the north edge. Partition signals use Metal1 to Metal5, the grid Metal5 and
+TopMetal1.
+
+Both bands take the same memory test command, and each keeps its own
+lookahead, drive and compare registers beside its own macros. Synthesis is
+kept from merging the two sets, which in run 13 put them all in band L1 and
+sent the A_BIST inputs of M2 and M3 across the span.
+
+The SRAM inputs need about 1.05 ns of hold (A_DIN, A_BM) and 0.85 ns
+(A_ADDR) at the slow corner, so the hold delay is put on the 16 write data
+and 4 field nets ahead of their fan-out to the 128 DIN and BM pins of each
+macro. A_BIST_DIN of a band's two macros comes from 4 register bits that
+fan out to 128 pins. No flow step places its hold delay ahead of that
+fan-out, so it is left to the hold repair after the clock tree.
 
 6.2 Top
 -------
 
-The top is a rectangle of about 2:1, long side south, about 3,600 x 1,800 um.
-The four partitions stand side by side along the south edge, 40 um from it, in
-channel order from west to east, with channels of 25 um between them (30 um
-at most). A keep-out for the modulators' trim-fuse bank sits at the northeast
-corner, a quarter of the width by a fifth of the height, with no cells,
-routing or grid below TopMetal2. Partition 3 lies under it and ends at least
-60 um below it, so the height is H = (partition height + 100 um) / 0.8 and
-the width 2H. Each FIFO sits above its partition's north pins (FIFO 3 just
-west of the keep-out), and the parser, registers and framer lie near the
-fabric pins in the west three quarters of the north edge. The top adds
-TopMetal1 for signals, and TopMetal2 carries power only.
+The top is a rectangle of 2:1, long side south. The four partitions stand
+side by side along the south edge, 40 um from it, in channel order from west
+to east, with channels of 25 um between them (30 um at most). A keep-out for
+the modulators' trim-fuse bank sits at the northeast corner, a quarter of the
+width by a fifth of the height, with no cells, routing or grid below
+TopMetal2. Partition 3 lies under it and ends at least 60 um below it, so the
+height is H = (partition height + 100 um) / 0.8 and the width 2H, but never
+less than four partitions, three channels and two 40 um margins. Each FIFO
+sits above its partition's north pins (FIFO 3 just west of the keep-out), and
+the parser, registers and framer lie near the fabric pins in the west three
+quarters of the north edge. The clock, reset and scan control pins of the
+top are centred on the channel between partitions 1 and 2, from where the top
+reaches every partition. The memory test pins are centred on the channel
+between partitions 2 and 3, so that their registers stay clear of the clk_dsp
+root (run 13). The top adds TopMetal1 for signals, and TopMetal2 carries
+power only.
 
-6.3 Sizes
----------
+6.3 Outlines and utilization
+----------------------------
 
-The outlines derived from placed area at RTL freeze are listed below. The
-partition's outline follows its synthesis: 1.2 times the cell area after
-scan replacement plus 556 hold delay cells, at 52% of the rows beside the
-macros, their 5 um halos and the two side columns. The top's width is set by
-four partitions, three 25 um channels and 40 um margins, which exceeds
-2 x (partition height + 100 um) / 0.8, so its height is half its width and
-partition 3 ends 110 um below the keep-out.
+The specification's goals for the outlines and the utilization are listed
+below.
 
-=========== ======================= ====================================
-Level       Die (um)                Derivation
-=========== ======================= ====================================
-dec_channel 870.24 x 1,281.42       15,509 cells, 307,663 um2 placed
-linnet_dec  3,636 x 1,818.18        4 x 870.24 + 3 x 25 + 2 x 40
-=========== ======================= ====================================
+============================= ==================================================================
+Figure                        Goal
+============================= ==================================================================
+Partition die area            At most 1,135,000 um2
+Top die area                  At most 6,611,000 um2 (3,636 x 1,818.18 um)
+Partition utilization         52%, within 1 point
+Channels between partitions   At most 30 um
+============================= ==================================================================
+
+Utilization is standard-cell area without fill over the rows, which cover the
+core less the macros and their halos. It is measured on the final routed
+layout by the project's floorplan check, which fails outside 51% to 53% and
+reports the figure after placement beside it. A placement alone is held only
+to 53% at most, since the clock tree and repair still add cells. (The sign-off
+figure utilisation_pct counts the macros and is not this target.) The
+partition outline is sized from the synthesized netlist as it is placed (ABC
+buffers removed, flip-flops replaced by their scan versions), so that the
+clock tree and repair still fit. The outline takes 1.15 times that area plus
+556 hold delay cells at 52% of the rows, which lie beside the macros, their 5
+um halos and the two side columns. The factor of 1.15 was taken from run 10's
+routed partition (1.196 times its netlist, hold cells included) and trial
+builds of the present flow, and run 15 came to 52.1% with it. The die never grows past the goal above. Where
+the rows would need more, the die is held at the goal and the rows run fuller
+than 52%.
+
+The top's width is set by four partitions, three 25 um channels and 40 um
+margins (4 x 870.24 + 3 x 25 + 2 x 40 = 3,636 um), which exceeds
+2 x (partition height + 100 um) / 0.8, so its height is half its width. The
+keep-out is then 909 x 363.6 um.
+
+The outlines as last built are listed below, with the run that built them.
+
+=========== ======================= ================ ====================== ==========
+Level       Die (um)                Die area (um2)   Utilization            Run
+=========== ======================= ================ ====================== ==========
+dec_channel 870.24 x 1,288.98       1,121,722        52.1% routed, 46.9%    15
+                                                     placed
+linnet_dec  3,636 x 1,818.18        6,610,902        Reported only          15
+=========== ======================= ================ ====================== ==========
+
+The partition's figure is measured on the final routed layout by the floorplan
+check (standard cells without fill over 691,504 um2 of rows), with the figure
+after placement beside it.
 
 7 Power grid
 ============
@@ -325,21 +415,168 @@ supply pins VDD!, VDDARRAY! and VSS! are Metal4 verticals) and TopMetal1
 vertical straps, which are its supply pins. The top joins them from
 horizontal TopMetal2 straps and runs TopMetal1 and Metal1 in its own regions.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um keep
-5 um apart (the kit's TM2.bR), in straps and rings alike. The static drop
-budget of 3% per rail is split as 2.0% in the partition and 1.0% in the top.
+5 um apart (the kit's TM2.bR), in straps and rings alike. The top's straps
+are 5 um wide, so the rule does not arise. The static drop budget of 3% per
+rail is split as 2.0% in the partition and 1.0% in the top, because the drops
+of the two levels add.
 
 8 Scan
 ======
 
-Full scan with mux-D flip-flops. Each partition has two chains of about 1,250
-flip-flops, and the top has one chain in each clock domain, ten chains in
-all. No chain changes clock without a lockup latch, and none ends on a
-synchronizer's first stage. The clock gates are transparent in shift mode.
+Full scan with mux-D flip-flops. Each partition has two chains and the top
+has one chain in each clock domain, ten chains in all. The flow stitches them
+by location once the cells are placed. No chain changes clock without a
+lockup latch, and none ends on a synchronizer's first stage. The clock gates
+are transparent in shift mode. The memory test registers of both levels are
+on the chains of their clock domain. Chain lengths are given in *Linnet-DEC
+integration notes*, section 5.
 
-9 Memory BIST
-=============
+9 Memory test access
+====================
 
-The macros' BIST ports are tied inactive inside the SRAM wrapper (A_BIST_EN
-low) and A_DLY is tied high. The chip's memory BIST controller has no path to
-the macros of the hardened partition. This is an open item of the design
-review.
+9.1 Function
+------------
+
+The chip's memory BIST controller runs on clk_dsp and owns the test
+algorithm. The block gives it word access to all 16 macros at once, a
+comparison at speed in each macro, and one sticky fail flag per macro. The
+test is carried by the macros' own BIST pins, so the functional address, fold
+and read paths get no extra mux. A_BIST_CLK is joined to the macro's own
+ungated clk_dsp net, so the macro's clock mux selects the same clock in both
+states and no clock is added. A_BIST_BM is tied high, so every write writes
+all 64 bits. A_DLY is tied high.
+
+A write of ``bist_addr`` writes the background ``bist_data`` repeated 16
+times into that word of every macro. A read of ``bist_addr`` reads that word
+of every macro and compares it with the same repeated background, which
+travels with the read command. The compare takes the stage 2 read register,
+so the macro outputs carry no extra load. The ports are listed in
+*Linnet-DEC interface*, section 8.
+
+9.2 Pipeline
+------------
+
+The test command passes through the registers below. Edge s is the clk_dsp
+edge at which the top samples its pins.
+
+====== ================================================================================
+Edge   Register
+====== ================================================================================
+s      Top pin register
+s+1    Partition pin register, at the south pins
+s+2    Band lookahead register, one per band (L1 for M0 and M1, L2 for M2 and M3)
+s+3    Band drive register: A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
+       A_BIST_ADDR, A_BIST_DIN of the band's two macros
+s+4    Macro access: a write takes effect, a read starts
+s+5    Stage 2 read register captures the read word
+s+6    Partition fail flag register, sticky, one per branch
+s+7    Top fail flag register, driving ``bist_fail``
+====== ================================================================================
+
+A read sampled at edge s therefore shows its result on ``bist_fail`` after
+edge s+7, 7 clk_dsp cycles after the pins were sampled. A_BIST_EN of every
+macro follows ``bist_en`` sampled at edge s from edge s+3. A write sampled at
+edge s is seen by a read sampled at edge s+1 or later.
+
+9.3 Guard cycles
+----------------
+
+A_BIST_EN has no timing arc in the macro's Liberty, and it switches the
+macro's internal address, data, enable and clock muxes. It may therefore
+change only while both of the macro's ports are idle. A_MEN and A_BIST_MEN
+are both low in the clock cycle before and in the cycle after every change of
+A_BIST_EN, and A_MEN is low whenever A_BIST_EN is high.
+
+The guard is kept by the band registers. When a command reaches the drive
+register, the partition pin register already holds the next sample of
+``bist_en`` and the drive register still holds the previous one as
+A_BIST_EN. A read or write sampled at edge s is therefore carried out only
+when ``bist_en`` is sampled high at edges s-1, s and s+1. The controller must
+raise ``bist_en`` at least one cycle before its first command and drop it at
+least one cycle after its last. A command sampled at the first edge at which
+``bist_en`` is high, or at the last, is dropped, with no access, no compare
+and no flag. In the same way the functional select A_MEN is held low while
+any of the three samples is high, which is from the cycle before A_BIST_EN
+rises to the cycle after it falls.
+
+9.4 Compare and clear
+---------------------
+
+The fail flag of branch b is set at edge s+6 when the stage 2 read register
+of a read sampled at s differs from the repeated background sampled with it.
+Flags are sticky. ``bist_clear`` sampled at edge s clears every flag of every
+partition at edge s+6, the edge at which a read sampled at s would set its
+flag. A read sampled at the same edge as ``bist_clear`` or later sets its
+flag after the clear, and the results of reads sampled earlier are cleared.
+The top fail flag register follows one edge later. The flags are reset by the
+dsp reset.
+
+9.5 Effects on the function
+---------------------------
+
+The top is in *test mode* from the edge at which ``bist_en`` is first
+sampled high until the fourth edge after the one at which it is first sampled
+low again. By then the macros have left test mode, because A_BIST_EN falls at
+the third of those edges and its guard cycle follows. While the top is in
+test mode, the following holds:
+
+* every channel writes zeros into its FIFO, because the clk_dsp copy of every
+  mute bit is held set,
+* entering test mode sets every channel's MUTE bit in CTRL and the sticky
+  STATUS bit TABLES_LOST, and a CTRL write keeps every MUTE bit set,
+* a table load word or readback that reaches clk_dsp is refused, and so is a
+  table command in progress when test mode starts. A refused readback gets an
+  error reply, and every refusal sets the sticky STATUS bit TEST_REFUSED.
+
+The test overwrites the tables. After it the channels send zeros until the
+host has loaded the tables again and cleared the MUTE bits, and the settle
+count of section 4.3 then applies as after any unmute. The exact edges are
+given in *Linnet-DEC interface*, section 8. The clk_fab side sees the end of
+test mode a few clk_fab cycles after the clk_dsp side, and a CTRL write in
+that gap leaves CTRL.MUTE set while the clk_dsp copies take the written value
+(*Linnet-DEC interface*, section 8.5).
+
+9.6 Timing
+----------
+
+Every memory test path is a single-cycle clk_dsp path in functional mode. The
+top's test ports have 25% of the clk_dsp period outside the block. The
+exception is A_BIST_EN, which has no timing arc in the macro's Liberty, so no
+timing check ends at it and the timing tools refuse the pin as the end of a
+constraint. Its exception is therefore written in the partition's constraints
+as a reason rather than a command. It rests on the guard of section 9.3,
+which the assertion bist_en_guard checks at every macro in every testbench
+run (section 9.8).
+
+9.7 Registers
+-------------
+
+Every memory test register of the top and of the partitions runs on the free
+clk_dsp, outside the datapath clock gate, so that a disabled channel is
+tested (the power-up state). All of them are on the scan chains. The pin
+registers of both levels and the band registers that drive the macro pins are
+reset synchronously by the dsp reset. The two copies of the enable behind the
+partition's pin register have no reset and follow it, so that a reset during
+a test moves A_BIST_EN only with its guard cycles. The compare pipeline and
+the fail flags of the partition are reset asynchronously, like the datapath.
+
+9.8 Verification
+----------------
+
+The project's internal checks bind assertions to each of the 16 macros and
+run every testbench run with them on the RTL, in CI and among the project
+checks. The assertions, sampled at the falling
+edge of the macro clock, are listed below.
+
+==================== ======================================================================
+Assertion            Requirement at every macro
+==================== ======================================================================
+bist_en_guard        Where A_BIST_EN changes, A_MEN and A_BIST_MEN are low in the cycle
+                     before the change and in the cycle after it
+test_mode_select     A_MEN is low while A_BIST_EN is high
+bist_select_outside  A_BIST_MEN is low while A_BIST_EN is low
+read_during_write    No port reads in a cycle in which it writes
+==================== ======================================================================
+
+The runs that cover the memory test are listed in *Linnet-DEC design
+review*, section 4.

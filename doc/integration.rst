@@ -1,0 +1,397 @@
+=================================
+Linnet-DEC integration notes
+=================================
+
+1 Design
+========
+
+Linnet-DEC is handed over as one hardened block, ``linnet_dec``, which holds
+four copies of the hardened channel partition ``dec_channel``. The chip places
+the top as a macro, connects its supplies from TopMetal2, clocks it with
+clk_dsp and clk_fab, and connects the chip's memory BIST controller to its
+memory test port. The function and the physical design are given in
+*Linnet-DEC specification*, and the behaviour at every port in *Linnet-DEC
+interface*.
+
+Figures below name the run that made them. Figures marked *estimate* rest on
+the partition's abstract views rather than on its layout (section 9). The kit
+gives the table macro's Liberty at all three corners and the partition has
+views at all three, so no figure rests on a typical-only model.
+
+2 Placement
+===========
+
+2.1 Top in the chip
+-------------------
+
+The top's outline and keep-out are listed below. Coordinates are in um from
+the top's lower left corner, with the long side south.
+
+=================== =========================================== =====================================
+Item                Value                                       Note
+=================== =========================================== =====================================
+Die                 3,636 x 1,818.18                            Specification's goal 6,611,000 um2
+Core                9.6 to 3,626.4 by 7.56 to 1,810.62
+Fuse-bank keep-out  2,727 to 3,636 by 1,454.54 to 1,818.18      909 x 363.64 um, northeast corner
+Orientation         R0 as built, modulator pins on the south    The keep-out must lie over the chip's
+                    edge                                        trim-fuse bank
+=================== =========================================== =====================================
+
+Below TopMetal2 the keep-out holds no cells, routing or grid. The chip must
+place the top so that its south edge faces the modulators and its north edge
+the baseband fabric.
+
+2.2 Partitions in the top
+-------------------------
+
+The four partitions are placed as below, at 40 um above the south edge, in
+channel order from west to east, with 25 um channels between them. Each is
+placed R0, because the table macros inside cannot be rotated and the pin
+groups of section 3.2 sit above the partition's side columns.
+
+========= ================= ================== ============
+Instance  Channel           Origin (um)        Orientation
+========= ================= ================== ============
+u_chan0   0 (antenna 0, I)  40.00, 40.00       R0
+u_chan1   1 (antenna 0, Q)  935.24, 40.00      R0
+u_chan2   2 (antenna 1, I)  1,830.48, 40.00    R0
+u_chan3   3 (antenna 1, Q)  2,725.72, 40.00    R0
+========= ================= ================== ============
+
+The origins follow from the partition width of 870.24 um, which is one macro
+(784.48 um) and two 40 um side columns, and does not change with the
+partition's height. The partition of run 15 is 870.24 x 1,288.98 um, so
+partition 3 ends at y = 1,328.98 um, 125.56 um below the keep-out (at least
+60 um are required). Rows keep a halo of 15 um beside and 10 um above and below
+each partition. The register that drives each partition's ``rst_n`` is placed
+just north of that pin, so the reset reaches the partition from a register
+beside it.
+
+3 Pins and layers
+=================
+
+3.1 Top pins
+------------
+
+Every top signal pin is a 0.2 x 0.8 um Metal2 shape on the die edge, placed
+on a 0.48 um grid. The groups are listed below.
+
+================================= ======= ================================================================
+Pins                              Edge    Position
+================================= ======= ================================================================
+mod\ *c*\ _data[11:0]             South   Under the mod_data pins of partition c, channel order west to
+                                          east
+scan_in[2c+1:2c],                 South   Under the scan pins of partition c
+scan_out[2c+1:2c]
+scan_in[9:8], scan_out[9:8],      South   8 pins at a pitch of 2.4 um, centred on the channel between
+scan_en, scan_mode, clk_dsp,              u_chan1 and u_chan2 (x = 1,818 um)
+rst_dsp_n
+bist_en, bist_wen, bist_ren,      South   32 pins at a pitch of 2.4 um, centred on the channel between
+bist_clear, bist_addr[7:0],               u_chan2 and u_chan3 (x = 2,713 um)
+bist_data[3:0], bist_fail[15:0]
+fab_in_*, fab_out_*, clk_fab,     North   103 pins spread evenly from x = 100 um to x = 2,627 um, in the
+rst_fab_n                                 order inbound stream, rst_fab_n, clk_fab, outbound stream
+================================= ======= ================================================================
+
+3.2 Partition pins
+------------------
+
+Every partition signal pin is a 0.2 x 0.8 um Metal2 shape on the die edge,
+above one of the 40 um side columns, because the macros block Metal1 to
+Metal4 across the rest of the width. The groups are listed below.
+
+======================================================== ======= =========
+Pins                                                     Edge    Column
+======================================================== ======= =========
+clk_dsp, mod_data[11:0]                                  South   West
+scan_en, scan_mode, scan_in[1:0], scan_out[1:0],          South   East
+bist_en, bist_wen, bist_ren, bist_clear, bist_addr[7:0],
+bist_data[3:0], bist_fail[3:0]
+rst_n, dec_phase, chan_en, chan_mute, tbl_wr, tbl_rd,    North   West
+tbl_branch[1:0], tbl_field[1:0], tbl_addr[7:0],
+tbl_wdata[15:0]
+smp_data[15:0], smp_valid, sat_event, tbl_rdata[15:0],   North   East
+tbl_rvalid
+======================================================== ======= =========
+
+3.3 Routing layers
+------------------
+
+The layers of each level are listed below.
+
+=========== =========================== ======================== =============================================
+Level       Signals                     Supply                   Over the partitions
+=========== =========================== ======================== =============================================
+dec_channel Metal1 to Metal5            Metal1, Metal5,          Not applicable
+                                        TopMetal1 (supply pins)
+linnet_dec  Metal1 to TopMetal1         Metal1, TopMetal1,       TopMetal2 only. The partition's abstract
+                                        TopMetal2 (supply pins)  blocks every layer up to TopMetal1
+=========== =========================== ======================== =============================================
+
+Top signals between partitions run in the 25 um channels and in the strip
+above the partitions.
+
+4 Timing
+========
+
+4.1 Top ports
+-------------
+
+The top's port budgets are listed below. They are the delays outside the
+block at slow_1p08V_125C. The modulator budget counts from the clk_dsp edge
+at the top's pin. Every other budget counts from the mean arrival of its clock
+at the top's registers, so the chip's clock tree must be balanced to those
+registers (section 4.3).
+
+=========================================== ====== ================ ================ =================
+Ports                                       Clock  func input       func output      shift
+=========================================== ====== ================ ================ =================
+mod0_data to mod3_data                      dsp    3.4 ns                            10 ns
+fab_in_data, fab_in_valid, fab_out_ready    fab    5.0 ns                            10 ns
+fab_in_ready, fab_out_*                     fab                     5.0 ns           10 ns
+bist_en, bist_wen, bist_ren, bist_clear,    dsp    2.13 ns (25%)                     10 ns
+bist_addr, bist_data
+bist_fail                                   dsp                     2.13 ns (25%)    10 ns
+scan_in[8:0], scan_out[8:0]                 dsp    2.13 ns          2.13 ns          10 ns
+scan_in[9], scan_out[9]                     fab    2.5 ns           2.5 ns           10 ns
+rst_dsp_n, rst_fab_n                        own    Asynchronous                      Held high
+=========================================== ====== ================ ================ =================
+
+The reset inputs reach only the first stage of their synchronizers and are
+bounded to 8.51 ns with no hold check. Inputs are timed with an sg13g2_buf_2
+driver and outputs with a 20 fF load.
+
+4.2 Partition ports
+-------------------
+
+The partition's budgets, which the top meets through the partition's Liberty
+view, are listed below. The modulator budget counts from the clk_dsp edge at
+the partition's pin, and the others from the mean clock arrival at the
+partition's registers.
+
+================================================ ============== ============== ==========
+Ports                                            func input     func output    shift
+================================================ ============== ============== ==========
+mod_data                                         3.7 ns                        10.3 ns
+rst_n, dec_phase, chan_en, chan_mute, tbl_wr,    2.5 ns                        10.3 ns
+tbl_rd, tbl_branch, tbl_field, tbl_addr,
+tbl_wdata, bist_* inputs, scan_in
+tbl_rdata, tbl_rvalid, smp_*, sat_event,                        2.5 ns         10.3 ns
+bist_fail, scan_out
+================================================ ============== ============== ==========
+
+The modulator budget is the top's 3.4 ns plus 0.3 ns for its input buffer and
+wire. The others allow 0.35 ns of clock to output at a top register, 1.15 ns
+for 2 mm of buffered route, 0.21 ns of setup and 0.3 ns of skew against the
+partition's registers.
+
+4.3 Clock latency
+-----------------
+
+The clock insertion delays that the trees must balance are listed below, at
+slow_1p08V_125C unless a row names another corner.
+
+================================================ ====================== ========== ===========
+Delay                                            Value                  Run        Kind
+================================================ ====================== ========== ===========
+dec_channel, clk_dsp pin to its registers        2.35 ns, skew 0.48 ns  08         Measured
+dec_channel views, clock insertion               1.59 to 2.13 ns (slow) 06, ECO 4  Measured
+                                                 0.76 to 1.06 ns (fast)
+linnet_dec, clock pins to its own registers      3.22 ns, skew 0.20 ns  11         Estimate
+linnet_dec registers against partition pins      up to 2.66 ns of skew  11         Estimate
+================================================ ====================== ========== ===========
+
+The partition's Liberty view carries its insertion delay, so the top's tree
+reaches the partition clock pins earlier than its own registers by about that
+delay (2.3 ns in run 07). The chip balances its own registers against the
+top's clock pins with the top's insertion delay.
+
+5 Scan
+======
+
+The chains are listed below. Every chain is a mux-D chain on one clock,
+stitched by location once the cells are placed.
+
+========== ================== ========= ============================ ===================
+Chain      Ports              Clock     Content                      Flip-flops
+========== ================== ========= ============================ ===================
+2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 15)
+           scan_out[2c+1:2c]
+8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,251 (run 15)
+           scan_out[8]
+9          scan_in[9],        clk_fab   Top clk_fab registers        302 (run 15)
+           scan_out[9]
+========== ================== ========= ============================ ===================
+
+The lengths are those of runs 06 and 11 (12,786 flip-flops over ten chains),
+before the memory test registers were added to both levels. The modes are
+listed below.
+
+====== ========== ======== ============================== ==========================================
+Mode   scan_mode  scan_en  Clocks                         Other pins
+====== ========== ======== ============================== ==========================================
+func   0          0        8.51 ns and 10.0 ns            Function and memory test
+shift  1          1        40 ns on both, from the ports  rst_dsp_n and rst_fab_n held high
+====== ========== ======== ============================== ==========================================
+
+In shift the reset synchronizers are bypassed and the datapath clock gates are
+open. Capture is not timed as a mode of its own. Shifting drives the macro
+inputs from the chains, so the tables must be loaded again after a scan test.
+
+6 Resets
+========
+
+Each reset input must be held low for at least 100 ns with both clocks
+running, and the two resets may be asserted and released in any order. After
+either reset the block accepts nothing on the inbound stream until the CTRL
+sync that follows the release is complete, and ``fab_in_ready`` stays low
+until then. The exact edges, and what each reset alone does to
+commands, samples and the memory test, are given in *Linnet-DEC interface*,
+section 3. The table contents survive both resets.
+
+7 Memory test protocol
+======================
+
+The chip's memory BIST controller drives the memory test port on clk_dsp and
+tests all 16 macros at once, word by word, with a 4-bit data background. The
+protocol is as follows, with every figure in clk_dsp cycles and edge s the
+edge at which the top samples the pins.
+
+1. Raise ``bist_en``. The block mutes every channel, sends zeros on the
+   outbound stream and refuses table commands.
+2. Wait at least one cycle, then give write or read commands (``bist_wen`` or
+   ``bist_ren`` with ``bist_addr`` and ``bist_data``), one per cycle if
+   needed. A command sampled at the first edge at which ``bist_en`` is high
+   is dropped.
+3. A read sampled at edge s shows its result on ``bist_fail`` after edge s+7,
+   7 cycles later. A write sampled at edge s is seen by every read sampled
+   after it.
+4. ``bist_clear`` sampled at edge s clears every flag in step with the reads.
+   Reads sampled at s or later set their flags after the clear.
+5. Hold ``bist_en`` high for at least one cycle after the last command, then
+   drop it. A command sampled at the last edge at which ``bist_en`` is high is
+   dropped. The macros leave test mode 3 cycles after ``bist_en`` is sampled
+   low, and table commands are accepted again from the fifth edge after it.
+6. Read ``bist_fail`` after the last read's 7 cycles. Bit 4c+b is branch b of
+   channel c.
+
+The test overwrites every table. The host sees STATUS.TABLES_LOST and
+CTRL.MUTE set to 1111, and must load the tables again before it clears MUTE.
+A_BIST_EN is untimed, because the macro's Liberty has no arc on it. Its
+written exception rests on the guard cycles that the assertion
+bist_en_guard checks at every macro in every testbench run. A dsp reset stops a
+test, and the fail flags are then lost.
+
+8 Power
+=======
+
+The block has one supply, VDD at 1.2 V nominal (1.08 V at the slow corner),
+and one ground, VSS. The supply connections are listed below.
+
+=========== ========================================================= ===================================
+Level       Supply pins                                               Inside
+=========== ========================================================= ===================================
+dec_channel TopMetal1 vertical straps, 2.2 um wide at a 75.6 um       Metal1 rails, Metal5 straps across
+            pitch, VDD and VSS 4 um apart                             the macros. VDD!, VDDARRAY! to VDD,
+                                                                      VSS! to VSS
+linnet_dec  TopMetal2 horizontal straps, 5.0 um wide at a 60 um       TopMetal1 straps and Metal1 rails,
+            pitch, VDD and VSS 5 um apart                             TopMetal2 joins each partition's
+                                                                      TopMetal1 straps
+=========== ========================================================= ===================================
+
+The chip feeds the top's TopMetal2 straps. Its own TopMetal2 lines next to
+them must keep the kit's TM2.bR spacing (5 um between lines wider than 5 um
+that run side by side for over 50 um).
+
+The static IR drop budget of 3% per rail is shared out between the levels,
+because their drops add. The shares and the latest figures are listed below.
+
+=========== ========== ========================== =========== ============
+Level       Share      Worst static drop          Run         Kind
+=========== ========== ========================== =========== ============
+dec_channel 2.0%       2.26 mV (0.19%)            08          Measured
+linnet_dec  1.0%       1.72 mV (0.14%)            11          Estimate
+Both        3.0%       0.33% on VDD               11          Estimate
+=========== ========== ========================== =========== ============
+
+The partition's drop was taken with its supplies fed at the 12 TopMetal1 pin
+shapes of each rail.
+
+9 Hand-off views
+================
+
+``make handoff`` collects the views of both levels into ``build/handoff``
+from the signed-off layouts and the sign-off runs. It writes the netlists, the
+abstracts and the partition's Liberty from the signed-off databases, checks
+every file against its source and fails if any check fails. No recorded
+run has built the hand-off yet. The files are listed below, with LEVEL
+standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
+
+====================== ============ ========================================== ======================================
+File                   Level        Source                                     Checked against
+====================== ============ ========================================== ======================================
+LEVEL.gds              both         The signed-off layout                      The GDS that the sign-off run read
+LEVEL.lef              both         Abstract of the signed-off layout, every   Every port of the layout in name,
+                                    occupied layer blocked                     direction, use, layer and shape, and
+                                                                               the die size
+LEVEL.v                both         Netlist without supply ports, cells        The netlist that the sign-off run
+                                    without a signal pin left out              exported, and that run's
+                                                                               equivalence and LVS results
+LEVEL.pg.v             both         Netlist with supply ports                  The same
+LEVEL_slow.spef,       both         The sign-off run's extraction, with the    Design name and capacitance unit
+LEVEL_typ.spef,                     capacitance of each corner (maximum RC at
+LEVEL_fast.spef                     slow, nominal at typical, minimum at fast)
+LEVEL_func.sdc,        both         The constraint files of each mode, in the  The hash of each file as the run
+LEVEL_shift.sdc                     order the sign-off run read them           read it
+LEVEL_MODE_slow.sdc,   both         The constraints as the sign-off run        Not read back
+LEVEL_MODE_fast.sdc                 resolved them for each mode and corner
+dec_channel_slow.lib,  dec_channel  Timing model of the signed-off layout on   Corner order of every clock-to-output
+dec_channel_typ.lib,                the sign-off run's parasitics, one corner  value, and the layout's own port
+dec_channel_fast.lib                a session, from the constraints that run   slacks within 20 ps at each corner
+                                    read, without a driving cell
+MANIFEST.txt           both         Sources, files, checks and estimates       Not applicable
+====================== ============ ========================================== ======================================
+
+The manifest names the sign-off run and the commit behind every file, lists
+each check with its result, and lists the figures that rest on an abstract.
+It also states what was not checked: the GDS files are delivered as the
+sign-off runs read them, the resolved constraint files are not read back, and
+the Liberty is compared with the layout at the constraints it was written
+from (zero input slew, 20 fF loads, 5% derates), not at the top's slews.
+
+The timing figures of the top's own sign-off run (slack, clock latency and
+skew, port figures) time the four partitions by their Liberty views, so they
+are estimates. Its power and IR drop figures rest on the same views, which
+carry no power, so they count nothing inside the partitions. The project's flat timing check reads both netlists and their
+parasitics and does not rest on the views. It read 0.3 ns less slack than the
+views on the dsp reset into the partitions (run 11). The fast views use the
+macro's fast Liberty at 1.32 V and -55 C, the kit's nearest to the
+fast_1p32V_m40C corner of the cells.
+
+10 Open items
+=============
+
+The items below are open on the latest recorded runs.
+
+================================ ==================================================================================
+Item                             State
+================================ ==================================================================================
+Partition electrical             9 pins over the slew limit at slow (4.07 ns against 2.507 ns) on a net that
+                                 detours through a side column, 4 outputs over 300 fF (340 fF at most), 3 clock
+                                 leaf buffers at a fanout of 9 (run 12)
+Top setup                        -0.106 ns at slow in func on 5 FIFO 3 endpoints, TNS -0.32 ns (run 12,
+                                 estimate through the partition's Liberty)
+Top mutants                      23 of 30 caught, 85% required (run 12)
+Top levels                       The partition's run says OPEN (run 12)
+Top LVS and DRC                  Not finished in run 12, passed in runs 08 and 11
+Flat timing                      Setup -0.275 ns at slow in func on the dsp reset into the partitions' read
+                                 registers, hold -0.001 ns at fast on the top's clk_fab registers (run 12)
+Scan mode reset                  In scan mode a rst_dsp_n pulse left fab_in_ready high while the clk_dsp side
+                                 was held in reset (bench run ``soak``). The RTL now holds both crossing resets
+                                 on both reset inputs in scan mode, and no recorded run has checked it yet
+Memory test access               In the RTL of both levels. Run 13 took the partition to global routing and the
+                                 top to its clock tree, and no sign-off check has run on it
+Hand-off                         Not yet built in a recorded run
+================================ ==================================================================================
+
+The design is not signed off.
