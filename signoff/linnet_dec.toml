@@ -55,14 +55,19 @@ reason = "asynchronous reset inputs, each into the data input of the first stage
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_rst_ctrl.u_fab_rst_sync.stage_q*", "u_rst_ctrl.dsp_xrst_q*"]
+from   = ["u_rst_ctrl.u_fab_rst_sync.g_copy*", "u_rst_ctrl.dsp_xrst_q*"]
 modes  = ["func"]
 reason = "fab_rst_n into clk_dsp and dsp_xrst_n into clk_fab, each through one shared two-flip-flop cdc_sync, so all FIFOs and the handshake leave reset on one edge"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo_ctrl.wr_gray_q*", "u_fifo_ctrl.rd_gray_q*", "u_fifo_ctrl.rd_bin_q[4]"]
-reason = "Gray-coded pointers shared by the four sample FIFOs, changing one bit a write or read, each into a two-flip-flop cdc_sync (synthesis merges the read pointer's top Gray bit with the equal binary bit, which then crosses in its place)"
+from   = ["u_fifo_ctrl.wr_gray_q*", "u_fifo_ctrl.rd_gray_q*", "u_fifo_ctrl.rd_bin_q[4]", "u_fifo_ctrl.wr_bin_q[4]"]
+reason = "Gray-coded pointers shared by the four sample FIFOs, changing one bit a write or read, each into a two-flip-flop cdc_sync (synthesis merges a pointer's top Gray bit with the equal binary bit, which then crosses in its place)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_ctrl.test_mode"]
+reason = "memory test mode, one register of clk_dsp, into a two-flip-flop cdc_sync in clk_fab, which mutes the channels and sets STATUS bit 7 on its rise"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -76,7 +81,7 @@ reason = "FIFO words, written at the edge that advances the Gray write pointer a
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cfg_cdc.op_*", "u_cfg_cdc.cmd_resp*"]
+from   = ["u_cfg_cdc.op_*", "u_cfg_cdc.cmd_resp*", "u_cfg_cdc.cmd_refused"]
 reason = "handshake payloads, held from the request toggle until the next command and from the acknowledge toggle until the next finish, and taken only on the synchronized toggle"
 
 # ----------------------------------------------------------------
