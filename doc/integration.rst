@@ -363,35 +363,32 @@ The timing figures of the top's own sign-off run (slack, clock latency and
 skew, port figures) time the four partitions by their Liberty views, so they
 are estimates. Its power and IR drop figures rest on the same views, which
 carry no power, so they count nothing inside the partitions. The project's flat timing check reads both netlists and their
-parasitics and does not rest on the views. It read 0.3 ns less slack than the
-views on the dsp reset into the partitions (run 11). The fast views use the
+parasitics and does not rest on the views. Before the views folded in the derates
+it read 0.3 ns less slack than the views on the dsp reset into the
+partitions (run 11); on run 15 it passes with setup +0.114 ns and hold
++0.020 ns. The fast views use the
 macro's fast Liberty at 1.32 V and -55 C, the kit's nearest to the
 fast_1p32V_m40C corner of the cells.
 
 10 Open items
 =============
 
-The items below are open on the latest recorded runs.
+The items below are open on run 15, the latest recorded run.
 
 ================================ ==================================================================================
 Item                             State
 ================================ ==================================================================================
-Partition electrical             9 pins over the slew limit at slow (4.07 ns against 2.507 ns) on a net that
-                                 detours through a side column, 4 outputs over 300 fF (340 fF at most), 3 clock
-                                 leaf buffers at a fanout of 9 (run 12)
-Top setup                        -0.106 ns at slow in func on 5 FIFO 3 endpoints, TNS -0.32 ns (run 12,
-                                 estimate through the partition's Liberty)
-Top mutants                      23 of 30 caught, 85% required (run 12)
-Top levels                       The partition's run says OPEN (run 12)
-Top LVS and DRC                  Not finished in run 12, passed in runs 08 and 11
-Flat timing                      Setup -0.275 ns at slow in func on the dsp reset into the partitions' read
-                                 registers, hold -0.001 ns at fast on the top's clk_fab registers (run 12)
-Scan mode reset                  In scan mode a rst_dsp_n pulse left fab_in_ready high while the clk_dsp side
-                                 was held in reset (bench run ``soak``). The RTL now holds both crossing resets
-                                 on both reset inputs in scan mode, and no recorded run has checked it yet
-Memory test access               In the RTL of both levels. Run 13 took the partition to global routing and the
-                                 top to its clock tree, and no sign-off check has run on it
-Hand-off                         Not yet built in a recorded run
+Top crossings                    The dsp reset synchronizer's first stage feeds five output registers, one for
+                                 the top and one at each partition's rst_n pin. A late-resolving first stage could
+                                 release them on different edges. The fix (a single second stage feeding the
+                                 copies) moves every reset release one clk_dsp cycle later and waits for the next
+                                 rebuild
+Top macros                       The top was built on the partition abstract of an earlier ECO round, and its
+                                 LEF obstructions differ from the final partition's
+Top mutants                      23 of 30 caught, 85% required. The survivors are unseen at the ports and caught
+                                 by the project's internal checks, which stand in
+CTRL write after a test          A CTRL write in the window just after test mode ends can leave the clk_dsp mute
+                                 copy clear while CTRL reads muted (interface section 8.5)
 ================================ ==================================================================================
 
 The design is not signed off.

@@ -24,4 +24,7 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 10    dec_channel  GDS from clean    +0.051    0         +0.028    0          n/a   345,698
 11    linnet_dec   GDS, full run     -0.131    -0.19     +0.126    0          0     218,797
 12    linnet_dec   GDS from clean    -0.106    -0.32     met       0          n/a   n/a
+13    dec_channel  global route      n/a       n/a       n/a       922, 0     n/a   268,342 (synthesis)
+15    dec_channel  GDS, sign-off     +0.281    0         +0.056    0          0     360,008
+15    linnet_dec   GDS, sign-off     +0.265    0         +0.087    0          0     221,333
 ===== ============ ================= ========= ========= ========= ========== ===== ============

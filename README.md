@@ -8,42 +8,54 @@ and rounding and saturation to 16 bits at 58.75 MS/s. The tables are folded
 onto 256x64 macros by the odd symmetry of the input levels, 16 macros in all,
 at the architected latency of 11 clk_dsp cycles. Configuration arrives as
 packets on a 32-bit stream from the baseband fabric, and samples leave on a
-64-bit stream. The channel partition `dec_channel` is hardened once and placed
-four times in the top `linnet_dec`.
+64-bit stream. The chip's memory BIST controller reaches all 16 macros through
+the block's own memory test port (`bist_*`). The channel partition
+`dec_channel` is hardened once and placed four times in the top `linnet_dec`.
 
 ![linnet_dec](runs/linnet_dec.png)
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 11.
+layout of run 15.
 
-The design is not signed off. The sign-off command's last full runs end
-OPEN for the partition (run 08: electrical and clocks) and for the top (run
-11: setup -0.131 ns on two FIFO 3 endpoints, mutants, and levels, which
-waits for the partition). The open items are listed in
-`signoff/pending`.
+The design is not signed off, and release 1.0 is not made. Run 15 rebuilt both
+levels with the memory test port from a clean clone (`make hierarchy`, with
+one partition ECO round run by hand, see the run record) and took them through
+the sign-off command: the partition ends **SIGNOFF PASS** (29 checks, commit
+614e24e, figures recorded in `runs/signoff.csv`), and the top ends SIGNOFF FAIL
+on two checks, crossings (the dsp reset synchronizer's first stage feeds five
+copies) and macros (the top was built on the partition abstract of an earlier
+ECO round), with the mutant bar open under a `tool:` row. Every other check of
+the top passes, among them setup and hold, electrical, clocks, levels, LVS and
+DRC. The project's checks pass on both layouts. `signoff run --release` was not
+run, since the top has open items. The open items, with their figures and
+causes, are listed in `signoff/pending` and below.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure and the run that gave it. Runs are recorded in `runs/`, and the
+The table gives each target of the specification against its measured figure,
+with the run and commit that gave it. Runs are recorded in `runs/`, and the
 sign-off command's recorded figures in `runs/signoff.csv`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.125 ns; top -0.131 ns on two FIFO 3 endpoints; flat -0.298 ns on the reset into the partitions | runs 08, 11 |
-| clk_fab setup | 100 MHz | met | run 11 |
-| Hold, slow and fast corners | no negative slack | partition +0.040 ns; top +0.126 ns; flat +0.014 ns | runs 08, 11 |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload` |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload` |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | `make check-macros` |
-| Partition cells | about 16,000, at most 32,000 | 15,505 synthesized, 18,804 placed | run 08 |
-| Top cells of its own | about 9,000, at most 18,000 | 9,009 synthesized, 13,230 placed | run 11 |
-| Cells over both levels | about 73,000 | 67,860 as the sign-off command counts them (all_levels_cells), 88,446 placed | runs 08, 11 |
-| Partition utilization | 52% (cells over core less macros and halos) | 43.0% after global placement | CI floorplan check |
-| Channels between partitions | at most 30 um | 25 um | run 03 |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.19%, top 0.14%, 0.33% together on VDD | runs 08, 11 |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | runs 08, 11 |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.281 ns, top +0.265 ns, flat +0.114 ns | run 15, 614e24e |
+| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.265 ns | run 15, 614e24e |
+| Hold, slow and fast corners | no negative slack | partition +0.056 ns, top +0.087 ns, flat +0.020 ns (fast) | run 15, 614e24e |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 15 |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 15 |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 15 (`make check-macros`) |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 15 |
+| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,483 placed | run 15 |
+| Top cells of its own | about 9,000, at most 18,000 | 8,208 synthesized, 13,230 placed | run 15 |
+| Cells over both levels | about 73,000 | 70,994 as the sign-off command counts them (all_levels_cells) | run 15 |
+| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 15 |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 15 |
+| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed | run 15, `make check-floorplan-dec_channel` |
+| Channels between partitions | at most 30 um | 25 um | run 15 |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.119%, top 0.141%, 0.260% together (VSS) | run 15 |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 15 |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 15 |
 
 ## Use
 
@@ -57,30 +69,37 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's own tests, the sign-off command's function
-checks at both levels (bench, coverage, mutants and the top's goals), the
-partition from a clean folder through global placement with the flow's
-checks, and the early sign-off runs of both levels. The flow stages are run
-per level:
+It runs the reference model's own tests, the internal checks on the RTL, the
+sign-off command's function checks at both levels (bench, coverage and
+mutants), the partition from a clean folder through global placement with the
+flow's checks, and the early sign-off runs of both levels. `.ci/run` then
+shows each rule of the floorplan check failing on its bad input. The flow is
+run per level or whole:
 
     make DESIGN=dec_channel place views
-    make DESIGN=linnet_dec place
     make DESIGN=dec_channel final   # route, ECO rounds, fill and GDS
     make hierarchy        # both levels from clean folders to GDS
     make signoff          # hierarchy, then signoff at both levels and the project checks
+    make DESIGN=dec_channel handoff # views for chip integration, after make signoff
     make cases            # regenerates tests/cases from the reference model
 
 The routed database goes through `ECO_ROUNDS` rounds (3 by default) of
-extraction, slew, setup and hold repair and a full reroute before fill.
-Each round writes its slack and electrical misses to `eco_N.rpt` in the
-level's build folder, a round whose input is clean copies it, and the
-best result (the routing step's own included) goes on to fill and GDS.
+extraction at the sign-off corners, slew, setup and hold repair, the move of
+any register left on a clock branch net onto a leaf buffer, and a full
+reroute. Each round writes its figures to `eco_N.rpt`, a round whose input is
+clean copies it, and the best result goes on to fill and GDS.
 
-The project's own checks (`checks/`, run by `make project-checks`) cover
-what the sign-off command does not measure: a four-state reset simulation
-in Icarus, a scan shift simulation through every chain, flat timing across
-the hierarchy, TopMetal2 spacing (TM2.bR), the static IR drop shared
-between the levels, and clock tree skew and insertion delay.
+The project's own checks (`checks/`, run by `make project-checks`) cover what
+the sign-off command does not measure: a four-state reset simulation in
+Icarus, a scan shift simulation through every chain, flat timing across the
+hierarchy, TopMetal2 spacing (TM2.bR), the static IR drop shared between the
+levels, clock tree skew and slew, the partition's utilization on its routed
+layout, and internal checks bound into the testbench at points that no port
+shows (`checks/internal_checks.sv`: the guard cycles around A_BIST_EN at every
+macro, the datapath clock gate, reset values, no read of a macro in the cycle
+it is written). The sign-off command's bench refuses any check inside the
+design, so these run beside it; they stand in for the top's mutant bar, which
+stays open in `signoff/pending` under a `tool:` row.
 
 Build outputs go to `build/`, which is best made a link to a folder under
 `/var/cache`.
@@ -91,41 +110,49 @@ Build outputs go to `build/`, which is best made a link to a folder under
 |---|---|
 | `rtl/` | SystemVerilog of both levels, file lists `dec_channel.f` and `linnet_dec.f` |
 | `model/` | Bit-exact reference model, table and packet builders, halfband generator |
-| `tb/`, `tests/cases/` | Top-level testbench, its case generator and the generated cases |
+| `tb/`, `tests/cases/` | Top-level testbench, its case generator, the generated cases and fault patches |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `Makefile` | Flow over ORFS: memory set-up, floorplan, pins, grid, scan, checks |
+| `flow/`, `Makefile` | Flow over ORFS: memory set-up, floorplan, pins, grid, scan, ECO, hand-off, checks |
+| `checks/` | The project's own checks |
 | `signoff/`, `designs/` | Sign-off configurations, locked limits, design descriptions, pending list |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and records |
 
 ## Status
 
-RTL freeze is declared at commit 10713a4 (pair sums per band in stage 3).
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was reopened for the memory test access; its freeze is at commit
+b182afd. Later RTL changes need a reason from a report, a review or a failing
+test.
 
-The partition of runs 08, 09 and 11 is the fourth ECO of run 06, whose
-repair rounds were run one at a time before the flow carried them as its
-ECO stage; the tops of runs 09 and 11 were built by the flow on that
-partition's views. `make hierarchy` has since rebuilt the partition from
-clean (run 10) and then its top (run 12), and both went through the
-sign-off command: the partition stands open on electrical only, and the
-top misses setup by 0.106 ns on FIFO 3, with its decks not finished.
-`make signoff` has not yet been run from end to end as one command, and
-`signoff/pending` follows run 12.
+Run 15 is the closing run of this work. The partition was signed off on its
+own layout; the top's flow reads its timing in the sign-off corners and modes
+and agrees with the sign-off command to the picosecond on the layouts compared
+in run 14. `make handoff` built every hand-off view from run 15's layouts and
+sign-off runs, and each of its checks passed. `make signoff` as one command from
+a clean checkout has not been run: run 15's partition needed a fourth ECO round
+by hand after the branch-register move was added to the ECO scripts, and the
+top's GDS was made from its kept ECO database after the flow's `gds` step
+found the partition views newer (the run record gives both).
 
-On the layouts of runs 08 and 11 the project's checks gave: no unknown
-control output after reset on the RTL and on both synthesized netlists;
-all ten scan chains shifting (12,786 flip-flops); no TopMetal2 spacing
-fault; 0.33% of static drop on VDD over both levels, against 3%; and
-clock skew of at most 1.02 ns in the partition and 2.66 ns at the top (the
-top's registers against the partition pins, as the views' latency asks).
-The clock tree check judged no slew, since the SDC sets no clock slew
-limit; the sign-off command holds clock pins to 150 ps at typical. Flat
-timing passes hold (+0.014 ns at fast) and shift, and fails func setup at
-slow by 0.298 ns on the reset into the partitions' read registers, which
-the top's own run meets through the partition views.
+The open items are these.
 
-The chip's memory BIST controller has no path to the macros of the hardened
-partition, which stays open in the design review. In scan mode a pulse of
-rst_dsp_n leaves fab_in_ready high while the clk_dsp side is in reset. Both
-are listed in `signoff/pending`.
+- Top crossings: the dsp reset synchronizer's first stage feeds five output
+  registers, where the sign-off rule, and the risk of a late-resolving first
+  stage, allow one second stage. The fix is an RTL change at the next rebuild.
+- Top macros: the top was built on the partition abstract of the partition's
+  second ECO round; a rebuild from the committed scripts removes the
+  difference.
+- Top mutants (`tool:`): 23 of 30 caught. The seven survivors change nothing
+  at the ports, and the sign-off command's bench refuses checks inside the
+  design. `make check-internal-rtl` stands in and catches each of these faults.
+- A CTRL write in the window just after a memory test ends can leave the
+  clk_dsp mute copy clear while CTRL reads muted (found by a probe; RTL fix at
+  the next rebuild).
+
+On run 15 the project's checks gave: no unknown control output after reset on
+the RTL and both synthesized netlists; all ten scan chains shifting (13,337
+flip-flops); no TopMetal2 spacing fault; 0.260% of static drop on VSS over both
+levels; clock skew of at most 0.80 ns in the partition and 2.53 ns at the top
+(the top's registers against the partition pins); the partition's utilization
+at 52.1%; the internal checks passing in all twelve runs; and flat timing
+passing in both modes and corners (setup +0.114 ns, hold +0.020 ns).
