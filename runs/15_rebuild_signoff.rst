@@ -127,9 +127,16 @@ first stage that resolves late could release the copies on different
 edges. The fix (one second stage feeding the copies as a third) moves every
 reset release one clk_dsp cycle later at the ports, so it waits for the
 next rebuild with the model and bench. The four unnamed crossings were
-listed, and both failures went into ``signoff/pending``; a second run of
-the top with those changes was started but had not ended when this record
-was written.
+listed, and both failures went into ``signoff/pending``. A second full run
+of the top with those changes (commit dfc6adf, its own ``--out``) ended:
+
+.. code-block:: text
+
+   OPEN  crossings    8 of 9 items passed
+   OPEN  macros       6 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN linnet_dec (not signed off): 28 passed; open: mutants, crossings, macros
 
 Project checks
 ==============

@@ -27,4 +27,5 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 13    dec_channel  global route      n/a       n/a       n/a       922, 0     n/a   268,342 (synthesis)
 15    dec_channel  GDS, sign-off     +0.281    0         +0.056    0          0     360,008
 15    linnet_dec   GDS, sign-off     +0.265    0         +0.087    0          0     221,333
+15    linnet_dec   second run        +0.265    0         +0.087    0          0     221,333
 ===== ============ ================= ========= ========= ========= ========== ===== ============

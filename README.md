@@ -22,12 +22,12 @@ The design is not signed off, and release 1.0 is not made. Run 15 rebuilt both
 levels with the memory test port from a clean clone (`make hierarchy`, with
 one partition ECO round run by hand, see the run record) and took them through
 the sign-off command: the partition ends **SIGNOFF PASS** (29 checks, commit
-614e24e, figures recorded in `runs/signoff.csv`), and the top ends SIGNOFF FAIL
-on two checks, crossings (the dsp reset synchronizer's first stage feeds five
-copies) and macros (the top was built on the partition abstract of an earlier
-ECO round), with the mutant bar open under a `tool:` row. Every other check of
-the top passes, among them setup and hold, electrical, clocks, levels, LVS and
-DRC. The project's checks pass on both layouts. `signoff run --release` was not
+614e24e, figures recorded in `runs/signoff.csv`), and the top ends SIGNOFF OPEN
+(28 checks pass, commit dfc6adf) on three listed items: crossings (the dsp reset
+synchronizer's first stage feeds five copies), macros (the top was built on the
+partition abstract of an earlier ECO round) and the mutant bar under a `tool:`
+row. Every other check of the top passes, among them setup and hold,
+electrical, clocks, levels, LVS and DRC. The project's checks pass on both layouts. `signoff run --release` was not
 run, since the top has open items. The open items, with their figures and
 causes, are listed in `signoff/pending` and below.
 
