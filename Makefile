@@ -403,9 +403,11 @@ check-internal-rtl:
 .PHONY: signoff signoff-runs
 signoff: hierarchy signoff-runs
 
+# SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-runs:
 	status=0; \
-	$(SIGNOFF) run signoff/dec_channel.toml || status=1; \
-	$(SIGNOFF) run signoff/linnet_dec.toml || status=1; \
+	$(SIGNOFF) run signoff/dec_channel.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/linnet_dec.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status

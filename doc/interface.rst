@@ -156,20 +156,21 @@ neither side accepts a transfer while the other is held in reset.
 =============== ========= ==============================================================
 Reset           Clock     Source
 =============== ========= ==============================================================
-dsp_rst_n       clk_dsp   rst_dsp_n through two flip-flops
+dsp_rst_n       clk_dsp   rst_dsp_n through three flip-flops
 fab_rst_n       clk_fab   rst_fab_n through two flip-flops
 dsp_xrst_n      clk_dsp   Register of dsp_rst_n AND (fab_rst_n through two clk_dsp flip-flops)
 fab_xrst_n      clk_fab   Register of fab_rst_n AND (dsp_xrst_n through two clk_fab flip-flops)
 =============== ========= ==============================================================
 
-The second flip-flop of the dsp reset synchronizer is built five times, once
+The third flip-flop of the dsp reset synchronizer is built five times, once
 for the top and once beside each partition's ``rst_n`` pin. The five copies
-take the same first stage and change at the same edges, so they are one
-reset, dsp_rst_n, below.
+take the same second stage and change at the same edges, so they are one
+reset, dsp_rst_n, below. The common second stage lets a first stage that
+resolves late release every copy on the same edge.
 
-Each is low while asserted. dsp_rst_n and fab_rst_n follow their pins two
-edges late, in both directions. Logic held by a reset works normally at the
-clock edge at which the reset falls. clk_fab logic is reset asynchronously
+Each is low while asserted. dsp_rst_n follows its pin three edges late and
+fab_rst_n two edges late, in both directions. Logic held by a reset works
+normally at the clock edge at which the reset falls. clk_fab logic is reset asynchronously
 and is cleared just after that edge. clk_dsp logic is reset synchronously and
 is cleared at the next edge, except the FIFO write pointer and the handshake
 acknowledge, which are cleared two edges later still, so that the clk_fab
@@ -192,7 +193,7 @@ fab_xrst_n      FIFO read sides, clk_fab side of the command handshake
 A reset of either input therefore clears the crossing state on both sides.
 The clk_dsp side always leaves reset first: dsp_xrst_n rises at clk_dsp edge
 X, and fab_xrst_n rises at clk_fab edge Y, the third clk_fab edge after X.
-With rst_fab_n held high, X is the third clk_dsp edge after rst_dsp_n rises.
+With rst_fab_n held high, X is the fourth clk_dsp edge after rst_dsp_n rises.
 With rst_dsp_n held high, X is the third clk_dsp edge after the second clk_fab
 edge after rst_fab_n rises. With both, X is the later of the two.
 
@@ -211,9 +212,9 @@ running. This covers two clk_dsp or clk_fab periods to capture the input, two
 more of the other clock to carry dsp_xrst_n or fab_rst_n across, and three
 periods of each clock in which both sides of the handshake are held in reset
 together, with margin (2 x 10 + 2 x 10 + 3 x 8.51 + 3 x 10 = 95.5 ns). The
-memory test pipeline up to A_BIST_EN is cleared within five clk_dsp edges of
-the input falling, two to capture it and three to clear the registers. The
-two resets may be asserted and released in any order.
+memory test pipeline up to A_BIST_EN is cleared within six clk_dsp edges of
+the input falling, three to carry it through the synchronizer and three to
+clear the registers. The two resets may be asserted and released in any order.
 
 3.3 What each reset does alone
 ------------------------------

@@ -343,7 +343,7 @@ class LinnetModel:
         self.bist = bist_pins(scenario.get("bist", []), len(self.dsp_times))
 
         # reset synchronizers, all flops start in reset
-        self.rd1 = self.rd2 = self.fsd1 = self.fsd2 = self.dxr = 0
+        self.rd1 = self.rd2 = self.rd3 = self.fsd1 = self.fsd2 = self.dxr = 0
         self.dxr_history = [0, 0]
         self.rf1 = self.rf2 = self.dsf1 = self.dsf2 = self.fxr = 0
         self.last_x = self.last_fx = 0
@@ -472,7 +472,7 @@ class LinnetModel:
     def dsp_rst_out(self, time):
         if inside(self.scan_mode, time):
             return 0 if pin_low(self.rst_dsp, time) else 1
-        return self.rd2
+        return self.rd3
 
     def dsp_x_out(self, time):
         if inside(self.scan_mode, time):
@@ -495,8 +495,8 @@ class LinnetModel:
     def dsp_edge(self, edge, time):
         # reset synchronizers
         pre_rst, pre_x = self.dsp_rst_out(time), self.dsp_x_out(time)
-        self.rd1, self.rd2, self.fsd1, self.fsd2, self.dxr = (
-            0 if pin_low(self.rst_dsp, time) else 1, self.rd1, self.fab_rst_out(time), self.fsd1,
+        self.rd1, self.rd2, self.rd3, self.fsd1, self.fsd2, self.dxr = (
+            0 if pin_low(self.rst_dsp, time) else 1, self.rd1, self.rd2, self.fab_rst_out(time), self.fsd1,
             pre_rst & self.fsd2)
         post_rst, post_x = self.dsp_rst_out(time), self.dsp_x_out(time)
 

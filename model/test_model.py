@@ -50,6 +50,11 @@ def third_edge_after(first, period, time):
     return next_edge + 2
 
 
+def fourth_edge_after(first, period, time):
+    """Index of the fourth edge of a clock strictly after time."""
+    return third_edge_after(first, period, time) + 1
+
+
 def direct_first_stage(words, taps, n):
     total = 0
     for k in range(48):
@@ -257,7 +262,7 @@ def test_reset_and_handshake_timing(fir):
     release_fab = third_edge_after(FAB_FIRST, FAB_PERIOD, RESET_END) - 1
     x_from_fab = third_edge_after(DSP_FIRST, DSP_PERIOD,
                                   edge_time(FAB_FIRST, FAB_PERIOD, release_fab))
-    x_from_dsp = third_edge_after(DSP_FIRST, DSP_PERIOD, RESET_END)
+    x_from_dsp = fourth_edge_after(DSP_FIRST, DSP_PERIOD, RESET_END)
     x_edge = max(x_from_fab, x_from_dsp)
     y_edge = third_edge_after(FAB_FIRST, FAB_PERIOD, edge_time(DSP_FIRST, DSP_PERIOD, x_edge))
     assert result["x_edges"] == [x_edge]
@@ -340,7 +345,7 @@ def test_dsp_reset_in_scan_mode(scan):
         assert result["commands"][2][2] == fab_release + 1
         assert (model.enable, model.mute) == (0xF, 0xF)
     else:
-        assert result["x_edges"][1] == third_edge_after(DSP_FIRST, DSP_PERIOD, PULSE[1])
+        assert result["x_edges"][1] == fourth_edge_after(DSP_FIRST, DSP_PERIOD, PULSE[1])
         assert len(result["y_edges"]) == 2
         assert kinds == ["sync", "ctrl", "sync"]
         assert (model.enable, model.mute) == (0xF, 0xF)

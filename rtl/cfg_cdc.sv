@@ -19,6 +19,7 @@ module cfg_cdc (
   input  logic [63:0] cmd_data,
   input  logic [3:0]  ctrl_en,
   input  logic [3:0]  ctrl_mute,
+  input  logic        test_mode,
   output logic        cmd_idle,
   output logic        cmd_done,
   output logic        cmd_refused,
@@ -73,6 +74,13 @@ module cfg_cdc (
     end
   end
 
+  // A CTRL write taken while clk_fab still sees test mode goes out with
+  // every mute bit set, as cfg_regs stores it. The clk_dsp side may already
+  // have left test mode, and would otherwise take the written mute bits.
+  logic [63:0] load_data;
+
+  assign load_data = cmd_ctrl ? {cmd_data[63:44], cmd_data[43:40] | {4{test_mode}}, cmd_data[39:0]} : cmd_data;
+
   // Payload, held while a command is outstanding. It has no reset, so a
   // clk_fab reset never changes a table word that the clk_dsp side is still
   // writing.
@@ -98,7 +106,7 @@ module cfg_cdc (
       op_branch   <= cmd_branch;
       op_field    <= cmd_field;
       op_addr     <= cmd_addr;
-      op_data     <= cmd_data;
+      op_data     <= load_data;
     end
   end
 

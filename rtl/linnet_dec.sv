@@ -226,6 +226,7 @@ module linnet_dec (
     .cmd_data     (cmd_data),
     .ctrl_en      (ctrl_en),
     .ctrl_mute    (ctrl_mute),
+    .test_mode    (test_mode_fab),
     .cmd_idle     (cmd_idle),
     .cmd_done     (cmd_done),
     .cmd_refused  (cmd_refused),

@@ -12,9 +12,24 @@ module rst_sync #(
 
   // No reset pins, so the output asserts and releases at clock edges
   logic stage_q;
+  logic settled;
 
   always_ff @(posedge clk) begin
     stage_q <= rst_in_n;
+  end
+
+  // Several copies take a common second stage, so that a first stage that
+  // resolves late releases every copy on the same edge
+  if (COPIES > 1) begin : g_second
+    logic second_q;
+
+    always_ff @(posedge clk) begin
+      second_q <= stage_q;
+    end
+
+    assign settled = second_q;
+  end else begin : g_direct
+    assign settled = stage_q;
   end
 
   // Output stage, one register for each copy. Each copy is placed beside
@@ -26,7 +41,7 @@ module rst_sync #(
 
     (* keep *)
     always_ff @(posedge clk) begin
-      out_q <= stage_q;
+      out_q <= settled;
     end
 
     assign rst_out_n[copy] = scan_mode ? rst_in_n : out_q;

@@ -51,7 +51,7 @@ lib  = { slow = "$partition/dec_channel_slow.lib", typical = "$partition/dec_cha
 scheme = "reset"
 from   = ["rst_dsp_n", "rst_fab_n"]
 modes  = ["func"]
-reason = "asynchronous reset inputs, each into the data input of the first stage of its own two-flip-flop rst_sync, which has no reset pins"
+reason = "asynchronous reset inputs, each into the data input of the first stage of its own rst_sync, which has no reset pins: two flip-flops for rst_fab_n, and for rst_dsp_n a common second stage that feeds the five output copies"
 
 [[crossing]]
 scheme = "reset"

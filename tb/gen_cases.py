@@ -1230,6 +1230,20 @@ def case_enable(case):
     case.send(reg_read(ADDR_STATUS))
     case.run_dsp_cycles(1200)
     case.summary.append("memory test started in traffic, tables loaded again and channels unmuted")
+
+    # Unmute written from before the clk_dsp side leaves test mode until after
+    # clk_fab sees it leave, one clk_fab edge later each time. Written while
+    # clk_fab still sees test mode, it leaves every channel muted on both sides.
+    offsets = range(-2, 9)
+    for offset in offsets:
+        case.send(reg_write(ADDR_CTRL, ctrl(0xF, 0xF)))
+        start = test_start(case, margin=20)
+        low = test_session(case, start, idle(3))
+        case.send(reg_write(ADDR_CTRL, ctrl(0xF, 0x0)), at=fab_after(t_dsp(low)) + offset, exact=True)
+        case.send(reg_read(ADDR_CTRL))
+        case.run_dsp_cycles(400)
+    case.summary.append(f"unmute written at each of {len(offsets)} clk_fab edges around the end "
+                        f"of a test")
     case.finish()
 
 
