@@ -553,8 +553,9 @@ MUTE. The settle count of section 6.3 then applies.
 The two sides see the end of test mode at different times. A CTRL write
 accepted at a clk_fab edge after clk_dsp edge t+2, and no later than the
 second clk_fab edge after t+4, reaches the clk_dsp side after its test mode
-has ended. CTRL.MUTE then reads 1111 while the clk_dsp copies take the
-written MUTE, and the two differ until the next CTRL write or CTRL sync.
+has ended. The command carries the value that CTRL stores, with every MUTE
+bit set, so CTRL.MUTE reads 1111 and the clk_dsp copies take 1111 as well.
+A CTRL write after that window takes the written MUTE on both sides.
 
 A table command that the clk_dsp side starts at edge D is refused when the
 clk_dsp side is in test mode after edge D-1, that is, when ``bist_en`` was
@@ -597,8 +598,8 @@ Table load or readback in test mode     Refused as section 8.5 gives, TEST_REFUS
 CTRL write in test mode                 MUTE stays 1111 in CTRL and in the clk_dsp copies, EN takes the
                                         written value (section 8.4)
 CTRL write as test mode ends            Accepted between clk_dsp edge t+2 and the second clk_fab edge
-                                        after t+4: CTRL.MUTE reads 1111, the clk_dsp copies take the
-                                        written MUTE (section 8.5)
+                                        after t+4: MUTE is 1111 in CTRL and in the clk_dsp copies,
+                                        EN takes the written value (section 8.5)
 Test mode entry and CTRL write          Every MUTE bit ends set, whichever is first
 Register write and rst_dsp_n            The clk_fab register takes the write. A CTRL or status clear command
                                         outstanding when fab_xrst_n falls is dropped, and CTRL sync sends

@@ -264,9 +264,11 @@ command path are reset synchronously, so a reset never moves a macro input
 inside a cycle. SRAM contents survive both resets, except a table word in
 flight, which is either completed or reported lost.
 
-The ``rst_n`` of each partition is a register copy of the last stage of the
-dsp reset synchronizer, one register per partition placed beside its
-``rst_n`` pin, with the timing of dsp_rst_n.
+The dsp reset synchronizer has three stages. Its common second stage feeds
+five third-stage registers: dsp_rst_n of the top, and the ``rst_n`` of each
+partition, one register per partition placed beside its ``rst_n`` pin. A
+first stage that resolves late therefore releases every copy on the same
+edge. The fab reset synchronizer has two stages.
 
 5.5 Modes
 ---------
@@ -532,9 +534,9 @@ The test overwrites the tables. After it the channels send zeros until the
 host has loaded the tables again and cleared the MUTE bits, and the settle
 count of section 4.3 then applies as after any unmute. The exact edges are
 given in *Linnet-DEC interface*, section 8. The clk_fab side sees the end of
-test mode a few clk_fab cycles after the clk_dsp side, and a CTRL write in
-that gap leaves CTRL.MUTE set while the clk_dsp copies take the written value
-(*Linnet-DEC interface*, section 8.5).
+test mode a few clk_fab cycles after the clk_dsp side. A CTRL write in that
+gap is sent to clk_dsp with the value that CTRL stores, so every MUTE bit
+stays set on both sides (*Linnet-DEC interface*, section 8.5).
 
 9.6 Timing
 ----------
