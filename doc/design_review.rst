@@ -93,19 +93,19 @@ found the cases below.
 ==== ======================================== ========= ============================================== ======================================== ================================
 No.  Failing case                             Severity  Fix                                            Covered by                               State
 ==== ======================================== ========= ============================================== ======================================== ================================
-T1   All channels live, a march test ends     Serious   Entering test mode sets every channel's MUTE   Bench run ``enable`` (a memory test      Fixed. The runs pass in run 15
+T1   All channels live, a march test ends     Serious   Entering test mode sets every channel's MUTE   Bench run ``enable`` (a memory test      Fixed. The runs pass in run 16
      with background 0x5 in every word,                 bit and STATUS.TABLES_LOST, and the channels   started with every channel live, zeros 
      bist_en falls, and after the settle                send zeros until the tables are reloaded and   until the tables are loaded again and
      count every channel sends sums of                  MUTE is cleared                                the channels unmuted, STATUS and CTRL
      +/-21,845 terms with no status bit                                                                read back)
-T2   A_BIST_EN is untimed and falls 0.4 ns    Serious   A_MEN and A_BIST_MEN low in the cycle before   Assertion bist_en_guard at every macro   Fixed. The runs pass in run 15
+T2   A_BIST_EN is untimed and falls 0.4 ns    Serious   A_MEN and A_BIST_MEN low in the cycle before   Assertion bist_en_guard at every macro   Fixed. The runs pass in run 16
      after the edge that captures the last              and after every change of A_BIST_EN, table     in every bench run (the project's      
      read, inside the 0.85 ns address hold at           commands refused until test mode is left,      internal checks on the RTL, in CI).
      slow. The macro's muxes switch to the              guard cycles specified, a written timing       Bench run ``memory`` (bist_en raised and
      functional address and the word is                 exception for A_BIST_EN citing the assertion   dropped next to table writes and
      undefined                                          bist_en_guard                                  readbacks). Bench runs ``reset_dsp`` and
                                                                                                        ``reset_fab`` (a reset during a test)
-T3   Test registers behind the datapath clock Serious   Every memory test register on the free clock   Bench run ``memory`` (a march of all 16  Fixed. The runs pass in run 15
+T3   Test registers behind the datapath clock Serious   Every memory test register on the free clock   Bench run ``memory`` (a march of all 16  Fixed. The runs pass in run 16
      gate. At power-up every channel is                                                                macros with every channel disabled, and
      disabled, A_BIST_EN never rises and 16                                                            one word changed through the fabric on a
      untested macros pass                                                                              disabled channel raising its flag alone)

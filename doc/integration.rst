@@ -60,7 +60,7 @@ u_chan3   3 (antenna 1, Q)  2,725.72, 40.00    R0
 
 The origins follow from the partition width of 870.24 um, which is one macro
 (784.48 um) and two 40 um side columns, and does not change with the
-partition's height. The partition of run 15 is 870.24 x 1,288.98 um, so
+partition's height. The partition of run 16 is 870.24 x 1,288.98 um, so
 partition 3 ends at y = 1,328.98 um, 125.56 um below the keep-out (at least
 60 um are required). Rows keep a halo of 15 um beside and 10 um above and below
 each partition. The register that drives each partition's ``rst_n`` is placed
@@ -215,11 +215,11 @@ stitched by location once the cells are placed.
 ========== ================== ========= ============================ ===================
 Chain      Ports              Clock     Content                      Flip-flops
 ========== ================== ========= ============================ ===================
-2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 15)
+2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 16)
            scan_out[2c+1:2c]
-8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,251 (run 15)
+8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 16)
            scan_out[8]
-9          scan_in[9],        clk_fab   Top clk_fab registers        302 (run 15)
+9          scan_in[9],        clk_fab   Top clk_fab registers        302 (run 16)
            scan_out[9]
 ========== ================== ========= ============================ ===================
 
@@ -365,30 +365,26 @@ are estimates. Its power and IR drop figures rest on the same views, which
 carry no power, so they count nothing inside the partitions. The project's flat timing check reads both netlists and their
 parasitics and does not rest on the views. Before the views folded in the derates
 it read 0.3 ns less slack than the views on the dsp reset into the
-partitions (run 11); on run 15 it passes with setup +0.114 ns and hold
-+0.020 ns. The fast views use the
+partitions (run 11); on run 16 it passes with setup +0.018 ns and hold
++0.018 ns, the setup on a readback path inside partition 3 that the
+partition's own run reads with at least +0.133 ns (run 16 record). The fast views use the
 macro's fast Liberty at 1.32 V and -55 C, the kit's nearest to the
 fast_1p32V_m40C corner of the cells.
 
 10 Open items
 =============
 
-The items below are open on run 15, the latest recorded run.
+The items below are open on run 16, the latest recorded run.
 
 ================================ ==================================================================================
 Item                             State
 ================================ ==================================================================================
-Top crossings                    The dsp reset synchronizer's first stage feeds five output registers, one for
-                                 the top and one at each partition's rst_n pin. A late-resolving first stage could
-                                 release them on different edges. The fix (a single second stage feeding the
-                                 copies) moves every reset release one clk_dsp cycle later and waits for the next
-                                 rebuild
-Top macros                       The top was built on the partition abstract of an earlier ECO round, and its
-                                 LEF obstructions differ from the final partition's
-Top mutants                      23 of 30 caught, 85% required. The survivors are unseen at the ports and caught
-                                 by the project's internal checks, which stand in
-CTRL write after a test          A CTRL write in the window just after test mode ends can leave the clk_dsp mute
-                                 copy clear while CTRL reads muted (interface section 8.5)
+Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row). The seven
+                                 survivors are unseen at the ports and caught by the project's internal checks,
+                                 which stand in. The top's release run fails on this item alone
+Flat timing margin               Setup +0.018 ns on the readback select inside partition 3, against at least
+                                 +0.133 ns in the partition's own run; the difference was not taken apart
 ================================ ==================================================================================
 
-The design is not signed off.
+The partition is signed off (SIGNOFF PASS, also with ``--release``). The
+top, and so the design, is not.

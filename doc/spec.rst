@@ -386,7 +386,8 @@ clock tree and repair still fit. The outline takes 1.15 times that area plus
 556 hold delay cells at 52% of the rows, which lie beside the macros, their 5
 um halos and the two side columns. The factor of 1.15 was taken from run 10's
 routed partition (1.196 times its netlist, hold cells included) and trial
-builds of the present flow, and run 15 came to 52.1% with it. The die never grows past the goal above. Where
+builds of the present flow, and runs 15 and 16 came to 52.1% with it. The die
+never grows past the goal above. Where
 the rows would need more, the die is held at the goal and the rows run fuller
 than 52%.
 
@@ -400,9 +401,9 @@ The outlines as last built are listed below, with the run that built them.
 =========== ======================= ================ ====================== ==========
 Level       Die (um)                Die area (um2)   Utilization            Run
 =========== ======================= ================ ====================== ==========
-dec_channel 870.24 x 1,288.98       1,121,722        52.1% routed, 46.9%    15
+dec_channel 870.24 x 1,288.98       1,121,722        52.1% routed, 46.9%    16
                                                      placed
-linnet_dec  3,636 x 1,818.18        6,610,902        Reported only          15
+linnet_dec  3,636 x 1,818.18        6,610,902        Reported only          16
 =========== ======================= ================ ====================== ==========
 
 The partition's figure is measured on the final routed layout by the floorplan

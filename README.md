@@ -16,20 +16,26 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 15.
+layout of run 16.
 
-The design is not signed off, and release 1.0 is not made. Run 15 rebuilt both
-levels with the memory test port from a clean clone (`make hierarchy`, with
-one partition ECO round run by hand, see the run record) and took them through
-the sign-off command: the partition ends **SIGNOFF PASS** (29 checks, commit
-614e24e, figures recorded in `runs/signoff.csv`), and the top ends SIGNOFF OPEN
-(28 checks pass, commit dfc6adf) on three listed items: crossings (the dsp reset
-synchronizer's first stage feeds five copies), macros (the top was built on the
-partition abstract of an earlier ECO round) and the mutant bar under a `tool:`
-row. Every other check of the top passes, among them setup and hold,
-electrical, clocks, levels, LVS and DRC. The project's checks pass on both layouts. `signoff run --release` was not
-run, since the top has open items. The open items, with their figures and
-causes, are listed in `signoff/pending` and below.
+## Release 1.0
+
+This README is release 1.0, and **release 1.0 is not signed off**. Its
+results come from run 16: one `make signoff` from a clean checkout of commit
+650f956 with an empty build folder, which rebuilt both levels to GDS, ran the
+sign-off command at each level (`--record`, figures in `runs/signoff.csv`) and
+then the project's checks, followed by `signoff run --release` at both levels.
+
+| Level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `dec_channel` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks |
+| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) | SIGNOFF FAIL, 30 checks pass, failed: mutants |
+
+The partition is signed off. The top passes every check of the sign-off
+command but the mutant bar, among them setup and hold, electrical, clocks,
+crossings, macros, levels, LVS and DRC; the project's checks pass on both
+layouts. The open items, with their figures and causes, are listed under
+Status below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,23 +45,23 @@ sign-off command's recorded figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.281 ns, top +0.265 ns, flat +0.114 ns | run 15, 614e24e |
-| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.265 ns | run 15, 614e24e |
-| Hold, slow and fast corners | no negative slack | partition +0.056 ns, top +0.087 ns, flat +0.020 ns (fast) | run 15, 614e24e |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 15 |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 15 |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 15 (`make check-macros`) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 15 |
-| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,483 placed | run 15 |
-| Top cells of its own | about 9,000, at most 18,000 | 8,208 synthesized, 13,230 placed | run 15 |
-| Cells over both levels | about 73,000 | 70,994 as the sign-off command counts them (all_levels_cells) | run 15 |
-| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 15 |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 15 |
-| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed | run 15, `make check-floorplan-dec_channel` |
-| Channels between partitions | at most 30 um | 25 um | run 15 |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.119%, top 0.141%, 0.260% together (VSS) | run 15 |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 15 |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 15 |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.410 ns, flat +0.018 ns | run 16, 650f956 |
+| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.410 ns | run 16, 650f956 |
+| Hold, slow and fast corners | no negative slack | partition +0.055 ns, top +0.088 ns, flat +0.018 ns (fast) | run 16, 650f956 |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 16, 650f956 |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 16, 650f956 |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 16, 650f956 (`make check-macros`) |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 16, 650f956 |
+| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 16, 650f956 |
+| Top cells of its own | about 9,000, at most 18,000 | 8,279 synthesized, 13,202 placed | run 16, 650f956 |
+| Cells over both levels | about 73,000 | 71,098 as the sign-off command counts them (all_levels_cells) | run 16, 650f956 |
+| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 16, 650f956 |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 16, 650f956 |
+| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed | run 16, 650f956, `make check-floorplan` |
+| Channels between partitions | at most 30 um | 25 um | run 16, 650f956 |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.141%, 0.258% together (VSS) | run 16, 650f956 |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 16, 650f956 |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 16, 650f956 |
 
 ## Use
 
@@ -80,6 +86,7 @@ run per level or whole:
     make DESIGN=dec_channel final   # route, ECO rounds, fill and GDS
     make hierarchy        # both levels from clean folders to GDS
     make signoff          # hierarchy, then signoff at both levels and the project checks
+    make signoff SIGNOFF_ARGS=--record   # the same, recording the figures in runs/signoff.csv
     make DESIGN=dec_channel handoff # views for chip integration, after make signoff
     make cases            # regenerates tests/cases from the reference model
 
@@ -120,39 +127,40 @@ Build outputs go to `build/`, which is best made a link to a folder under
 
 ## Status
 
-The RTL was reopened for the memory test access; its freeze is at commit
-b182afd. Later RTL changes need a reason from a report, a review or a failing
-test.
+The RTL freeze is at commit 650f956. It follows the freeze of b182afd (the
+memory test access) by two fixes in the top's RTL, each for a fault that a
+report or a probe had found and each shown by a fault patch that the bench
+catches: the dsp reset synchronizer's five output copies now take one
+common second stage, so dsp_rst_n follows rst_dsp_n three clk_dsp edges
+late, and a CTRL write accepted as a memory test ends now sends the mute bits
+that CTRL stores. Later RTL changes need a reason from a report, a review or
+a failing test.
 
-Run 15 is the closing run of this work. The partition was signed off on its
-own layout; the top's flow reads its timing in the sign-off corners and modes
-and agrees with the sign-off command to the picosecond on the layouts compared
-in run 14. `make handoff` built every hand-off view from run 15's layouts and
-sign-off runs, and each of its checks passed. `make signoff` as one command from
-a clean checkout has not been run: run 15's partition needed a fourth ECO round
-by hand after the branch-register move was added to the ECO scripts, and the
-top's GDS was made from its kept ECO database after the flow's `gds` step
-found the partition views newer (the run record gives both).
+Run 16 is the closing run. Its layouts were built by the committed scripts
+alone, and the flow's final timing agrees with the sign-off command to the
+picosecond at both levels. `make handoff` built every hand-off view from run
+16's layouts and sign-off runs.
 
 The open items are these.
 
-- Top crossings: the dsp reset synchronizer's first stage feeds five output
-  registers, where the sign-off rule, and the risk of a late-resolving first
-  stage, allow one second stage. The fix is an RTL change at the next rebuild.
-- Top macros: the top was built on the partition abstract of the partition's
-  second ECO round; a rebuild from the committed scripts removes the
-  difference.
-- Top mutants (`tool:`): 23 of 30 caught. The seven survivors change nothing
-  at the ports, and the sign-off command's bench refuses checks inside the
-  design. `make check-internal-rtl` stands in and catches each of these faults.
-- A CTRL write in the window just after a memory test ends can leave the
-  clk_dsp mute copy clear while CTRL reads muted (found by a probe; RTL fix at
-  the next rebuild).
+- Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
+  survivors since run 12, tried again with sign-off 1.6d before run 16. They
+  change nothing at the ports (lost resets that the settle count hides, the
+  datapath clock gate held open, a read enable high during a write), the
+  command's proof that would replace them does not finish on the full top,
+  and its bench refuses checks inside the design. `make check-internal-rtl`
+  stands in and catches each of these faults as a patch. The top's release
+  run fails on this item alone.
+- Flat timing margin: setup +0.018 ns on the readback select inside
+  partition 3 (`u_table_port.read_field` to `tbl_rdata`), which the
+  partition's own run reads with at least +0.133 ns. The check passes; the
+  cause of the difference was not taken apart, and no partition ECO was
+  tried on it.
 
-On run 15 the project's checks gave: no unknown control output after reset on
-the RTL and both synthesized netlists; all ten scan chains shifting (13,337
-flip-flops); no TopMetal2 spacing fault; 0.260% of static drop on VSS over both
-levels; clock skew of at most 0.80 ns in the partition and 2.53 ns at the top
+On run 16 the project's checks gave: no unknown control output after reset on
+the RTL and the synthesized netlist; all ten scan chains shifting (13,338
+flip-flops); no TopMetal2 spacing fault; 0.258% of static drop on VSS over both
+levels; clock skew of at most 0.79 ns in the partition and 2.67 ns at the top
 (the top's registers against the partition pins); the partition's utilization
 at 52.1%; the internal checks passing in all twelve runs; and flat timing
-passing in both modes and corners (setup +0.114 ns, hold +0.020 ns).
+passing in both modes and corners (setup +0.018 ns, hold +0.018 ns).
