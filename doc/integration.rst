@@ -365,9 +365,13 @@ are estimates. Its power and IR drop figures rest on the same views, which
 carry no power, so they count nothing inside the partitions. The project's flat timing check reads both netlists and their
 parasitics and does not rest on the views. Before the views folded in the derates
 it read 0.3 ns less slack than the views on the dsp reset into the
-partitions (run 11); on run 16 it passes with setup +0.018 ns and hold
-+0.018 ns, the setup on a readback path inside partition 3 that the
-partition's own run reads with at least +0.133 ns (run 16 record). The fast views use the
+partitions (run 11). It reads the kit's cell and macro Liberty at
+``$PDK_ROOT`` (cells revision 0.1.4), where the views, the flow and the
+sign-off runs read the flow platform's copies (cells revision 0.1.3). On
+run 16 it passes with setup +0.018 ns and hold +0.018 ns on the kit's
+revision, and with the sign-off runs' figures (+0.133 ns and +0.056 ns) on
+the platform's copy. A top that times the partition views against the
+newer cell Liberty should allow for that difference (run 16 record). The fast views use the
 macro's fast Liberty at 1.32 V and -55 C, the kit's nearest to the
 fast_1p32V_m40C corner of the cells.
 
@@ -382,8 +386,10 @@ Item                             State
 Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row). The seven
                                  survivors are unseen at the ports and caught by the project's internal checks,
                                  which stand in. The top's release run fails on this item alone
-Flat timing margin               Setup +0.018 ns on the readback select inside partition 3, against at least
-                                 +0.133 ns in the partition's own run; the difference was not taken apart
+Liberty revision                 Flow, views and sign-off time with the flow platform's copy of the cell Liberty
+                                 (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
+                                 +0.018 ns and hold +0.018 ns, against +0.133 ns and +0.056 ns on the platform's
+                                 copy. Neither level was built or signed off on the newer revision
 ================================ ==================================================================================
 
 The partition is signed off (SIGNOFF PASS, also with ``--release``). The

@@ -145,13 +145,22 @@ partition pins, no pin over a slew limit); the partition's utilization,
 
 Flat timing passes with setup +0.018 ns and hold +0.018 ns. The worst setup
 path lies inside partition 3, from ``u_table_port.read_field[4]`` to
-``u_table_port.tbl_rdata[6]``, the readback select: an sg13g2_o21ai_1 there
-takes 1.78 ns into its load, and the path starts on a different leaf of the
-partition's tree from its end. The partition's own run reads no path below
-+0.133 ns; where the 0.115 ns between the two go (the clock that the top
-brings to the partition's pin, or the parasitics at the boundary) was not
-taken apart in this run. The margin is thin. An upsized readback mux in a
-partition ECO would widen it, and was not tried.
+``u_table_port.tbl_rdata[6]``, the readback select, where an sg13g2_o21ai_1
+takes 1.78 ns into its load. The partition's own sign-off reads no path
+below +0.133 ns, and this one at +0.154 ns.
+
+The difference is the Liberty, not the hierarchy. The flat check reads the
+cell and macro Liberty of the kit at ``$PDK_ROOT`` (standard cells revision
+0.1.4 of November 2025); the flow, the partition's views and the sign-off
+command read the flow platform's copies (standard cells revision 0.1.3 of
+June 2025, and a macro Liberty that differs from the kit's too). Along
+this path the newer cells load each net with 2 to 3 fF more pin capacitance
+and the data arrives 0.118 ns later. The same flat session with the
+platform's Liberty, run by hand on these layouts, read setup +0.133 ns
+(func, slow) and hold +0.056 ns (func, fast), the sign-off command's
+figures, with this path at +0.154 ns. So the design meets timing on both
+revisions, with margins of 18 ps of setup and 18 ps of hold on the kit's
+current one. The check keeps reading the kit's Liberty.
 
 Hand-off
 ========

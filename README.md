@@ -151,11 +151,14 @@ The open items are these.
   and its bench refuses checks inside the design. `make check-internal-rtl`
   stands in and catches each of these faults as a patch. The top's release
   run fails on this item alone.
-- Flat timing margin: setup +0.018 ns on the readback select inside
-  partition 3 (`u_table_port.read_field` to `tbl_rdata`), which the
-  partition's own run reads with at least +0.133 ns. The check passes; the
-  cause of the difference was not taken apart, and no partition ECO was
-  tried on it.
+- Liberty revision: the flow, the partition's views and the sign-off command
+  time with the flow platform's copy of the cell Liberty (revision 0.1.3);
+  the kit at `$PDK_ROOT` carries revision 0.1.4, which the project's flat
+  timing check reads. On it the design passes with setup +0.018 ns (the
+  readback select inside partition 3, `u_table_port.read_field` to
+  `tbl_rdata`) and hold +0.018 ns, against +0.133 ns and +0.056 ns on the
+  platform's copy (run 16 record). Neither level was built or signed off on
+  the newer revision.
 
 On run 16 the project's checks gave: no unknown control output after reset on
 the RTL and the synthesized netlist; all ten scan chains shifting (13,338
