@@ -35,7 +35,7 @@ The partition is signed off. The top passes every check of the sign-off
 command but the mutant bar, among them setup and hold, electrical, clocks,
 crossings, macros, levels, LVS and DRC; the project's checks pass on both
 layouts. The open items, with their figures and causes, are listed under
-Status below and in `signoff/pending`.
+Status below; the mutant bar is also the one row of `signoff/pending`.
 
 ## Targets and results
 
