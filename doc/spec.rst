@@ -582,4 +582,8 @@ read_during_write    No port reads in a cycle in which it writes
 ==================== ======================================================================
 
 The runs that cover the memory test are listed in *Linnet-DEC design
-review*, section 4.
+review*, section 4. Bench run ``memory`` also gives the command rules of
+*Linnet-DEC interface*, sections 8.1 and 8.3: a write with ``bist_ren`` high
+that changes a word and raises no flag, a failing read sampled with
+``bist_clear`` whose flags stay set, and ``bist_clear`` with ``bist_en`` low
+clearing every flag.

@@ -635,8 +635,8 @@ class LinnetModel:
         carried = (command is not None and (command[1] or command[2])
                    and all(self.bist_en_at(first + k) for k in (-1, 0, 1))
                    and all(self.bist_samples.get(first + k) is not None for k in range(0, 4)))
-        if carried and command[1] and command[2]:
-            raise ModelError(f"clk_dsp edge {first}: bist_wen and bist_ren both high")
+        # bist_wen with bist_ren is a write. The macro writes through, so its read
+        # register takes the written word and the compare finds no mismatch.
         mismatch = [0] * CHANNELS
         if carried and pre_rst:
             _, write, read, _, address, data = command

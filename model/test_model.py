@@ -393,6 +393,26 @@ def test_bist_flag_timing_and_clear():
     assert values[start + 16 + 7] == 0
 
 
+def test_bist_write_with_read_and_clear_rules():
+    start = 40
+    commands = [(1, 0, 0, 7, 0x0), (1, 1, 0, 7, 0xF), (0, 1, 0, 7, 0xF)]
+    commands += [(0, 0, 0, 0, 0)] * 10 + [(0, 1, 0, 7, 0x9)] + [(0, 0, 0, 0, 0)] * 10
+    commands += [(0, 1, 1, 7, 0x6)] + [(0, 0, 0, 0, 0)] * 10
+    steps, low = session(start, commands)
+    steps.append([low + 20, 0, 0, 0, 1, 0, 0])
+    steps.append([low + 21, 0, 0, 0, 0, 0, 0])
+    run = scenario(300)
+    run["bist"] = steps
+    result = lm.simulate(run)
+    values = result["fail_values"]
+    assert [access[1] for access in result["bist_accesses"]][:3] == ["write", "write", "read"]
+
+    # Write with read at start + 2, failing reads at start + 14 and, with the clear, start + 25
+    assert all(value == 0 for value in values[:start + 14 + 7])
+    assert all(value == 0xFFFF for value in values[start + 14 + 7:low + 20 + 7])
+    assert all(value == 0 for value in values[low + 20 + 7:])
+
+
 def test_bist_guard_drops_edge_commands():
     start = 40
     steps, low = session(start, [(1, 0, 0, 9, 0x3), (0, 1, 0, 9, 0x3)])

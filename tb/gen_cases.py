@@ -740,8 +740,9 @@ def test_session(case, start, commands):
     case.bist.append((start, 1, 0, 0, 0, 0, 0))
     edge = start + 1
     for kind, address, data in commands:
-        case.bist.append((edge, 1, int(kind == "write"), int(kind == "read"), int(kind == "clear"),
-                          address, data))
+        case.bist.append((edge, 1, int(kind in ("write", "both")),
+                          int(kind in ("read", "both", "read_clear")),
+                          int(kind in ("clear", "read_clear")), address, data))
         edge += 1
     case.bist.append((edge, 1, 0, 0, 0, 0, 0))
     case.bist.append((edge + 1, 0, 0, 0, 0, 0, 0))
@@ -806,6 +807,23 @@ def fault_test(case, channel, branch, address, field, enable):
     case.summary.append(f"word {address} of channel {channel} branch {branch} changed through "
                         f"the fabric with CTRL {ctrl(enable, 1 << channel):03x}: flag "
                         f"{4 * channel + branch} alone, cleared by bist_clear")
+
+
+def command_rules_test(case):
+    """Inside a test, bist_wen with bist_ren writes and raises no flag, and a failing read
+    sampled with bist_clear keeps its flag. After it, bist_clear with bist_en low clears
+    every flag."""
+    address = 0x3C
+    start = test_start(case)
+    commands = [("write", address, 0x0), ("both", address, 0xF), ("read", address, 0xF)]
+    commands += idle(10) + [("read", address, 0x9)] + idle(10)
+    commands += [("read_clear", address, 0x6)] + idle(10)
+    low = test_session(case, start, commands)
+    outside_test(case, low + 20, [("clear", 0, 0)])
+    after_test(case, low + 30)
+    case.summary.append(f"word {address} written with bist_wen and bist_ren high and read "
+                        f"back, every flag low; a failing read with bist_clear keeps every "
+                        f"flag set; bist_clear with bist_en low clears them")
 
 
 def table_commands(case, first_sent):
@@ -1289,6 +1307,7 @@ def case_memory(case):
                                   f"{following - distant} edges before the next test")
     fault_test(case, 1, 3, 0xC3, 0, enable=0x2)
     refusal_test(case)
+    command_rules_test(case)
     case.send(reg_write(ADDR_STATUS, 0xFF))
 
     # Every word of every macro with its own value, one channel muted at a time
