@@ -216,6 +216,7 @@ handoff:
 	    RESULT=$(HANDOFF_SOURCE)/dec_channel_lef.tsv $(OPENROAD_RUN) $(REPO)/flow/handoff_layout.tcl \
 	    > $(HANDOFF_SOURCE)/dec_channel_layout.log
 	ODB=$(WORK)/linnet_dec/final.odb HANDOFF_DIR=$(HANDOFF_SOURCE) WRITE_LEF=1 \
+	    ANTENNA_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(HANDOFF_SOURCE)/dec_channel.lef" \
 	    RESULT=$(HANDOFF_SOURCE)/linnet_dec_lef.tsv $(OPENROAD_RUN) $(REPO)/flow/handoff_layout.tcl \
 	    > $(HANDOFF_SOURCE)/linnet_dec_layout.log
 	for pair in $(HANDOFF_CORNERS); do \
@@ -363,8 +364,8 @@ ci-early:
 export CHECK_DIR := $(WORK)/checks
 SIGNOFF_OUT      := $(WORK)/signoff
 PROJECT_CHECKS   := xprop-rtl xprop-synth scan-dec_channel scan-linnet_dec flat-timing \
-                    tm2-spacing ir-shared clock-dec_channel clock-linnet_dec floorplan-dec_channel \
-                    internal-rtl
+                    tm2-spacing antenna-dec_channel antenna-linnet_dec ir-shared clock-dec_channel \
+                    clock-linnet_dec floorplan-dec_channel internal-rtl
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 project-checks: $(addprefix check-,$(PROJECT_CHECKS))
@@ -383,6 +384,10 @@ check-flat-timing:
 	checks/flat_timing.sh $(SIGNOFF_OUT)/linnet_dec $(SIGNOFF_OUT)/dec_channel
 check-tm2-spacing:
 	$(PYTHON_EXE) checks/tm2_spacing.py $(WORK)/linnet_dec/final.gds linnet_dec
+check-antenna-dec_channel:
+	$(PYTHON_EXE) checks/antenna.py $(WORK)/dec_channel/final.gds dec_channel
+check-antenna-linnet_dec:
+	$(PYTHON_EXE) checks/antenna.py $(WORK)/linnet_dec/final.gds linnet_dec
 check-ir-shared:
 	checks/ir_shared.py $(SIGNOFF_OUT)/dec_channel/report.json $(SIGNOFF_OUT)/linnet_dec/report.json
 check-clock-dec_channel:

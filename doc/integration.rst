@@ -323,8 +323,8 @@ shapes of each rail.
 ``make handoff`` collects the views of both levels into ``build/handoff``
 from the signed-off layouts and the sign-off runs. It writes the netlists, the
 abstracts and the partition's Liberty from the signed-off databases, checks
-every file against its source and fails if any check fails. No recorded
-run has built the hand-off yet. The files are listed below, with LEVEL
+every file against its source and fails if any check fails. Run 16's
+layouts and sign-off runs gave a hand-off with every check passed. The files are listed below, with LEVEL
 standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
 ====================== ============ ========================================== ======================================
@@ -332,8 +332,9 @@ File                   Level        Source                                     C
 ====================== ============ ========================================== ======================================
 LEVEL.gds              both         The signed-off layout                      The GDS that the sign-off run read
 LEVEL.lef              both         Abstract of the signed-off layout, every   Every port of the layout in name,
-                                    occupied layer blocked                     direction, use, layer and shape, and
-                                                                               the die size
+                                    occupied layer blocked, each input with    direction, use, layer and shape, and
+                                    the gate area that it drives inside        the die size
+                                    (ANTENNAGATEAREA)
 LEVEL.v                both         Netlist without supply ports, cells        The netlist that the sign-off run
                                     without a signal pin left out              exported, and that run's
                                                                                equivalence and LVS results

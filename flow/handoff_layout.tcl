@@ -36,6 +36,8 @@ write_verilog -include_pwr_gnd -remove_cells $physical $output/$design.pg.v
 set lef $output/$design.lef
 if {[info exists ::env(WRITE_LEF)] && $::env(WRITE_LEF)} {
     write_abstract_lef -bloat_occupied_layers $lef
+    source [file join [file dirname [info script]] lef_antenna.tcl]
+    add_lef_antenna $lef $block $::env(ANTENNA_LEFS)
 }
 
 # Boundary wrapper of the partition, for timing its Liberty view

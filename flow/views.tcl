@@ -168,5 +168,8 @@ close $channel
 utl::info FLW 995 [format "%d setup and hold values moved by the derates, at most %.3f ns" $moved $largest]
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    source [file join [file dirname [info script]] lef_antenna.tcl]
+    add_lef_antenna $lef [ord::get_db_block] [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 }
