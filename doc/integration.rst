@@ -323,7 +323,7 @@ shapes of each rail.
 ``make handoff`` collects the views of both levels into ``build/handoff``
 from the signed-off layouts and the sign-off runs. It writes the netlists, the
 abstracts and the partition's Liberty from the signed-off databases, checks
-every file against its source and fails if any check fails. Run 16's
+every file against its source and fails if any check fails. Run 17's
 layouts and sign-off runs gave a hand-off with every check passed. The files are listed below, with LEVEL
 standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
@@ -379,7 +379,8 @@ fast_1p32V_m40C corner of the cells.
 10 Open items
 =============
 
-The items below are open on run 16, the latest recorded run.
+The items below are open on run 17, the latest recorded run. Run 17 repeats
+run 16's partition exactly, and its top differs only by antenna diodes.
 
 ================================ ==================================================================================
 Item                             State

@@ -16,13 +16,13 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 16.
+layout of run 17.
 
-## Release 1.0
+## Release 1.1
 
-This README is release 1.0, and **release 1.0 is not signed off**. Its
-results come from run 16: one `make signoff` from a clean checkout of commit
-650f956 with an empty build folder, which rebuilt both levels to GDS, ran the
+This README is release 1.1, and **release 1.1 is not signed off**. Its
+results come from run 17: one `make signoff` from a clean checkout of commit
+2cc0c86 with an empty build folder, which rebuilt both levels to GDS, ran the
 sign-off command at each level (`--record`, figures in `runs/signoff.csv`) and
 then the project's checks, followed by `signoff run --release` at both levels.
 
@@ -45,23 +45,24 @@ sign-off command's recorded figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.410 ns, flat +0.018 ns | run 16, 650f956 |
-| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.410 ns | run 16, 650f956 |
-| Hold, slow and fast corners | no negative slack | partition +0.055 ns, top +0.088 ns, flat +0.018 ns (fast) | run 16, 650f956 |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 16, 650f956 |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 16, 650f956 |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 16, 650f956 (`make check-macros`) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 16, 650f956 |
-| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 16, 650f956 |
-| Top cells of its own | about 9,000, at most 18,000 | 8,279 synthesized, 13,202 placed | run 16, 650f956 |
-| Cells over both levels | about 73,000 | 71,098 as the sign-off command counts them (all_levels_cells) | run 16, 650f956 |
-| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 16, 650f956 |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 16, 650f956 |
-| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed | run 16, 650f956, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 25 um | run 16, 650f956 |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.141%, 0.258% together (VSS) | run 16, 650f956 |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 16, 650f956 |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 16, 650f956 |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.346 ns, flat +0.018 ns | run 17, 2cc0c86 |
+| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.346 ns | run 17, 2cc0c86 |
+| Hold, slow and fast corners | no negative slack | partition +0.055 ns, top +0.089 ns, flat +0.018 ns (fast) | run 17, 2cc0c86 |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 17, 2cc0c86 |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 17, 2cc0c86 |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 17, 2cc0c86 (`make check-macros`) |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 17, 2cc0c86 |
+| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 17, 2cc0c86 |
+| Top cells of its own | about 9,000, at most 18,000 | 8,279 synthesized, 13,197 placed | run 17, 2cc0c86 |
+| Cells over both levels | about 73,000 | 71,098 as the sign-off command counts them (all_levels_cells) | run 17, 2cc0c86 |
+| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 17, 2cc0c86 |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 17, 2cc0c86 |
+| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed | run 17, 2cc0c86, `make check-floorplan` |
+| Channels between partitions | at most 30 um | 25 um | run 17, 2cc0c86 |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.141%, 0.258% together (VSS) | run 17, 2cc0c86 |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 17, 2cc0c86 |
+| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels; 0 items at both under the strict reading of `checks/antenna.py` | run 17, 2cc0c86 |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 17, 2cc0c86 |
 
 ## Use
 
@@ -99,8 +100,9 @@ clean copies it, and the best result goes on to fill and GDS.
 The project's own checks (`checks/`, run by `make project-checks`) cover what
 the sign-off command does not measure: a four-state reset simulation in
 Icarus, a scan shift simulation through every chain, flat timing across the
-hierarchy, TopMetal2 spacing (TM2.bR), the static IR drop shared between the
-levels, clock tree skew and slew, the partition's utilization on its routed
+hierarchy, TopMetal2 spacing (TM2.bR), antenna ratios of both layouts under a
+strict reading of the kit's deck (a diode counts only where the net of a
+metal step reaches it), the static IR drop shared between the levels, clock tree skew and slew, the partition's utilization on its routed
 layout, and internal checks bound into the testbench at points that no port
 shows (`checks/internal_checks.sv`: the guard cycles around A_BIST_EN at every
 macro, the datapath clock gate, reset values, no read of a macro in the cycle
@@ -136,18 +138,29 @@ late, and a CTRL write accepted as a memory test ends now sends the mute bits
 that CTRL stores. Later RTL changes need a reason from a report, a review or
 a failing test.
 
-Run 16 is the closing run. Its layouts were built by the committed scripts
-alone, and the flow's final timing agrees with the sign-off command to the
-picosecond at both levels. `make handoff` built every hand-off view from run
-16's layouts and sign-off runs.
+Run 17 is the closing run, on the RTL of run 16. A strict reading of the
+kit's antenna deck had found one net on run 16's top (a partition input on
+a long Metal3 wire, ratio 747 against 200) that the kit's deck as shipped
+and the sign-off command pass: the partition's abstract carried no antenna
+values, so the top's antenna repair saw no gate behind its inputs. The
+abstract now gives each input the gate area that it drives inside, and
+`checks/antenna.py` judges both layouts by that reading (run 17 record).
+Bench run `memory` also gained the memory test port's command rules that no
+run had given. Run 17's layouts were built by the committed scripts alone,
+and the flow's final timing agrees with the sign-off command at both levels.
+`make DESIGN=dec_channel handoff HANDOFF_RUN=17` built every hand-off view
+from run 17's layouts and sign-off runs, and every manifest check passed; both
+abstracts carry the inputs' gate areas (66 inputs of the partition, 114 of
+the top).
 
 The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
-  survivors since run 12, tried again with sign-off 1.6d before run 16. They
-  change nothing at the ports (lost resets that the settle count hides, the
-  datapath clock gate held open, a read enable high during a write), the
-  command's proof that would replace them does not finish on the full top,
+  survivors since run 12, tried again with sign-off 1.6d before runs 16 and
+  17. They change nothing at the ports (lost resets that the settle count
+  hides, the datapath clock gate held open, a read enable high during a
+  write), the command's proof that would replace them ends at its CPU limit
+  on the full top without a result,
   and its bench refuses checks inside the design. `make check-internal-rtl`
   stands in and catches each of these faults as a patch. The top's release
   run fails on this item alone.
@@ -157,13 +170,15 @@ The open items are these.
   timing check reads. On it the design passes with setup +0.018 ns (the
   readback select inside partition 3, `u_table_port.read_field` to
   `tbl_rdata`) and hold +0.018 ns, against +0.133 ns and +0.056 ns on the
-  platform's copy (run 16 record). Neither level was built or signed off on
-  the newer revision.
+  platform's copy (run 16 record; run 17's flat check reads the same +0.018
+  ns and +0.018 ns). Neither level was built or signed off on the newer
+  revision.
 
-On run 16 the project's checks gave: no unknown control output after reset on
+On run 17 the project's checks gave: no unknown control output after reset on
 the RTL and the synthesized netlist; all ten scan chains shifting (13,338
-flip-flops); no TopMetal2 spacing fault; 0.258% of static drop on VSS over both
-levels; clock skew of at most 0.79 ns in the partition and 2.67 ns at the top
+flip-flops); no TopMetal2 spacing fault; no antenna item at either level;
+0.258% of static drop on VSS over both levels; clock skew of at most 0.79 ns
+in the partition and 2.66 ns at the top
 (the top's registers against the partition pins); the partition's utilization
 at 52.1%; the internal checks passing in all twelve runs; and flat timing
 passing in both modes and corners (setup +0.018 ns, hold +0.018 ns).
