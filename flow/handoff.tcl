@@ -22,7 +22,7 @@ set corners   {slow slow_1p08V_125C max 1.12 typ typ_1p20V_25C nominal 1 fast fa
 set tolerance 0.020
 
 # ----------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------
 proc sha256 {file} {
     return [lindex [exec sha256sum $file] 0]

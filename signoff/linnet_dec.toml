@@ -4,8 +4,8 @@
 include = "signoff/linnet_dec.limits.toml"
 design  = "designs/linnet_dec.json"
 
-# The top's proofs (mutant equivalence, netlist equivalence) and decks run
-# at four times the command's time-outs, for its size.
+# The top's tools run at four times the command's time-outs, for its size.
+# The mutant proofs keep their CPU limit of 20 s all the same.
 patience = 4
 
 [vars]

@@ -157,13 +157,14 @@ The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16 and
-  17. They change nothing at the ports (lost resets that the settle count
-  hides, the datapath clock gate held open, a read enable high during a
-  write), the command's proof that would replace them ends at its CPU limit
-  on the full top without a result,
-  and its bench refuses checks inside the design. `make check-internal-rtl`
-  stands in and catches each of these faults as a patch. The top's release
-  run fails on this item alone.
+  17 and on commit dae6a74. They change nothing at the ports (lost resets
+  that the settle count hides, the datapath clock gate held open, a read
+  enable high during a write). The command's proof that would replace them
+  ends at its CPU limit on the full top without a result. That limit is 20 s
+  of CPU a proof at both levels, and the top's `patience` does not raise it.
+  The command's bench refuses checks inside the design.
+  `make check-internal-rtl` stands in and catches each of these faults as a
+  patch. The top's release run fails on this item alone.
 - Liberty revision: the flow, the partition's views and the sign-off command
   time with the flow platform's copy of the cell Liberty (revision 0.1.3);
   the kit at `$PDK_ROOT` carries revision 0.1.4, which the project's flat
