@@ -257,8 +257,8 @@ tests all 16 macros at once, word by word, with a 4-bit data background. The
 protocol is as follows, with every figure in clk_dsp cycles and edge s the
 edge at which the top samples the pins.
 
-1. Raise ``bist_en``. The block mutes every channel, sends zeros on the
-   outbound stream and refuses table commands.
+1. Raise ``bist_en`` for two cycles at least. The block mutes every
+   channel, sends zeros on the outbound stream and refuses table commands.
 2. Wait at least one cycle, then give write or read commands (``bist_wen`` or
    ``bist_ren`` with ``bist_addr`` and ``bist_data``), one per cycle if
    needed. A command sampled at the first edge at which ``bist_en`` is high
@@ -277,6 +277,9 @@ edge at which the top samples the pins.
 
 The test overwrites every table. The host sees STATUS.TABLES_LOST and
 CTRL.MUTE set to 1111, and must load the tables again before it clears MUTE.
+A test that runs wholly while rst_fab_n is low leaves TABLES_LOST clear, so
+the host must load the tables again after every reset of rst_fab_n unless it
+knows that no test ran during it.
 A_BIST_EN is untimed, because the macro's Liberty has no arc on it. Its
 written exception rests on the guard cycles that the assertion
 bist_en_guard checks at every macro in every testbench run. A dsp reset stops a

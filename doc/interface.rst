@@ -172,9 +172,11 @@ Each is low while asserted. dsp_rst_n follows its pin three edges late and
 fab_rst_n two edges late, in both directions. Logic held by a reset works
 normally at the clock edge at which the reset falls. clk_fab logic is reset asynchronously
 and is cleared just after that edge. clk_dsp logic is reset synchronously and
-is cleared at the next edge, except the FIFO write pointer and the handshake
-acknowledge, which are cleared two edges later still, so that the clk_fab
-side is already in reset when their cleared values reach it. Held payloads
+is cleared at the next edge, with two exceptions. The FIFO write pointer and
+the handshake acknowledge are cleared two edges later still, so that the
+clk_fab side is already in reset when their cleared values reach it. The
+decimation phase of dsp_ctrl is reset asynchronously, so no FIFO write follows
+the edge at which dsp_xrst_n falls. Held payloads
 (command and response words of the handshake, FIFO storage) have no reset.
 The reset scopes are listed below.
 
@@ -233,11 +235,17 @@ released, as a new test (section 8.4).
 
 A reset of rst_fab_n alone clears cfg_parser, cfg_regs, out_framer, the FIFOs,
 the clk_dsp status bits and the clk_dsp copies of enable and mute. A packet in
-progress is lost. The channel datapaths and the memory test are not reset,
+progress is lost. cfg_parser expects a header after the reset, so the sender
+must start again with a header, and any remaining word of the cut packet is
+parsed as one. The channel datapaths and the memory test are not reset,
 and the table contents are kept. A table load word in progress on the clk_dsp
 side is either completed or stopped between fields. When the memory test is
 running while fab_rst_n is released, CTRL.MUTE and STATUS.TABLES_LOST are set
-again (section 8.4).
+again (section 8.4). A test that starts and ends while fab_rst_n is low is not
+seen on the clk_fab side, so TABLES_LOST stays clear although the tables were
+overwritten. CTRL leaves reset with every MUTE bit set, so no channel uses
+them, but the host must load the tables again after a reset of rst_fab_n
+unless it knows that no memory test ran during it.
 
 After either reset, the clk_fab side of the handshake sends the current CTRL
 value (CTRL sync) at edge Y+1, before it accepts any command.
@@ -319,7 +327,8 @@ A TBL_LOAD carries N table words of two data words each. The first holds field
 0 in bits 15:0 and field 1 in bits 31:16, the second field 2 and field 3. The
 word address increments after each table word and wraps from 255 to 0. The
 load goes to every channel whose MUTE bit is set when the header is accepted,
-enabled or not. The table format and the fold are given in *Linnet-DEC
+enabled or not. The set is kept for the whole packet, also when the start of a
+memory test sets every MUTE bit in the middle of it (section 8.5). The table format and the fold are given in *Linnet-DEC
 specification*, section 3.
 
 5.2 Acceptance and effects
@@ -535,6 +544,14 @@ clk_fab side sees its changes by the rule of section 1. It sees test mode at
 the clk_fab edges from the third after s+1 to the second after t+4. At the
 first of them CTRL.MUTE is set to 1111 and STATUS.TABLES_LOST is set.
 
+Once sampled high, ``bist_en`` must be sampled high at two edges at least
+(t no earlier than s+2). A test needs more anyway, since a command is carried
+out only with ``bist_en`` sampled high at the edges before and after it
+(section 8.2). After a one-edge pulse, a CTRL write accepted at the clk_fab
+edge before that side sees test mode can take effect at edge s+6, after the
+clk_dsp MUTE copies are released at t+4, and leave them clear while CTRL.MUTE
+reads 1111.
+
 A test started by ``bist_en`` held high through a dsp reset is a new test
 when dsp_rst_n rises. After a reset of rst_fab_n during a test, the clk_fab
 side sees test mode again at the third clk_fab edge after fab_rst_n rises,
@@ -600,7 +617,11 @@ CTRL write in test mode                 MUTE stays 1111 in CTRL and in the clk_d
 CTRL write as test mode ends            Accepted between clk_dsp edge t+2 and the second clk_fab edge
                                         after t+4: MUTE is 1111 in CTRL and in the clk_dsp copies,
                                         EN takes the written value (section 8.5)
-Test mode entry and CTRL write          Every MUTE bit ends set, whichever is first
+Test mode entry and CTRL write          Every MUTE bit ends set, whichever is first, with ``bist_en`` high
+                                        at two edges at least (section 8.4)
+Test mode entry inside a table load     The remaining words go to the channels muted at the header, or are
+                                        dropped if none was. Words that meet test mode are refused
+                                        (section 8.5)
 Register write and rst_dsp_n            The clk_fab register takes the write. A CTRL or status clear command
                                         outstanding when fab_xrst_n falls is dropped, and CTRL sync sends
                                         the register value after the reset (section 3.3). No word is

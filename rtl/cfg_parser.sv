@@ -67,6 +67,7 @@ module cfg_parser (
   logic [27:0] header_q;
   logic [7:0]  word_count_q;
   logic [7:0]  word_addr_q;
+  logic [3:0]  load_mask_q;
   logic [31:0] low_word_q;
   logic        pending_tbl_wr_q;
   logic        pending_tbl_rd_q;
@@ -137,8 +138,9 @@ module cfg_parser (
   assign write_status = at_reg_data & (header_q[7:0] == ADDR_STATUS);
   assign write_bad    = at_reg_data & !(write_ctrl | write_status);
 
-  // MUTE cannot change inside a packet, so it serves as the load mask
-  assign load_any  = |ctrl_mute;
+  // The load mask is taken at the header, because the start of a memory
+  // test sets every MUTE bit in the middle of a packet
+  assign load_any  = at_header ? |ctrl_mute : |load_mask_q;
   assign load_last = word_count_q == '0;
 
   assign ctrl_write   = accept & write_ctrl;
@@ -158,7 +160,7 @@ module cfg_parser (
   // may take its payload from every accepted word
   assign cmd_load     = accept;
 
-  assign cmd_sel    = at_header ? read_channel : ctrl_mute;
+  assign cmd_sel    = at_header ? read_channel : load_mask_q;
   assign cmd_branch = at_header ? fab_in_data[25:24] : header_q[25:24];
   assign cmd_field  = fab_in_data[23:22];
   assign cmd_addr   = at_header ? fab_in_data[7:0] : word_addr_q;
@@ -195,6 +197,7 @@ module cfg_parser (
       header_q     <= '0;
       word_count_q <= '0;
       word_addr_q  <= '0;
+      load_mask_q  <= '0;
       low_word_q   <= '0;
     end else if (accept) begin
       case (state_q)
@@ -202,6 +205,7 @@ module cfg_parser (
           header_q     <= fab_in_data[27:0];
           word_count_q <= fab_in_data[23:16];
           word_addr_q  <= fab_in_data[7:0];
+          load_mask_q  <= ctrl_mute;
           if (reg_write_header) begin
             state_q <= EXPECT_REG_DATA;
           end else if (load_header) begin

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 08: full sign-off of the partition's ECO 4
-=============================================
+==============================================
 
 The fourth ECO of run 06 (the layout whose timing run gave setup
 +0.125 ns) was run through the sign-off command in full, with every mode

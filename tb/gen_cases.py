@@ -826,6 +826,43 @@ def command_rules_test(case):
                         f"flag set; bist_clear with bist_en low clears them")
 
 
+def load_across_test(case):
+    """Table loads with a memory test between their first and second word pairs. The
+    load mask is taken at the header, so the rest of a load whose header found channel 0
+    alone muted goes to channel 0 alone, and the rest of one whose header found no
+    channel muted is dropped, after the test or during it."""
+    rng = case.rng
+    branch, address = 2, 0x48
+
+    def words():
+        return [header_safe(tuple(rng.randrange(1 << 16) for _ in range(4))) for _ in range(3)]
+
+    case.send(reg_write(ADDR_CTRL, ctrl(0x0, 0xF)))
+    case.send(tbl_load(branch, address, words()))
+    for mute, during in ((0x1, False), (0x0, False), (0x0, True)):
+        case.send(reg_write(ADDR_CTRL, ctrl(0x0, mute)))
+        packet = tbl_load(branch, address, words())
+        case.send(packet[:3])
+        start = test_start(case)
+        if during:
+            low = test_session(case, start, idle(60))
+            case.send(packet[3:], at=fab_after(t_dsp(start + 20)), exact=True)
+            after_test(case, low)
+        else:
+            low = test_session(case, start, idle(6))
+            after_test(case, low)
+            case.send(packet[3:])
+        for channel in range(4):
+            for offset in range(3):
+                for field in range(4):
+                    case.send(tbl_read(channel, branch, field, address + offset))
+        case.send(reg_read(ADDR_STATUS))
+        case.send(reg_write(ADDR_STATUS, 0xFF))
+    case.summary.append("table loads cut by a memory test after their first word pair, with "
+                        "channel 0 alone muted at the header and with none, the rest sent "
+                        "after the test and during it")
+
+
 def table_commands(case, first_sent):
     result = simulate(scenario_of(case, case.cursor + 60))
     return [command for command in result["commands"]
@@ -1308,6 +1345,7 @@ def case_memory(case):
     fault_test(case, 1, 3, 0xC3, 0, enable=0x2)
     refusal_test(case)
     command_rules_test(case)
+    load_across_test(case)
     case.send(reg_write(ADDR_STATUS, 0xFF))
 
     # Every word of every macro with its own value, one channel muted at a time
