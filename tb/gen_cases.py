@@ -1045,6 +1045,22 @@ def entry_trials(case, kind, count):
     case.summary.append(f"{count} {kind} resets across the entry of test mode into clk_fab")
 
 
+def test_in_fab_reset(case):
+    """A memory test that starts and ends while rst_fab_n is low. Its write stays in
+    every table, and STATUS.TABLES_LOST is clear after the reset."""
+    address = 0x52
+    start = test_start(case, margin=40)
+    low = test_session(case, start, [("write", address, 0x5)] + idle(2))
+    pulse = snap(t_dsp(start) - 50000)
+    release = case.reset(FAB, pulse, length=t_dsp(low + 6) - pulse)
+    case.until(fab_after(release) + 12)
+    case.send(reg_read(ADDR_STATUS))
+    case.send(reg_read(ADDR_CTRL))
+    for channel in range(4):
+        case.send(tbl_read(channel, 3 - channel, channel, address))
+    case.summary.append("memory test wholly inside a reset of rst_fab_n")
+
+
 def reset_in_test(case, kind, tables):
     """A reset of one domain while a read of a failing word repeats in test mode."""
     case.send(reg_read(ADDR_STATUS))
@@ -1083,6 +1099,8 @@ def reset_in_test(case, kind, tables):
     after_test(case, low)
     case.send(reg_read(ADDR_STATUS))
     entry_trials(case, kind, 12)
+    if kind == "fab":
+        test_in_fab_reset(case)
     case.send(reg_write(ADDR_CTRL, ctrl(0xF, 0xF)))
     case.load_words(tables[0], [sorted(needed_words(case.codes))] * 4)
     case.send(reg_write(ADDR_CTRL, case.live_ctrl))
