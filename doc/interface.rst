@@ -74,7 +74,9 @@ Code c stands for the level 2c-7.
 
 Scan chains 2c and 2c+1 run through channel partition c. Chain 8 is the top's
 clk_dsp chain and chain 9 its clk_fab chain. In the RTL the scan outputs are
-driven low and the chains are stitched by the flow.
+driven low and the chains are stitched by the flow. ``scan_en`` and
+``scan_mode`` must be held low in functional use. ``scan_en`` high also
+opens every channel's datapath clock gate.
 
 2.2 Channel partition
 ---------------------
@@ -235,7 +237,9 @@ released, as a new test (section 8.4).
 
 A reset of rst_fab_n alone clears cfg_parser, cfg_regs, out_framer, the FIFOs,
 the clk_dsp status bits and the clk_dsp copies of enable and mute. A packet in
-progress is lost. cfg_parser expects a header after the reset, so the sender
+progress is lost, and so are a reply waiting in the reply slot and a beat
+that out_framer presents, whose ``fab_out_valid`` falls without an
+acceptance. cfg_parser expects a header after the reset, so the sender
 must start again with a header, and any remaining word of the cut packet is
 parsed as one. The channel datapaths and the memory test are not reset,
 and the table contents are kept. A table load word in progress on the clk_dsp
@@ -417,7 +421,8 @@ dsp_xrst_n, so a live channel writes zero at the one write edge that can fall
 between the two. A channel is live when its clk_dsp EN bit is set, its clk_dsp
 MUTE bit is clear and its settle count is zero. The memory test holds every
 clk_dsp MUTE bit set (section 8.5). STATUS.SAT bit 12+c is set at W when
-channel c is live and ``sat_event`` is high.
+channel c is live and ``sat_event`` is high, also when the FIFOs are full and
+the sample is not written.
 
 The FIFOs hold 16 words each. When they are full as seen before W, nothing is
 written and OVERFLOW is set. The four FIFOs always hold the same number of
@@ -459,7 +464,10 @@ out_framer holds one beat. At each clk_fab edge at which it is empty or its
 beat is accepted, it loads a sample beat if the FIFOs are seen non-empty,
 else the reply slot if it is full, else it stays empty. Sample beats
 therefore go first, and replies fill idle cycles. ``fab_out_valid``,
-``fab_out_data`` and ``fab_out_reply`` hold until the beat is accepted.
+``fab_out_data`` and ``fab_out_reply`` hold until the beat is accepted,
+except that a reset of rst_fab_n drops the beat (section 3.3). While
+``fab_out_valid`` is low, ``fab_out_reply`` is low and ``fab_out_data`` keeps
+the last beat, which carries no meaning.
 
 The FIFO read side sees a write at edge W at the third clk_fab edge after W,
 and not before Y+3 after a reset. With ``fab_out_ready`` high, the sample beat
