@@ -32,4 +32,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 16    linnet_dec   GDS, sign-off     +0.410    0         +0.088    0          0     221,215
 17    dec_channel  GDS, sign-off     +0.133    0         +0.055    0          0     360,026
 17    linnet_dec   GDS, sign-off     +0.346    0         +0.089    0          0     221,186
+18    dec_channel  GDS, sign-off     +0.133    0         +0.055    0          0     360,026
+18    linnet_dec   GDS, sign-off     +0.324    0         +0.110    0          0     220,546
 ===== ============ ================= ========= ========= ========= ========== ===== ============
