@@ -81,9 +81,12 @@ opens every channel's datapath clock gate.
 2.2 Channel partition
 ---------------------
 
-The ports of ``dec_channel`` are listed below. Every input is driven from a
-register of the top and every output comes from a register. All ports are
-timed on clk_dsp.
+The ports of ``dec_channel`` are listed below. Every output comes from a
+register. Every input is driven from a register of the top, except
+``mod_data``, ``scan_en``, ``scan_mode`` and ``scan_in``, which come
+straight from the top's pins. The partition's own port register is stage 0
+of the pipeline, so a register of the top on ``mod_data`` would add a cycle
+to the latency. All ports are timed on clk_dsp.
 
 =============== ====== ====== =====================================================
 Port            Dir    Width  Function

@@ -113,6 +113,20 @@ project's generator (a Kaiser-window halfband with its band edges at 0.2 and
 0.3 of the input rate) and recorded in the generated package of the RTL and
 the model.
 
+The generator prints the response of each set, as the table below gives it.
+The gains are those of the zero-phase response, in the passband from 0 to
+0.2 of the input rate, and the attenuation is the smallest from 0.3 to 0.5.
+
+======= ============= ========= ===================== ===================
+Taps    Sum of c[k]   DC gain   Passband gain         Stopband
+======= ============= ========= ===================== ===================
+35      131,230       1.001205  0.998797 to 1.001213  58.32 dB
+39      131,058       0.999893  0.999375 to 1.000624  64.08 dB
+43      131,120       1.000366  0.999537 to 1.000462  66.68 dB
+47      131,044       0.999786  0.999775 to 1.000224  72.95 dB
+51      131,078       1.000046  0.999874 to 1.000139  77.11 dB
+======= ============= ========= ===================== ===================
+
 The full-precision output for word n is
 
     y2[n] = sum over k of c[k] y1[n-k]
@@ -128,8 +142,12 @@ infinity, and saturated:
     sample = clip((y2 + 2^20) >> 21, -32768, 32767)
 
 where >> is an arithmetic shift. A sample is *saturated* when the clip changed
-it. With the fields at full scale, y1 reaches 2^19, which maps to 2^15 at unity
-halfband gain.
+it. With the fields at full scale and a constant input, y1 stays at 2^19 or
+-2^19, and the sample settles at the DC gain times 2^15, which is 32,761 or
+-32,761 at 47 taps, with no saturation. The clip acts on overshoot only. A y1
+sequence at full scale that follows the signs of the taps reaches
+2^19 x 211,780 x 2^-21 = 52,945 ahead of the clip at 47 taps, where 211,780
+is the sum of the magnitudes of c[k].
 
 3 Table load format
 ===================
@@ -149,7 +167,9 @@ tables, which must then be loaded again.
 
 The latency is exactly 11 clk_dsp cycles from the modulator port register
 (stage 0) to the FIFO write (stage 11), beyond the filters' own group delay,
-on every channel. Stage s of word n is registered at edge n+s, where n is the
+on every channel. The halfband's part of that group delay is (HB_TAPS-1)/2
+cycles, 23 at 47 taps, and the first stage's follows from the customer's
+coefficients h. The latency is the same at every HB_TAPS. Stage s of word n is registered at edge n+s, where n is the
 edge at which the port register captured the word. Every stage is used.
 
 ====== ==================================== ===================================================
@@ -158,7 +178,7 @@ Stage  Register                             Logic ahead of it
 0      Modulator port register, 12 bits     Pin to register
 1      SRAM address, inside the macro       Sample history, address fold, table port mux
 2      Read data and fold flag, 4 x 65 bits Macro access only
-3      Pair sums, carry-save                Field inversion, pair adds, fold carry-ins
+3      Pair sums, 17 bits, and fold flags   Field inversion, pair adds, fold carry-ins
 4      Group sums S0 to S3, 19 bits         Sum of the two pairs, fold carry-ins
 5      First-stage output y1, 21 bits       S0 plus the transposed chain
 6      Halfband pre-adds                    Symmetric pairs from the y1 delay line
@@ -191,9 +211,10 @@ stage 10 of word W-11. The decimation phase is common to all channels.
 4.3 Reach of a sample
 ---------------------
 
-The sample written at W uses table reads of words back to W-68 at 47 taps:
-11 stages, HB_TAPS-1 halfband delays, 9 chain delays and 2 history samples,
-which is W-21-HB_TAPS. When a channel is enabled or unmuted at edge D, its
+The sample written at W depends on the modulator words captured back to edge
+W-68 at 47 taps: 11 stages, HB_TAPS-1 halfband delays, 9 chain delays and 2
+history samples, which is W-21-HB_TAPS. The oldest table read that it uses
+takes place at edge W-65. When a channel is enabled or unmuted at edge D, its
 datapath clock runs from D+1, so (HB_TAPS+21)/2 zero samples (34 at 47 taps)
 cover every stale read. This is the settle count of *Linnet-DEC interface*,
 section 6.3.
@@ -256,7 +277,8 @@ is pending.
 Both resets are asynchronous and active low. Their synchronization, scope,
 minimum length of 100 ns and the behaviour of each reset alone are given in
 *Linnet-DEC interface*, section 3. Every datapath register and the sample
-history reset to zero. The datapath registers are cleared asynchronously by
+history reset to zero. In the history, code 0 stands for the level -7 and
+not for silence, and the zero samples of the settle count hide it. The datapath registers are cleared asynchronously by
 ``rst_n``, because their clock is stopped while a channel is disabled.
 Registers that drive macro inputs (port and history registers, table port
 registers, macro selects, memory test band registers) and the whole table

@@ -88,6 +88,18 @@ def stop_peak(side, distances):
     return float(np.max(np.abs(amplitude)))
 
 
+PASS_GRID = np.linspace(0.0, PASS_EDGE, GRID_POINTS)
+
+
+def pass_range(coefficients):
+    """Smallest and largest passband gain of the zero-phase response."""
+    middle = (len(coefficients) - 1) // 2
+    distances = np.arange(-middle, middle + 1)
+    basis = np.cos(2.0 * np.pi * np.outer(PASS_GRID, distances))
+    amplitude = basis @ np.array(coefficients, dtype=np.float64) / float(1 << UNIT_BITS)
+    return float(np.min(amplitude)), float(np.max(amplitude))
+
+
 def attenuation_db(peak):
     return -20.0 * math.log10(peak)
 
@@ -250,7 +262,7 @@ def write_json(sets):
 def main():
     allowed = allowed_values(CENTRE - 1)
     sets = {}
-    print(f"{'taps':>5} {'beta':>7} {'stopband_db':>12} {'sum_abs':>9}")
+    print(f"{'taps':>5} {'beta':>7} {'stopband_db':>12} {'sum_abs':>9} {'dc_gain':>9} {'pass_min':>9} {'pass_max':>9}")
     for length in LENGTHS:
         side, peak, beta = design(length, allowed)
         coefficients = full_set(length, side)
@@ -260,7 +272,9 @@ def main():
         if any(len(csd_digits(value)) > MAX_TERMS for value in side):
             sys.exit(f"{length} taps: a tap needs more than {MAX_TERMS} terms")
         sets[length] = side
-        print(f"{length:5d} {beta:7.3f} {attenuation_db(peak):12.2f} {total:9d}")
+        low, high = pass_range(coefficients)
+        gain = sum(coefficients) / float(1 << UNIT_BITS)
+        print(f"{length:5d} {beta:7.3f} {attenuation_db(peak):12.2f} {total:9d} {gain:9.6f} {low:9.6f} {high:9.6f}")
     write_package(sets)
     write_json(sets)
 
