@@ -215,11 +215,11 @@ stitched by location once the cells are placed.
 ========== ================== ========= ============================ ===================
 Chain      Ports              Clock     Content                      Flip-flops
 ========== ================== ========= ============================ ===================
-2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 18)
+2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 19)
            scan_out[2c+1:2c]
-8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 18)
+8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 19)
            scan_out[8]
-9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 18)
+9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 19)
            scan_out[9]
 ========== ================== ========= ============================ ===================
 
@@ -382,9 +382,9 @@ fast_1p32V_m40C corner of the cells.
 10 Open items
 =============
 
-The items below are open on run 18, the latest recorded run. Run 18 repeats
-run 17's partition exactly, and its top carries the RTL of the table load
-mask fix.
+The items below are open on run 19, the latest recorded run. Run 19 repeats
+the partition of runs 17 and 18 exactly, and its top adds a diode beside
+each gate that a top input port drives.
 
 ================================ ==================================================================================
 Item                             State
@@ -392,10 +392,6 @@ Item                             State
 Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row). The seven
                                  survivors are unseen at the ports and caught by the project's internal checks,
                                  which stand in. The top's release run fails on this item alone
-Top antenna, strict reading      One net, ``fab_in_data[30]`` from its north pin to its port buffer, reads a
-                                 cumulative ratio of 200.47 against 200 and has no diode. The sign-off
-                                 command's antenna check passes. A diode beside each input port buffer and a
-                                 rebuild of the top are needed
 Liberty revision                 Flow, views and sign-off time with the flow platform's copy of the cell Liberty
                                  (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
                                  +0.018 ns and hold +0.018 ns, against +0.133 ns and +0.056 ns on the platform's

@@ -34,4 +34,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 17    linnet_dec   GDS, sign-off     +0.346    0         +0.089    0          0     221,186
 18    dec_channel  GDS, sign-off     +0.133    0         +0.055    0          0     360,026
 18    linnet_dec   GDS, sign-off     +0.324    0         +0.110    0          0     220,546
+19    dec_channel  GDS, sign-off     +0.133    0         +0.055    0          0     360,026
+19    linnet_dec   GDS, sign-off     +0.204    0         +0.102    0          0     221,219
 ===== ============ ================= ========= ========= ========= ========== ===== ============
