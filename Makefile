@@ -98,9 +98,10 @@ congestion:
 	    RUN_SCRIPT=$(REPO)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
 # Final timing from the extracted layout, one mode and corner a session, in
-# the sign-off modes. The flow's own constraints leave scan_en free, which
-# times the scan enable at the functional period, a path that neither mode
-# has (on one partition layout 0.71 ns worse than any path sign-off times).
+# the sign-off modes. The flow's own constraints leave scan_en free and time
+# its changes, which neither mode does: the partition's in one functional
+# period (on one partition layout 0.71 ns worse than any path sign-off
+# times), the top's in four, by the interface's rule for scan_en.
 REPORT_MODES ?= func shift
 report-final:
 	for mode in $(REPORT_MODES); do \

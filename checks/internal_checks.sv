@@ -179,6 +179,66 @@ module reset_value_checks #(
 endmodule
 
 // ----------------------------------------------------------------
+// Scan enable at the top's pins
+// ----------------------------------------------------------------
+// scan_en changes 5 to 20 ns after a rising edge of both clocks, and each
+// clock's next rising edge comes at least 20 ns after the change
+// (Linnet-DEC interface, section 2.1). The first value, at time 0, is no
+// change.
+module scan_en_checks (
+  input logic clk_dsp,
+  input logic clk_fab,
+  input logic scan_en
+);
+
+  realtime changed;
+  realtime dsp_rose   = -1.0;
+  realtime fab_rose   = -1.0;
+  logic    dsp_judged = 1'b1;
+  logic    fab_judged = 1'b1;
+
+  always @(posedge scan_en or negedge scan_en)
+    if ($realtime > 0) begin
+      changed    = $realtime;
+      dsp_judged = 1'b0;
+      fab_judged = 1'b0;
+      scan_en_after_dsp: assert (dsp_rose >= 0.0 && $realtime - dsp_rose >= 5.0 && $realtime - dsp_rose <= 20.0)
+        else $error("INTERNAL FAIL scan_en_settle: %m: scan_en changes %0.3f ns after clk_dsp rose, 5 to 20 ns needed",
+                    $realtime - dsp_rose);
+      scan_en_after_fab: assert (fab_rose >= 0.0 && $realtime - fab_rose >= 5.0 && $realtime - fab_rose <= 20.0)
+        else $error("INTERNAL FAIL scan_en_settle: %m: scan_en changes %0.3f ns after clk_fab rose, 5 to 20 ns needed",
+                    $realtime - fab_rose);
+    end
+
+  always @(posedge clk_dsp) begin
+    dsp_rose = $realtime;
+    if (!dsp_judged && $realtime > changed) begin
+      dsp_judged = 1'b1;
+      scan_en_ahead_dsp: assert ($realtime - changed >= 20.0)
+        else $error("INTERNAL FAIL scan_en_settle: %m: clk_dsp rises %0.3f ns after scan_en changed, 20 ns needed",
+                    $realtime - changed);
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    fab_rose = $realtime;
+    if (!fab_judged && $realtime > changed) begin
+      fab_judged = 1'b1;
+      scan_en_ahead_fab: assert ($realtime - changed >= 20.0)
+        else $error("INTERNAL FAIL scan_en_settle: %m: clk_fab rises %0.3f ns after scan_en changed, 20 ns needed",
+                    $realtime - changed);
+    end
+  end
+
+endmodule
+
+bind linnet_dec scan_en_checks u_scan_en_checks (
+  .clk_dsp (clk_dsp),
+  .clk_fab (clk_fab),
+  .scan_en (scan_en)
+);
+
+// ----------------------------------------------------------------
 // Bindings inside the partition
 // ----------------------------------------------------------------
 bind dec_channel clock_gate_checks u_clock_gate_checks (

@@ -2,11 +2,17 @@
 # ----------------------------------------------------------------
 # scan_shift.py  Shift simulation through every scan chain
 # ----------------------------------------------------------------
-"""Usage: checks/scan_shift.py TOP CHAINS [--partition PARTITION_CHAINS] NETLIST...
+"""Usage: checks/scan_shift.py [--scan-en-after NS] TOP CHAINS [--partition PARTITION_CHAINS] NETLIST...
 
 CHAINS is the flow's chain list (build/DESIGN/scan_chains.txt). At the top,
 PARTITION_CHAINS gives the chains of u_chan0 to u_chan3, which are the top's
-chains 2c and 2c+1."""
+chains 2c and 2c+1.
+
+The clocks run at the 40 ns shift period and rise together. Two capture
+edges with scan_en low come first, and scan_en rises NS after the second
+(10 ns unless given). The bench asserts the interface's rule for scan_en
+(scan_en_settle): a change 5 to 20 ns after a rising edge of every clock,
+and the next rising edge of each at least 20 ns after the change."""
 
 import os
 import random
@@ -23,6 +29,9 @@ CLOCK_GATES = "checks/scan_cells.v"
 TIME_OUT_S  = 1800
 MARGIN      = 256
 WINDOW      = 64
+PERIOD_NS   = 40
+AFTER_NS    = (5.0, 20.0)
+AHEAD_NS    = 20.0
 
 
 class Failure(Exception):
@@ -94,8 +103,11 @@ def port_bit(ports, name, direction):
     return name
 
 
-def write_bench(top, ports, chains, cycles):
-    """The bench applies one pattern word per cycle and records the scan outputs before each edge."""
+def write_bench(top, ports, chains, cycles, scan_en_after):
+    """The bench applies one pattern word per cycle and records the scan outputs before each edge.
+
+    Two capture edges with scan_en low come ahead of the shift, and scan_en
+    rises scan_en_after ns after the second of them."""
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;"]
     for name, (direction, msb, lsb) in sorted(ports.items()):
         width = f"[{msb}:{lsb}] " if msb is not None else ""
@@ -103,11 +115,13 @@ def write_bench(top, ports, chains, cycles):
     lines.append(f"  reg [{len(chains) - 1}:0] pattern [0:{cycles - 1}];")
     lines.append("  integer cycle;")
     lines.append("  integer record;")
+    lines.append("  realtime scan_en_changed;")
+    lines.append("  integer scan_en_changes = 0;")
     connections = ", ".join(f".{name}({name})" for name in sorted(ports))
     lines += ["", f"  {top} dut ({connections});", "", "  initial begin"]
 
-    # Shift mode holds scan_mode and scan_en high, the resets inactive and
-    # every functional input low.
+    # Shift mode holds scan_mode high, the resets inactive and every
+    # functional input low. scan_en starts low for the capture edges.
     clocks = []
     for name, (direction, msb, lsb) in sorted(ports.items()):
         if direction != "input":
@@ -115,8 +129,10 @@ def write_bench(top, ports, chains, cycles):
         if name.startswith("clk"):
             clocks.append(name)
             value = "'0"
-        elif name in ("scan_en", "scan_mode"):
+        elif name == "scan_mode":
             value = "'1"
+        elif name == "scan_en":
+            value = "'0"
         elif name.startswith("rst") and name.endswith("_n"):
             value = "'1"
         else:
@@ -125,8 +141,23 @@ def write_bench(top, ports, chains, cycles):
     if not clocks:
         raise Failure(f"{top} has no clock input (clk*)")
 
+    if "scan_en" not in ports or ports["scan_en"][0] != "input":
+        raise Failure(f"{top} has no scan_en input")
     lines.append(f'    $readmemb("pattern.mem", pattern);')
     lines.append('    record = $fopen("shift.out", "w");')
+
+    # Capture edges, then scan_en at the shift period's rule
+    half = PERIOD_NS // 2
+    for edge in range(2):
+        lines.append(f"    #{half};")
+        lines += [f"    {clock} = 1'b1;" for clock in clocks]
+        if edge == 0:
+            lines.append(f"    #{half};")
+            lines += [f"    {clock} = 1'b0;" for clock in clocks]
+    lines.append(f"    #{scan_en_after};")
+    lines.append("    scan_en = 1'b1;")
+    lines.append(f"    #{half - scan_en_after};")
+    lines += [f"    {clock} = 1'b0;" for clock in clocks]
     lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
     for index, (scan_in, _, _) in enumerate(chains):
         lines.append(f"      {scan_in} = pattern[cycle][{index}];")
@@ -137,8 +168,38 @@ def write_bench(top, ports, chains, cycles):
     lines += [f"      {clock} = 1'b1;" for clock in clocks]
     lines.append("      #20;")
     lines += [f"      {clock} = 1'b0;" for clock in clocks]
-    lines += ["    end", "    $fclose(record);", '    $display("SHIFT DONE");', "    $finish;", "  end", "",
-              "endmodule", ""]
+    lines += ["    end", "    $fclose(record);", '    $display("SHIFT DONE");', "    $finish;", "  end", ""]
+
+    # scan_en_settle: each change of scan_en comes AFTER_NS after the last
+    # rising edge of every clock, and AHEAD_NS ahead of the next one.
+    low, high = AFTER_NS
+    for clock in clocks:
+        lines += [f"  realtime rose_{clock} = -1.0;",
+                  f"  reg judged_{clock} = 1'b1;",
+                  f"  always @(posedge {clock}) begin",
+                  f"    rose_{clock} = $realtime;",
+                  f"    if (!judged_{clock} && $realtime > scan_en_changed) begin",
+                  f"      judged_{clock} = 1'b1;",
+                  f"      if ($realtime - scan_en_changed < {AHEAD_NS:.1f})",
+                  f'        $display("SCAN_EN FAIL scan_en_settle: {clock} rises %0.3f ns after a change of scan_en, '
+                  f'{AHEAD_NS:.1f} ns needed", $realtime - scan_en_changed);',
+                  "      else",
+                  f'        $display("SCAN_EN AHEAD {clock} %0.3f ns", $realtime - scan_en_changed);',
+                  "    end",
+                  "  end"]
+    lines += ["  always @(scan_en)",
+              "    if ($realtime > 0) begin",
+              "      scan_en_changed = $realtime;",
+              "      scan_en_changes = scan_en_changes + 1;"]
+    for clock in clocks:
+        lines += [f"      judged_{clock} = 1'b0;",
+                  f"      if (rose_{clock} < 0.0 || $realtime - rose_{clock} < {low:.1f} || $realtime - rose_{clock} > {high:.1f})",
+                  f'        $display("SCAN_EN FAIL scan_en_settle: scan_en changes %0.3f ns after {clock} rose, '
+                  f'{low:.0f} to {high:.0f} ns needed", $realtime - rose_{clock});',
+                  "      else",
+                  f'        $display("SCAN_EN AFTER {clock} %0.3f ns", $realtime - rose_{clock});']
+    lines += ["    end"]
+    lines += ["", "endmodule", ""]
     return "\n".join(lines)
 
 
@@ -154,7 +215,7 @@ def measure(applied, seen):
     return None
 
 
-def simulate(top, chains_paths, netlists):
+def simulate(top, chains_paths, netlists, scan_en_after=10):
     for path in chains_paths + [CLOCK_GATES, LIBERTY] + SRAM_MODELS + netlists:
         if not os.path.isfile(path):
             raise Failure(f"missing input {path}")
@@ -188,7 +249,7 @@ def simulate(top, chains_paths, netlists):
             stream.write("".join(applied[index][cycle] for index in reversed(range(len(chains)))) + "\n")
     bench = os.path.join(WORK, "scan_shift_tb.sv")
     with open(bench, "w") as stream:
-        stream.write(write_bench(top, ports, chains, cycles))
+        stream.write(write_bench(top, ports, chains, cycles, scan_en_after))
 
     # Simulation
     binary = os.path.join(WORK, "scan_shift.vvp")
@@ -212,6 +273,21 @@ def simulate(top, chains_paths, netlists):
         stream.write(result.stdout + result.stderr)
     if result.returncode != 0 or "SHIFT DONE" not in result.stdout or not os.path.exists(record):
         raise Failure(f"the simulation ended early (exit {result.returncode}, {WORK}/sim.log)")
+    # scan_en_settle must have judged the change at every clock, and passed
+    output = result.stdout.splitlines()
+    settle_failures = [line for line in output if line.startswith("SCAN_EN FAIL")]
+    if settle_failures:
+        raise Failure(f"scan_en against the clocks ({settle_failures[0][13:]})")
+    clock_count = sum(1 for name, (direction, _, _) in ports.items() if direction == "input" and name.startswith("clk"))
+    for kind in ("AFTER", "AHEAD"):
+        judged = [line.split()[2:] for line in output if line.startswith(f"SCAN_EN {kind} ")]
+        if len(judged) != clock_count:
+            raise Failure(f"scan_en_settle judged {len(judged)} clocks {kind.lower()} the change of scan_en for {clock_count}")
+        for clock, value, _ in judged:
+            if kind == "AFTER":
+                print(f"scan_en_settle: scan_en rose {value} ns after {clock}")
+            else:
+                print(f"scan_en_settle: {clock} rose {value} ns after scan_en")
     with open(record) as stream:
         words = [line.strip() for line in stream if line.strip()]
     if len(words) != cycles or any(len(word) != len(chains) for word in words):
@@ -242,6 +318,16 @@ def main(arguments):
     if len(arguments) < 3:
         print(__doc__)
         return 2
+    scan_en_after = 10
+    if arguments and arguments[0] == "--scan-en-after":
+        if len(arguments) < 2 or not arguments[1].isdigit() or not 1 <= int(arguments[1]) < PERIOD_NS // 2:
+            print(__doc__)
+            return 2
+        scan_en_after = int(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        print(__doc__)
+        return 2
     top, chains_paths, netlists = arguments[0], [arguments[1]], arguments[2:]
     if netlists[0] == "--partition":
         if len(netlists) < 3:
@@ -250,7 +336,7 @@ def main(arguments):
         chains_paths.append(netlists[1])
         netlists = netlists[2:]
     try:
-        chains, total, failures, cycles = simulate(top, chains_paths, netlists)
+        chains, total, failures, cycles = simulate(top, chains_paths, netlists, scan_en_after)
     except (Failure, OSError) as error:
         print(f"scan_shift {top}: FAIL, {error}")
         return 1

@@ -129,12 +129,22 @@ set_input_delay  {*}$fab_outside -min 0.0          [get_ports {scan_in[9]}]
 set_output_delay {*}$fab_outside -max $fab_quarter [get_ports {scan_out[9]}]
 set_output_delay {*}$fab_outside -min 0.0          [get_ports {scan_out[9]}]
 
-# Scan enable, timed in the flow only
+# Scan enable, timed in the flow only. The sign-off modes hold it by case
+# analysis. The tester changes scan_en 5 to 20 ns after a rising edge of
+# both shift clocks at the ports (Linnet-DEC interface, section 2.1), and
+# the next capturing edge comes four periods after the launching one. The
+# scan shift check and the internal checks of every testbench run assert
+# the rule (scan_en_settle). The copy of each delay on the other clock is
+# no path: each register sees scan_en against its own clock.
 if {$mode eq "flow"} {
-    set_input_delay {*}$dsp_outside -max $dsp_quarter [get_ports scan_en]
-    set_input_delay {*}$dsp_outside -min 0.0          [get_ports scan_en]
-    set_input_delay {*}$fab_outside -max $fab_quarter [get_ports scan_en] -add_delay
-    set_input_delay {*}$fab_outside -min 0.0          [get_ports scan_en] -add_delay
+    set_input_delay -clock clk_dsp -max 20.0 [get_ports scan_en]
+    set_input_delay -clock clk_dsp -min 5.0  [get_ports scan_en]
+    set_input_delay -clock clk_fab -max 20.0 [get_ports scan_en] -add_delay
+    set_input_delay -clock clk_fab -min 5.0  [get_ports scan_en] -add_delay
+    set_multicycle_path -setup 4 -from [get_ports scan_en]
+    set_multicycle_path -hold  3 -from [get_ports scan_en]
+    set_false_path -from [get_clocks clk_dsp] -through [get_ports scan_en] -to [get_clocks clk_fab]
+    set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_dsp]
 }
 
 # ----------------------------------------------------------------

@@ -235,8 +235,13 @@ shift  1          1        40 ns on both, from the ports  rst_dsp_n and rst_fab_
 ====== ========== ======== ============================== ==========================================
 
 In shift the reset synchronizers are bypassed and the datapath clock gates are
-open. Capture is not timed as a mode of its own. Shifting drives the macro
-inputs from the chains, so the tables must be loaded again after a scan test.
+open. Capture is not timed as a mode of its own. The tester changes
+``scan_en`` 5 to 20 ns after a rising edge of both shift clocks, which rise
+together (*Linnet-DEC interface*, section 2.1). Hold is not checked between
+the clocks in any mode, so a capture that pulses both clocks must mask the
+registers at the crossings, or pulse one clock at a time. Shifting drives the
+macro inputs from the chains, so the tables must be loaded again after a scan
+test.
 
 6 Resets
 ========

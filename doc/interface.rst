@@ -78,6 +78,16 @@ driven low and the chains are stitched by the flow. ``scan_en`` and
 ``scan_mode`` must be held low in functional use. ``scan_en`` high also
 opens every channel's datapath clock gate.
 
+In scan use both clocks run at the 40 ns shift period and rise together at
+the ports. The tester changes ``scan_en`` only 5 to 20 ns after a rising
+edge of both clocks at the ports, so that every register has taken the edge
+before the change arrives, and the next rising edge of each clock comes at
+least 20 ns after the change. Capture edges therefore come at the shift
+period too. The top's flow constraints time ``scan_en`` to this rule, with
+the capturing edge four clock periods after the launching one. The
+partition's flow constraints time it in one clk_dsp period from its budget,
+which is stricter, and neither sign-off mode times its changes.
+
 2.2 Channel partition
 ---------------------
 
