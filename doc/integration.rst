@@ -45,27 +45,33 @@ the baseband fabric.
 -------------------------
 
 The four partitions are placed as below, at 40 um above the south edge, in
-channel order from west to east, with 25 um channels between them. Each is
+channel order from west to east, with 24.96 um channels between them. Each is
 placed R0, because the table macros inside cannot be rotated and the pin
 groups of section 3.2 sit above the partition's side columns.
 
 ========= ================= ================== ============
 Instance  Channel           Origin (um)        Orientation
 ========= ================= ================== ============
-u_chan0   0 (antenna 0, I)  40.00, 40.00       R0
-u_chan1   1 (antenna 0, Q)  935.24, 40.00      R0
-u_chan2   2 (antenna 1, I)  1,830.48, 40.00    R0
-u_chan3   3 (antenna 1, Q)  2,725.72, 40.00    R0
+u_chan0   0 (antenna 0, I)  40.32, 40.00       R0
+u_chan1   1 (antenna 0, Q)  935.52, 40.00      R0
+u_chan2   2 (antenna 1, I)  1,830.72, 40.00    R0
+u_chan3   3 (antenna 1, Q)  2,725.92, 40.00    R0
 ========= ================= ================== ============
 
 The origins follow from the partition width of 870.24 um, which is one macro
 (784.48 um) and two 40 um side columns, and does not change with the
-partition's height. The partition of run 16 is 870.24 x 1,288.98 um, so
-partition 3 ends at y = 1,328.98 um, 125.56 um below the keep-out (at least
-60 um are required). Rows keep a halo of 15 um beside and 10 um above and below
-each partition. The register that drives each partition's ``rst_n`` is placed
-just north of that pin, so the reset reaches the partition from a register
-beside it.
+partition's height. They are snapped to the 0.48 um placement grid. The
+partition of run 19 is 870.24 x 1,288.98 um, so partition 3 ends at y =
+1,328.98 um, 125.56 um below the keep-out (at least 60 um are required). Rows
+keep a halo of 15 um beside and 10 um above and below each partition. The
+register that drives each partition's ``rst_n`` is placed just north of that
+pin. The gate behind it that passes ``rst_dsp_n`` in scan mode is left to the
+placer, which pulls the four gates to their shared scan_mode inverter near the
+centre of the south edge, so the reset of ``u_chan0`` crosses the top and back
+(+0.63 ns in func at slow in run 19's final timing, against +1.15 to +1.94 ns
+for the other partitions). Run 21 placed each gate beside its register, which
+raised the four slacks to +1.61 to +2.34 ns, but failed the sign-off slew
+limit on the gates' shared input (section 10).
 
 3 Pins and layers
 =================
@@ -92,6 +98,10 @@ bist_data[3:0], bist_fail[15:0]
 fab_in_*, fab_out_*, clk_fab,     North   103 pins spread evenly from x = 100 um to x = 2,627 um, in the
 rst_fab_n                                 order inbound stream, rst_fab_n, clk_fab, outbound stream
 ================================= ======= ================================================================
+
+The memory test row is wider than its channel. Its east end, bist_fail[15:8],
+interleaves with mod3_data[7:0] between x = 2,733 and 2,750 um, one pin of
+each bus every 2.4 um.
 
 3.2 Partition pins
 ------------------
@@ -157,9 +167,14 @@ scan_in[9], scan_out[9]                     fab    2.5 ns           2.5 ns      
 rst_dsp_n, rst_fab_n                        own    Asynchronous                      Held high
 =========================================== ====== ================ ================ =================
 
+Every minimum delay is 0 ns from the same reference as the budget, so the
+block needs no hold time past that reference at its inputs and gives none
+at its outputs.
 The reset inputs reach only the first stage of their synchronizers and are
 bounded to 8.51 ns with no hold check. Inputs are timed with an sg13g2_buf_2
-driver and outputs with a 20 fF load.
+driver and outputs with a 20 fF load. ``scan_en`` is held by case analysis
+in both modes, and its changes follow the rule of *Linnet-DEC interface*,
+section 2.1.
 
 4.2 Partition ports
 -------------------
@@ -183,28 +198,35 @@ bist_fail, scan_out
 The modulator budget is the top's 3.4 ns plus 0.3 ns for its input buffer and
 wire. The others allow 0.35 ns of clock to output at a top register, 1.15 ns
 for 2 mm of buffered route, 0.21 ns of setup and 0.3 ns of skew against the
-partition's registers.
+partition's registers. The built top has more skew than that against the
+partitions' registers (section 4.3), which its own sign-off times through the
+views.
 
 4.3 Clock latency
 -----------------
 
-The clock insertion delays that the trees must balance are listed below, at
-slow_1p08V_125C unless a row names another corner.
+The clock insertion delays that the trees must balance are listed below, from
+the port to the registers' clock pins, at slow_1p08V_125C and
+fast_1p32V_m40C. The top's figures come from the flow's final timing of run
+19, which agrees with the sign-off command's (mean clk_dsp insertion
+3.011 ns at slow, skew 0.468 ns), and the partition's from its sign-off run
+and its Liberty views.
 
-================================================ ====================== ========== ===========
-Delay                                            Value                  Run        Kind
-================================================ ====================== ========== ===========
-dec_channel, clk_dsp pin to its registers        2.35 ns, skew 0.48 ns  08         Measured
-dec_channel views, clock insertion               1.59 to 2.13 ns (slow) 06, ECO 4  Measured
-                                                 0.76 to 1.06 ns (fast)
-linnet_dec, clock pins to its own registers      3.22 ns, skew 0.20 ns  11         Estimate
-linnet_dec registers against partition pins      up to 2.66 ns of skew  11         Estimate
-================================================ ====================== ========== ===========
+================================================ ======================= ======================= ======= ===========
+Delay                                            Slow                    Fast                    Run     Kind
+================================================ ======================= ======================= ======= ===========
+dec_channel, clk_dsp pin to its registers        2.35 ns, skew 0.28 ns                           19      Measured
+dec_channel views, clock insertion               1.79 to 2.18 ns         0.82 to 1.02 ns         19      Measured
+linnet_dec, clk_dsp pins to its registers        2.79 to 3.57 ns         1.24 to 1.64 ns         19      Estimate
+linnet_dec, clk_fab pins to its registers        1.08 to 1.31 ns         0.44 to 0.56 ns         19      Estimate
+linnet_dec registers against partition pins      up to 2.74 ns of skew                           19      Estimate
+================================================ ======================= ======================= ======= ===========
 
 The partition's Liberty view carries its insertion delay, so the top's tree
-reaches the partition clock pins earlier than its own registers by about that
-delay (2.3 ns in run 07). The chip balances its own registers against the
-top's clock pins with the top's insertion delay.
+reaches the partition clock pins earlier than its own registers, by about
+1.7 ns at slow. The chip balances its own registers against the top's clock
+pins with the top's insertion delay of each clock at each corner, and each
+clock's tree is balanced on its own.
 
 5 Scan
 ======
@@ -223,9 +245,9 @@ Chain      Ports              Clock     Content                      Flip-flops
            scan_out[9]
 ========== ================== ========= ============================ ===================
 
-The lengths are those of runs 06 and 11 (12,786 flip-flops over ten chains),
-before the memory test registers were added to both levels. The modes are
-listed below.
+The lengths are those of run 19 (13,342 flip-flops over ten chains), which
+the project's scan shift check measured on the signed-off netlists. The modes
+are listed below.
 
 ====== ========== ======== ============================== ==========================================
 Mode   scan_mode  scan_en  Clocks                         Other pins
@@ -311,19 +333,34 @@ The chip feeds the top's TopMetal2 straps. Its own TopMetal2 lines next to
 them must keep the kit's TM2.bR spacing (5 um between lines wider than 5 um
 that run side by side for over 50 um).
 
+The top's drop figures take every TopMetal2 strap as held at the supply
+along its whole length, as the sign-off command feeds its pin shapes. A
+strap is 5 um wide and 3,617 um long, about 10.5 ohm at the kit's 0.0145
+ohm per square, and each of the 22 or so VDD straps over the partitions
+carries about 9 mA (246.8 mW for the four partitions at typical, run 19).
+By hand estimate, such a strap fed only at its two ends adds about 12 mV
+(1.0%) at its middle, and one fed at one end about 47 mV (3.9%), which the
+budget below does not hold. Fed at points at most 1,000 um apart, it adds
+about 1 mV. The chip must therefore connect to each strap at points along
+its length, which its pin shapes allow, and not at its ends alone. The
+top's abstract blocks TopMetal2 from x = 9.6 um to the east edge, past the
+straps' east ends at x = 3,626.4 um, so a feed at the east end lands on the
+pin shapes themselves.
+
 The static IR drop budget of 3% per rail is shared out between the levels,
 because their drops add. The shares and the latest figures are listed below.
 
 =========== ========== ========================== =========== ============
 Level       Share      Worst static drop          Run         Kind
 =========== ========== ========================== =========== ============
-dec_channel 2.0%       2.26 mV (0.19%)            08          Measured
-linnet_dec  1.0%       1.72 mV (0.14%)            11          Estimate
-Both        3.0%       0.33% on VDD               11          Estimate
+dec_channel 2.0%       1.41 mV (0.118%) on VSS    19          Measured
+linnet_dec  1.0%       1.69 mV (0.141%) on VSS    19          Estimate
+Both        3.0%       0.258% on VSS              19          Estimate
 =========== ========== ========================== =========== ============
 
 The partition's drop was taken with its supplies fed at the 12 TopMetal1 pin
-shapes of each rail.
+shapes of each rail. The percentages are of the nominal 1.2 V, at which the
+sign-off command reports the drop.
 
 9 Hand-off views
 ================
@@ -331,7 +368,7 @@ shapes of each rail.
 ``make handoff`` collects the views of both levels into ``build/handoff``
 from the signed-off layouts and the sign-off runs. It writes the netlists, the
 abstracts and the partition's Liberty from the signed-off databases, checks
-every file against its source and fails if any check fails. Run 17's
+every file against its source and fails if any check fails. Run 19's
 layouts and sign-off runs gave a hand-off with every check passed. The files are listed below, with LEVEL
 standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
@@ -347,17 +384,18 @@ LEVEL.v                both         Netlist without supply ports, cells        T
                                     without a signal pin left out              exported, and that run's
                                                                                equivalence and LVS results
 LEVEL.pg.v             both         Netlist with supply ports                  The same
-LEVEL_slow.spef,       both         The sign-off run's extraction, with the    Design name and capacitance unit
-LEVEL_typ.spef,                     capacitance of each corner (maximum RC at
-LEVEL_fast.spef                     slow, nominal at typical, minimum at fast)
+LEVEL_slow.spef,       both         The sign-off run's extraction, its         Design name and capacitance unit
+LEVEL_typ.spef,                     capacitance scaled by 1.12 at slow and
+LEVEL_fast.spef                     0.88 at fast, resistance nominal at all
 LEVEL_func.sdc,        both         The constraint files of each mode, in the  The hash of each file as the run
 LEVEL_shift.sdc                     order the sign-off run read them           read it
 LEVEL_MODE_slow.sdc,   both         The constraints as the sign-off run        Not read back
 LEVEL_MODE_fast.sdc                 resolved them for each mode and corner
 dec_channel_slow.lib,  dec_channel  Timing model of the signed-off layout on   Corner order of every clock-to-output
 dec_channel_typ.lib,                the sign-off run's parasitics, one corner  value, and the layout's own port
-dec_channel_fast.lib                a session, from the constraints that run   slacks within 20 ps at each corner
-                                    read, without a driving cell
+dec_channel_fast.lib                a session, from the flow's constraints     slacks within 20 ps at each corner
+                                    (scan_en free, scan_mode low), without a
+                                    driving cell
 MANIFEST.txt           both         Sources, files, checks and estimates       Not applicable
 ====================== ============ ========================================== ======================================
 
@@ -366,12 +404,23 @@ each check with its result, and lists the figures that rest on an abstract.
 It also states what was not checked: the GDS files are delivered as the
 sign-off runs read them, the resolved constraint files are not read back, and
 the Liberty is compared with the layout at the constraints it was written
-from (zero input slew, 20 fF loads, 5% derates), not at the top's slews.
+from (zero input slew, 20 fF loads, 5% derates), not at the top's slews. The
+Liberty's setup and hold values include the 5% derates, and its
+clock-to-output values do not.
+
+The mode files source the port budget helper of the sign-off command
+(``/opt/signoff/sdc.tcl``), which is not part of the hand-off, so a tool
+without it reads the resolved files. Those give times in ns and loads in fF
+as the sign-off command writes them, without a ``set_units`` line, where
+the cell Liberty is in pF. A tool must read them after ``set_units
+-capacitance fF``, or it takes the 20 fF output loads as 20 pF.
 
 The timing figures of the top's own sign-off run (slack, clock latency and
 skew, port figures) time the four partitions by their Liberty views, so they
-are estimates. Its power and IR drop figures rest on the same views, which
-carry no power, so they count nothing inside the partitions. The project's flat timing check reads both netlists and their
+are estimates. Its power and IR drop figures take each partition as a block
+that draws the partition's own sign-off power (61.70 mW in runs 19 and 20,
+246.81 mW for the four) at its place, not as its own cells and grid, so they
+are estimates too. The project's flat timing check reads both netlists and their
 parasitics and does not rest on the views. Before the views folded in the derates
 it read 0.3 ns less slack than the views on the dsp reset into the
 partitions (run 11). It reads the kit's cell and macro Liberty at
@@ -387,9 +436,10 @@ fast_1p32V_m40C corner of the cells.
 10 Open items
 =============
 
-The items below are open on run 19, the latest recorded run. Run 19 repeats
-the partition of runs 17 and 18 exactly, and its top adds a diode beside
-each gate that a top input port drives.
+The items below are open on run 19, which release 1.3 holds. Runs 20 and 21
+rebuilt the top on run 19's partition and are not released: run 20's top
+left three gates over the antenna limit under the strict reading (200.3 to
+202.3), and run 21's top failed the sign-off slew limit (section 2.2).
 
 ================================ ==================================================================================
 Item                             State
@@ -401,6 +451,22 @@ Liberty revision                 Flow, views and sign-off time with the flow pla
                                  (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
                                  +0.018 ns and hold +0.018 ns, against +0.133 ns and +0.056 ns on the platform's
                                  copy. Neither level was built or signed off on the newer revision
+Top antennas on a rebuild        Run 20's top, built by the top flow and constraints of this commit, left three
+                                 gates at ratios of 200.3 to 202.3 under the project's strict reading of the kit's
+                                 deck, which the flow's own antenna repair does not see. The flow repairs to the
+                                 kit's limit without margin
+Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
+                                 its length (section 8). Fed at the strap ends alone, a hand estimate gives
+                                 about 1.0% more drop on the straps over the partitions
+Partition reset route            The scan bypass gate behind each partition reset register sits near the centre
+                                 of the south edge (section 2.2). Run 21 placed the gates beside their registers
+                                 and failed the sign-off slew limit on their shared input (2.888 ns against
+                                 2.507 ns), whose inv_1 driver no repair sizes because the net is constant in
+                                 every timed mode. The change was taken back, and the move with a sized driver
+                                 was not built in this release
+Partition scan enable            The partition's flow constraints time ``scan_en`` in one clk_dsp period, which
+                                 is stricter than the rule of *Linnet-DEC interface*, section 2.1, that the top
+                                 now times. The partition was not rebuilt for it
 ================================ ==================================================================================
 
 The partition is signed off (SIGNOFF PASS, also with ``--release``). The

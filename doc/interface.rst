@@ -126,7 +126,7 @@ bist_addr       in     8      Memory test word address
 bist_data       in     4      Data background
 bist_fail       out    4      Sticky fail flag of branch b in bit b
 scan_en         in     1      Scan shift enable
-scan_mode       in     1      Scan mode
+scan_mode       in     1      Scan mode, drives nothing inside the partition
 scan_in         in     2      Scan chain inputs
 scan_out        out    2      Scan chain outputs
 =============== ====== ====== =====================================================

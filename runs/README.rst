@@ -36,4 +36,7 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 18    linnet_dec   GDS, sign-off     +0.324    0         +0.110    0          0     220,546
 19    dec_channel  GDS, sign-off     +0.133    0         +0.055    0          0     360,026
 19    linnet_dec   GDS, sign-off     +0.204    0         +0.102    0          0     221,219
+20    dec_channel  run 19's layout   +0.133    0         +0.055    0          0     360,026
+20    linnet_dec   GDS, sign-off     +0.250    0         +0.108    0          0     219,610
+21    linnet_dec   GDS, sign-off     +0.251    0         +0.107    0          0     218,880
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -54,11 +54,11 @@ sign-off command's recorded figures in `runs/signoff.csv`.
 | Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 19, b72320c |
 | Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 19, b72320c |
 | Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,296 placed | run 19, b72320c |
-| Cells over both levels | about 73,000 | 71,002 as the sign-off command counts them (all_levels_cells) | run 19, b72320c |
+| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 71,002 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 91,252 placed (4 x 19,489 + 13,296), 25% over the estimate with the buffers, hold cells and diodes of layout | run 19, b72320c |
 | Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 19, b72320c |
 | Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 19, b72320c |
-| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed | run 19, b72320c, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 25 um | run 19, b72320c |
+| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed; 50.9% routed over the core less the macros and their halos | run 19, b72320c, `make check-floorplan` |
+| Channels between partitions | at most 30 um | 24.96 um | run 19, b72320c |
 | Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.141%, 0.258% together (VSS) | run 19, b72320c |
 | DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 19, b72320c |
 | Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels | run 19, b72320c |
@@ -99,16 +99,19 @@ clean copies it, and the best result goes on to fill and GDS.
 
 The project's own checks (`checks/`, run by `make project-checks`) cover what
 the sign-off command does not measure: a four-state reset simulation in
-Icarus, a scan shift simulation through every chain, flat timing across the
-hierarchy, TopMetal2 spacing (TM2.bR), antenna ratios of both layouts under a
-strict reading of the kit's deck (a diode counts only where the net of a
-metal step reaches it), the static IR drop shared between the levels, clock tree skew and slew, the partition's utilization on its routed
+Icarus, a scan shift simulation through every chain (with two capture edges
+ahead of it and the interface's rule for `scan_en` asserted), flat timing
+across the hierarchy, TopMetal2 spacing (TM2.bR), antenna ratios of both
+layouts under a strict reading of the kit's deck (a diode counts only where
+the net of a metal step reaches it), the static IR drop shared between the
+levels, clock tree skew and slew, the partition's utilization on its routed
 layout, and internal checks bound into the testbench at points that no port
 shows (`checks/internal_checks.sv`: the guard cycles around A_BIST_EN at every
 macro, the datapath clock gate, reset values, no read of a macro in the cycle
-it is written). The sign-off command's bench refuses any check inside the
-design, so these run beside it; they stand in for the top's mutant bar, which
-stays open in `signoff/pending` under a `tool:` row.
+it is written, and the rule for `scan_en` at the top's pins). The sign-off
+command's bench refuses any check inside the design, so these run beside it;
+they stand in for the top's mutant bar, which stays open in `signoff/pending`
+under a `tool:` row.
 
 Build outputs go to `build/`, which is best made a link to a folder under
 `/var/cache`.
@@ -138,52 +141,90 @@ bits that CTRL stores, and cfg_parser keeps the table load mask of the
 packet's header when a memory test starts inside the packet. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Run 19 is the closing run. It rebuilt both levels from the RTL freeze with
-one change to the top's flow: a diode beside each gate that a top input
-port drives, which clears the antenna item that run 18 left at the top.
-Run 18 was the first run on the RTL of the load mask fix. Two directed
-probes of the RTL against the interface found that fault, a CTRL write that
-can leave the clk_dsp mute copies clear after a `bist_en` pulse of one edge
-(the interface now requires two edges at least, and the RTL is unchanged
-for it), and outcomes that the interface had left unstated, which it now
-gives (run 18 record). Run 19's layouts were built by the committed scripts
-alone, and the flow's final timing agrees with the sign-off command at both
-levels. The partition repeats runs 17 and 18 exactly. `make
-DESIGN=dec_channel handoff HANDOFF_RUN=19` built every hand-off view from
-run 19's layouts and sign-off runs, and every manifest check passed.
-A third directed probe, of the datapath arithmetic against the
-specification with a reference of its own, found the RTL and the model
-exact in every class that it tried. The specification now corrects the
-full-scale output, which it had given at unity halfband gain, and states
-the halfband's response, the group delay and the oldest table read (commit
-b02a762, after run 19, documents and the generator's printout only). No commit after b72320c changes RTL,
-constraints or flow scripts.
+Run 19 is the closing run of release 1.3. It rebuilt both levels from the
+RTL freeze with one change to the top's flow, a diode beside each gate that
+a top input port drives, and every project check passed on its layouts.
+Its partition repeats runs 17 and 18 exactly, and `make DESIGN=dec_channel
+handoff HANDOFF_RUN=19` built every hand-off view from its layouts and
+sign-off runs.
+
+Two top runs followed on run 19's partition, and neither is released.
+
+- Run 20 (commit 4d80b7a): the flow's own mode used to time `scan_en` in
+  one clk_dsp period, which neither sign-off mode does, and that path led
+  every ECO round of runs 18 and 19. *Linnet-DEC interface* now states the
+  tester's rule for `scan_en` (section 2.1), the top's flow mode times that
+  rule, and the scan shift check and the internal checks assert it. The
+  round that run 20 kept read +0.250 ns of setup in the flow's mode, as func
+  does, and the sign-off command gave the top SIGNOFF OPEN on mutants alone
+  (setup +0.250 ns, hold +0.108 ns; `--release` fails on mutants alone). The
+  project's strict antenna check found three gates of the top over the
+  kit's ratio of 200 (200.3 to 202.3, two scan inputs of FIFO 2 word
+  registers and a fanout buffer), where run 19 had none, so run 20 is not
+  released. Every other project check passed.
+- Run 21 (commit d1092b4) placed the partitions' scan bypass gates beside
+  their reset registers. That raised the partition reset slack of `u_chan0`
+  from +0.74 ns (run 20) to +1.61 ns, and the others to +2.18 ns and more, but failed the sign-off slew limit
+  on the gates' shared input (2.888 ns against 2.507 ns), whose inv_1 driver
+  no repair sizes because the net is constant in every timed mode. Commit
+  191102e took the change back.
+
+The RTL of this commit is the freeze, and its constraints and flow scripts
+are those of 4d80b7a, which built run 20's top.
+
+Two earlier probes of the RTL against the interface found faults that are
+fixed and shown by fault patches (run 18 record), and a third, of the
+datapath arithmetic, found the RTL and the model exact and corrected the
+specification (commit b02a762). A fourth directed probe, of the
+integration notes and the constraints against the requirements and the
+built layouts, found stale figures and statements, which the notes now
+correct: the partition origins, the clock latency and IR tables, the scan
+chain lengths, the top's power and IR figures (which include the four
+partitions as blocks that draw the partition's power), the SPEF corners
+(capacitance scaled, resistance nominal), the constraints that the views
+are written from, the units of the resolved constraint files (fF without a
+`set_units` line), the hold budgets (0 ns), the interleave of
+`bist_fail[15:8]` with `mod3_data[7:0]`, and the utilization definition. It
+also raised the route of the partition resets and the supply feed of the
+top's straps, which stay open below, and the scan capture rule that the
+integration notes now state.
 
 The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16 and
-  17, on commit dae6a74 and in runs 18 and 19. They change nothing at the ports
-  (lost resets that the settle count hides, the datapath clock gate held
-  open, a read enable high during a write). The command's proof that would replace them
-  ends at its CPU limit on the full top without a result. That limit is 20 s
-  of CPU a proof at both levels, and the top's `patience` does not raise it.
-  The command's bench refuses checks inside the design.
-  `make check-internal-rtl` stands in and catches each of these faults as a
-  patch. The top's release run fails on this item alone.
-- Flow ECO metric: the flow's own mode leaves `scan_en` free, so that
-  shift paths get hold repair, and times it at the clk_dsp period. Its
-  worst endpoint in the top's ECO rounds is `u_chan0/scan_en` (-0.092 ns
-  in run 18, where the rounds spent their setup repair on it, and +0.06 to
-  +0.12 ns in run 19), although neither sign-off mode times that path at
-  speed. The flow's mode should time `scan_en` at the shift period.
+  17, on commit dae6a74 and in runs 18 to 21. They change nothing at the
+  ports (lost resets that the settle count hides, the datapath clock gate
+  held open, a read enable high during a write). The command's proof that
+  would replace them ends at its CPU limit on the full top without a result.
+  That limit is 20 s of CPU a proof at both levels, and the top's
+  `patience` does not raise it. The command's bench refuses checks inside
+  the design. `make check-internal-rtl` stands in and catches each of these
+  faults as a patch. The top's release run fails on this item alone.
+- Top antennas on a rebuild: run 20's top, built by this commit's flow, left
+  three gates at ratios of 200.3 to 202.3 under the strict reading, which
+  the flow's own antenna repair does not see. The flow repairs to the
+  kit's limit without margin.
+- Partition reset route: the gate behind each partition reset register that
+  passes `rst_dsp_n` in scan mode sits near the centre of the south edge, so
+  the reset of `u_chan0` crosses the top and back (+0.63 ns in func at slow
+  in run 19, against +1.15 ns and more for the others). Placing the gates
+  beside their registers (run 21) needs the driver of their shared input
+  sized with it.
+- Supply feed: the top's IR figures hold only if the chip feeds each
+  TopMetal2 strap along its length. Fed at the ends alone, a hand estimate
+  gives about 1% more drop on the straps over the partitions (integration
+  notes, section 8).
+- Partition scan enable: the partition's flow constraints time `scan_en` in
+  one clk_dsp period, stricter than the rule that the top now times. The
+  signed-off partition was not rebuilt for it.
 - Liberty revision: the flow, the partition's views and the sign-off command
   time with the flow platform's copy of the cell Liberty (revision 0.1.3);
   the kit at `$PDK_ROOT` carries revision 0.1.4, which the project's flat
   timing check reads. On it the design passes with setup +0.018 ns (the
   readback select inside partition 3, `u_table_port.read_field` to
   `tbl_rdata`) and hold +0.018 ns, against +0.133 ns and +0.056 ns on the
-  platform's copy (run 16 record; the flat check of runs 17 to 19 reads
+  platform's copy (run 16 record; the flat check of runs 17 to 20 reads
   the same +0.018 ns and +0.018 ns). Neither level was built or signed off
   on the newer revision.
 
