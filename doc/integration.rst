@@ -408,7 +408,7 @@ from (zero input slew, 20 fF loads, 5% derates), not at the top's slews. The
 Liberty's setup and hold values include the 5% derates, and its
 clock-to-output values do not.
 
-The mode files source the port budget helper of the sign-off command
+The mode files source the port budget script of the sign-off command
 (``/opt/signoff/sdc.tcl``), which is not part of the hand-off, so a tool
 without it reads the resolved files. Those give times in ns and loads in fF
 as the sign-off command writes them, without a ``set_units`` line, where
@@ -453,8 +453,8 @@ Liberty revision                 Flow, views and sign-off time with the flow pla
                                  copy. Neither level was built or signed off on the newer revision
 Top antennas on a rebuild        Run 20's top, built by the top flow and constraints of this commit, left three
                                  gates at ratios of 200.3 to 202.3 under the project's strict reading of the kit's
-                                 deck, which the flow's own antenna repair does not see. The flow repairs to the
-                                 kit's limit without margin
+                                 deck, and run 21's top one gate at 202.1, which the flow's own antenna check does
+                                 not see. The flow repairs to the kit's limit without margin
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions

@@ -67,6 +67,16 @@ spans the top. It is constant in every timed mode (low in func and in the
 flow's mode, high in shift), so no repair step sees a slew on it, and the
 inv_1 was never sized.
 
+The top's release run failed on electrical and mutants. The project's
+checks passed but for the strict antenna check, which found one gate of
+the top at a ratio of 202.1 (8 items over its layers, against three gates
+in run 20 and none in run 19): xprop on the RTL and the synthesized
+netlist, scan shift through all chains (13,342 flip-flops), flat timing in
+both modes and corners (setup +0.018 ns, hold +0.018 ns), TopMetal2
+spacing, shared IR 0.258% on VSS, the clock trees (largest skew 2.645 ns at
+the top), the partition's utilization and the internal checks in all
+twelve runs.
+
 Decision
 ========
 
