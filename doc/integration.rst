@@ -453,8 +453,9 @@ Liberty revision                 Flow, views and sign-off time with the flow pla
                                  copy. Neither level was built or signed off on the newer revision
 Top antennas on a rebuild        Run 20's top, built by the top flow and constraints of this commit, left three
                                  gates at ratios of 200.3 to 202.3 under the project's strict reading of the kit's
-                                 deck, and run 21's top one gate at 202.1, which the flow's own antenna check does
-                                 not see. The flow repairs to the kit's limit without margin
+                                 deck, and run 21's top one gate at 202.1. The flow's own antenna check counts the
+                                 diffusion of a driver beside the gate, which the strict reading refuses where only
+                                 a higher metal joins them, so its repair does not reach these nets
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions

@@ -137,9 +137,14 @@ The gates are the scan data inputs of two word registers of FIFO 2
 fanout buffer ``fanout2853`` (200.3 to 200.5). Run 19's top had none. The
 sign-off command's antenna check, which reads the kit's deck, passes on the
 same layout, and the flow's own antenna check (OpenROAD's model) ended at no
-violation after the last ECO round. The flow repairs to the limit without
-margin, so nets just under it in OpenROAD's model can stand just over it in
-the strict reading. The three nets
+violation after the last ECO round. None of the three nets has a diode. On
+the two FIFO nets the driver sits beside the failing gate, and the net runs
+about 420 um to its other loads. The likely cause is that OpenROAD counts
+the driver's diffusion for the gate, which the strict reading refuses at the
+metal steps that only a higher metal joins to the driver. The third net, a
+fanout net of seven pins, was not analysed further. ``repair_antennas
+-ratio_margin 5`` on the final database also found no violation, so a margin
+in the flow's repair does not reach these nets. The three nets
 are not nets that the pre-route diodes cover (partition boundaries and top
 input ports), so the same flow gives a different set of marginal nets on
 each rebuild of the top.

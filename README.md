@@ -203,8 +203,10 @@ The open items are these.
   faults as a patch. The top's release run fails on this item alone.
 - Top antennas on a rebuild: run 20's top, built by this commit's flow, left
   three gates at ratios of 200.3 to 202.3 under the strict reading, and run
-  21's top one gate at 202.1, which the flow's own antenna check does not
-  see. The flow repairs to the kit's limit without margin.
+  21's top one gate at 202.1. The flow's own antenna check counts the
+  diffusion of a driver beside the gate, which the strict reading refuses
+  where only a higher metal joins them, so neither its repair nor a 5%
+  ratio margin reaches these nets.
 - Partition reset route: the gate behind each partition reset register that
   passes `rst_dsp_n` in scan mode sits near the centre of the south edge, so
   the reset of `u_chan0` crosses the top and back (+0.63 ns in func at slow
