@@ -8,6 +8,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(PORT_CLOCK_TARGET)]} {
+    source $::env(FLOW_DIR)/port_clock.tcl
+}
 source $::env(FLOW_DIR)/clock_sinks.tcl
 estimate_parasitics -placement
 
