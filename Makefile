@@ -27,7 +27,7 @@ export MEMORY_DIR  := $(BUILD)/memories
 
 .PHONY: all synth floorplan place cts route eco eco-fill gds final report-final views hierarchy check-macros \
         check-floorplan ci-flow memories flow-checks report-place congestion gp \
-        picture clean-design
+        picture clean-design antenna-eco
 all: place
 
 # ----------------------------------------------------------------
@@ -154,8 +154,45 @@ eco: route
 
 eco-fill:
 	if [ $(ECO_ROUNDS) -gt 0 ]; then tclsh flow/eco_pick.tcl $(BUILD) $(RESULTS) $(ECO_ROUNDS); fi
+	if [ $(ANTENNA_ROUNDS) -gt 0 ]; then $(MAKE) --no-print-directory antenna-eco; fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+
+# Rounds of diodes on the routed layout before fill, each at the gates that
+# the project's strict antenna reading flags in the level's own layout (the
+# partitions' cells left empty), until the reading is clean. The partition
+# passed it in every run and keeps none.
+ANTENNA_ROUNDS_dec_channel := 0
+ANTENNA_ROUNDS_linnet_dec  := 2
+ANTENNA_ROUNDS ?= $(ANTENNA_ROUNDS_$(DESIGN))
+ANTENNA_LAYOUT := $(RESULTS)/5_2_antenna
+antenna-eco:
+	$(ORFS) do-klayout_tech do-klayout
+	for round in $$(seq 1 $$(($(ANTENNA_ROUNDS) + 1))); do \
+	    ODB=$(RESULTS)/5_2_route.odb DEF=$(ANTENNA_LAYOUT).def $(ORFS) run \
+	        RUN_SCRIPT=$(REPO)/flow/antenna_def.tcl RUN_LOG_NAME_STEM=5_2_antenna_def$$round || exit 1; \
+	    GDS_ALLOW_EMPTY=dec_channel klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ANTENNA_LAYOUT).def \
+	        -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(wildcard $(MEMORY_DIR)/*.gds)" \
+	        -rd seal_file= -rd out_file=$(ANTENNA_LAYOUT).gds -rd layer_map= \
+	        -rd tech_file=$(BUILD)/objects/ihp-sg13g2/$(DESIGN)/base/klayout.lyt \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/antenna_layout_$$round.log 2>&1 || \
+	        { echo "antenna round $$round: no layout, see $(BUILD)/antenna_layout_$$round.log"; exit 1; }; \
+	    if CHECK_DIR=$(BUILD)/antenna_eco_$$round $(PYTHON_EXE) checks/antenna.py $(ANTENNA_LAYOUT).gds \
+	        $(DESIGN) > $(BUILD)/antenna_check_$$round.rpt; then \
+	        echo "antenna round $$round: strict reading clean"; break; \
+	    fi; \
+	    cat $(BUILD)/antenna_check_$$round.rpt; \
+	    grep -q "antenna items in $(DESIGN)" $(BUILD)/antenna_check_$$round.rpt || exit 1; \
+	    if [ $$round -gt $(ANTENNA_ROUNDS) ]; then \
+	        echo "antenna round $$round: still flagged after $(ANTENNA_ROUNDS) rounds of diodes"; break; \
+	    fi; \
+	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_antenna$${round}_in.odb && \
+	    ODB=$(RESULTS)/5_2_route_antenna$${round}_in.odb OUTPUT_ODB=$(RESULTS)/5_2_route.odb \
+	        ANTENNA_REPORT=$(BUILD)/antenna_eco_$$round/antenna_$(DESIGN)/antenna.lyrdb \
+	        REPORT=$(BUILD)/antenna_eco_$$round.rpt $(ORFS) run RUN_SCRIPT=$(REPO)/flow/antenna_eco.tcl \
+	        RUN_LOG_NAME_STEM=5_2_route_antenna$$round || exit 1; \
+	    cat $(BUILD)/antenna_eco_$$round.rpt; \
+	done
 
 # Final database, netlist and GDS at the paths that sign-off reads
 final: eco
