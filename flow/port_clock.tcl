@@ -12,7 +12,7 @@
 # arrangement that brings the worst port register nearest the mean is kept.
 # Timing repair follows on the changed tree.
 set port_clock_target [expr {$::env(PORT_CLOCK_TARGET) * 1e-9}]
-set port_clock_corner slow
+set ::port_clock_corner slow
 set port_clock_skip   $::env(PORT_CLOCK_SKIP)
 set block             [ord::get_db_block]
 
