@@ -39,4 +39,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 20    dec_channel  run 19's layout   +0.133    0         +0.055    0          0     360,026
 20    linnet_dec   GDS, sign-off     +0.250    0         +0.108    0          0     219,610
 21    linnet_dec   GDS, sign-off     +0.251    0         +0.107    0          0     218,880
+22    linnet_dec   GDS, sign-off     +0.287    0         +0.084    0          0     218,944
+23    linnet_dec   GDS, sign-off     +0.231    0         +0.068    0          0     218,365
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -19,16 +19,16 @@ linnet_dec,bench_latency_cycles,11
 linnet_dec,bench_out_samples_per_kcycle,2001
 linnet_dec,bench_traffic_end_ns,584545
 linnet_dec,bench_traffic_start_ns,411185
-linnet_dec,cell_area_um2,221219
+linnet_dec,cell_area_um2,218365
 linnet_dec,core_area_um2,6.52131e+06
 linnet_dec,die_area_um2,6.6109e+06
 linnet_dec,excepted_endpoints,786
 linnet_dec,exceptions,11
-linnet_dec,hold_slack_ns,0.102291
+linnet_dec,hold_slack_ns,0.067529
 linnet_dec,max_delays_ns,8.51
 linnet_dec,period_ns,8.51
-linnet_dec,power_mw,265.548
-linnet_dec,setup_slack_ns,0.2035
+linnet_dec,power_mw,265.464
+linnet_dec,setup_slack_ns,0.231434
 linnet_dec,synth_cells,8217
 linnet_dec,timed_endpoints,7145
-linnet_dec,wire_length_um,1.76871e+06
+linnet_dec,wire_length_um,1.76134e+06
