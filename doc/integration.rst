@@ -65,13 +65,12 @@ partition of run 19 is 870.24 x 1,288.98 um, so partition 3 ends at y =
 1,328.98 um, 125.56 um below the keep-out (at least 60 um are required). Rows
 keep a halo of 15 um beside and 10 um above and below each partition. The
 register that drives each partition's ``rst_n`` is placed just north of that
-pin. The gate behind it that passes ``rst_dsp_n`` in scan mode is left to the
-placer, which pulls the four gates to their shared scan_mode inverter near the
-centre of the south edge, so the reset of ``u_chan0`` crosses the top and back
-(+0.63 ns in func at slow in run 19's final timing, against +1.15 to +1.94 ns
-for the other partitions). Run 21 placed each gate beside its register, which
-raised the four slacks to +1.61 to +2.34 ns, but failed the sign-off slew
-limit on the gates' shared input (section 10).
+pin, and the gate behind it that passes ``rst_dsp_n`` in scan mode just east of
+the register. The drivers of the gates' shared inputs, which span the top, are
+sized to 8. In run 23 the partition resets read +1.73, +2.19, +2.19 and
++2.22 ns into ``u_chan0`` to ``u_chan3`` in func at slow, in a session of the
+flow's extraction on the final layout (run 19, with the gates left to the
+placer: +0.63 ns into ``u_chan0``).
 
 3 Pins and layers
 =================
@@ -207,19 +206,19 @@ views.
 
 The clock insertion delays that the trees must balance are listed below, from
 the port to the registers' clock pins, at slow_1p08V_125C and
-fast_1p32V_m40C. The top's figures come from the flow's final timing of run
-19, which agrees with the sign-off command's (mean clk_dsp insertion
-3.011 ns at slow, skew 0.468 ns), and the partition's from its sign-off run
-and its Liberty views.
+fast_1p32V_m40C. The top's figures come from the final layout of run 23,
+timed with the flow's extraction, which agrees with the sign-off command's
+(mean clk_dsp insertion 3.034 ns at slow, skew 0.366 ns), and the
+partition's from its sign-off run and its Liberty views (run 19).
 
 ================================================ ======================= ======================= ======= ===========
 Delay                                            Slow                    Fast                    Run     Kind
 ================================================ ======================= ======================= ======= ===========
 dec_channel, clk_dsp pin to its registers        2.35 ns, skew 0.28 ns                           19      Measured
 dec_channel views, clock insertion               1.79 to 2.18 ns         0.82 to 1.02 ns         19      Measured
-linnet_dec, clk_dsp pins to its registers        2.79 to 3.57 ns         1.24 to 1.64 ns         19      Estimate
-linnet_dec, clk_fab pins to its registers        1.08 to 1.31 ns         0.44 to 0.56 ns         19      Estimate
-linnet_dec registers against partition pins      up to 2.74 ns of skew                           19      Estimate
+linnet_dec, clk_dsp pins to its registers        2.65 to 3.32 ns         1.20 to 1.52 ns         23      Estimate
+linnet_dec, clk_fab pins to its registers        1.07 to 1.34 ns         0.44 to 0.57 ns         23      Estimate
+linnet_dec registers against partition pins      up to 2.40 ns of skew                           23      Estimate
 ================================================ ======================= ======================= ======= ===========
 
 The partition's Liberty view carries its insertion delay, so the top's tree
@@ -239,14 +238,14 @@ Chain      Ports              Clock     Content                      Flip-flops
 ========== ================== ========= ============================ ===================
 2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 19)
            scan_out[2c+1:2c]
-8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 19)
+8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 23)
            scan_out[8]
-9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 19)
+9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 23)
            scan_out[9]
 ========== ================== ========= ============================ ===================
 
-The lengths are those of run 19 (13,342 flip-flops over ten chains), which
-the project's scan shift check measured on the signed-off netlists. The modes
+The lengths are those of runs 19 and 23 (13,342 flip-flops over ten chains),
+which the project's scan shift check measured on the signed-off netlists. The modes
 are listed below.
 
 ====== ========== ======== ============================== ==========================================
@@ -354,8 +353,8 @@ because their drops add. The shares and the latest figures are listed below.
 Level       Share      Worst static drop          Run         Kind
 =========== ========== ========================== =========== ============
 dec_channel 2.0%       1.41 mV (0.118%) on VSS    19          Measured
-linnet_dec  1.0%       1.69 mV (0.141%) on VSS    19          Estimate
-Both        3.0%       0.258% on VSS              19          Estimate
+linnet_dec  1.0%       1.73 mV (0.144%) on VSS    23          Estimate
+Both        3.0%       0.262% on VSS              19 and 23   Estimate
 =========== ========== ========================== =========== ============
 
 The partition's drop was taken with its supplies fed at the 12 TopMetal1 pin
@@ -369,7 +368,8 @@ sign-off command reports the drop.
 from the signed-off layouts and the sign-off runs. It writes the netlists, the
 abstracts and the partition's Liberty from the signed-off databases, checks
 every file against its source and fails if any check fails. Run 19's
-layouts and sign-off runs gave a hand-off with every check passed. The files are listed below, with LEVEL
+partition and run 23's top, with their sign-off runs, gave a hand-off with
+every check passed (``make DESIGN=dec_channel handoff HANDOFF_RUN=23``). The files are listed below, with LEVEL
 standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
 ====================== ============ ========================================== ======================================
@@ -436,10 +436,11 @@ fast_1p32V_m40C corner of the cells.
 10 Open items
 =============
 
-The items below are open on run 19, which release 1.3 holds. Runs 20 and 21
-rebuilt the top on run 19's partition and are not released: run 20's top
-left three gates over the antenna limit under the strict reading (200.3 to
-202.3), and run 21's top failed the sign-off slew limit (section 2.2).
+The items below are open on release 1.4: run 19's partition and run 23's
+top. Runs 20 to 22 rebuilt the top on run 19's partition and are not
+released. The top flow that built run 23 acts on the causes that they found:
+top gates over the antenna limit under the strict reading, the partition
+reset route and the port skew of clk_dsp (run 23 record).
 
 ================================ ==================================================================================
 Item                             State
@@ -449,22 +450,16 @@ Top mutants                      23 of 30 caught, 85% required (sign-off item un
                                  which stand in. The top's release run fails on this item alone
 Liberty revision                 Flow, views and sign-off time with the flow platform's copy of the cell Liberty
                                  (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
-                                 +0.018 ns and hold +0.018 ns, against +0.133 ns and +0.056 ns on the platform's
-                                 copy. Neither level was built or signed off on the newer revision
-Top antennas on a rebuild        Run 20's top, built by the top flow and constraints of this commit, left three
-                                 gates at ratios of 200.3 to 202.3 under the project's strict reading of the kit's
-                                 deck, and run 21's top one gate at 202.1. The flow's own antenna check counts the
-                                 diffusion of a driver beside the gate, which the strict reading refuses where only
-                                 a higher metal joins them, so its repair does not reach these nets
+                                 +0.018 ns and hold +0.019 ns (run 23), against +0.133 ns and +0.056 ns on the
+                                 platform's copy (run 16). Neither level was built or signed off on the newer
+                                 revision
+Antenna rounds                   The top flow's diode rounds, driven by the strict antenna reading, were
+                                 exercised on run 20's routed top (three gates, clean at the second reading).
+                                 Run 23 needed none. A layout still flagged after two rounds goes on to fill
+                                 with a message, and the project's antenna check then fails on it
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions
-Partition reset route            The scan bypass gate behind each partition reset register sits near the centre
-                                 of the south edge (section 2.2). Run 21 placed the gates beside their registers
-                                 and failed the sign-off slew limit on their shared input (2.888 ns against
-                                 2.507 ns), whose inv_1 driver no repair sizes because the net is constant in
-                                 every timed mode. The change was taken back, and the move with a sized driver
-                                 was not built in this release
 Partition scan enable            The partition's flow constraints time ``scan_en`` in one clk_dsp period, which
                                  is stricter than the rule of *Linnet-DEC interface*, section 2.1, that the top
                                  now times. The partition was not rebuilt for it

@@ -57,8 +57,8 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/linnet_dec/antennas.tcl
 export PLACE_DENSITY          = 0.40
 
 # Port registers at most 0.25 ns from their clock's mean arrival at the
-# slow corner after the tree is built, against sign-off's 0.5 ns; ports
-# that sign-off's functional mode holds constant or leaves untimed are not
-# port paths.
+# slow corner after the tree is built, against sign-off's 0.5 ns. The scan
+# ports are held or untimed in func, and the resets reach only their
+# synchronizers, so their registers are not counted.
 export PORT_CLOCK_TARGET      = 0.25
 export PORT_CLOCK_SKIP        = scan_en scan_mode scan_in* rst_*

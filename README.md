@@ -16,20 +16,28 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 19.
+layout of run 23.
 
-## Release 1.3
+## Release 1.4
 
-This README is release 1.3, and **release 1.3 is not signed off**. Its
-results come from run 19: one `make signoff` from a clean checkout of commit
-b72320c with an empty build folder, which rebuilt both levels to GDS, ran the
-sign-off command at each level (`--record`, figures in `runs/signoff.csv`) and
-then the project's checks, followed by `signoff run --release` at both levels.
+This README is release 1.4, and **release 1.4 is not signed off**. Its
+partition is run 19's: one `make signoff` from a clean checkout of commit
+b72320c with an empty build folder rebuilt both levels to GDS, ran the
+sign-off command at each level and the project's checks, and `signoff run
+--release` at both levels (release 1.3). Its top is run 23's: `make
+DESIGN=linnet_dec final` from a clean top build folder at commit 2dbb610, on
+run 19's partition, then the sign-off command on the top (`--record`,
+figures in `runs/signoff.csv`), `signoff run --release` on the top and the
+project's checks on both layouts. The partition's inputs (its RTL,
+constraints and flow, and the shared flow scripts as the partition runs
+them) are the same at b72320c and at this commit, and its build repeated
+exactly in runs 17, 18 and 19, so it was not built again. The top flow of
+this commit is the one that built run 23.
 
-| Level | `make signoff` | `signoff run --release` |
+| Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
-| `dec_channel` | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks |
-| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) | SIGNOFF FAIL, 30 checks pass, failed: mutants |
+| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 19) | **SIGNOFF PASS**, 30 checks (run 19) |
+| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) (run 23) | SIGNOFF FAIL, 30 checks pass, failed: mutants (run 23) |
 
 The partition is signed off. The top passes every check of the sign-off
 command but the mutant bar, among them setup and hold, electrical, clocks,
@@ -45,31 +53,32 @@ sign-off command's recorded figures in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.204 ns, flat +0.018 ns | run 19, b72320c |
-| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.204 ns | run 19, b72320c |
-| Hold, slow and fast corners | no negative slack | partition +0.055 ns, top +0.102 ns, flat +0.018 ns (fast) | run 19, b72320c |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 19, b72320c |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 19, b72320c |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns (run 19), top +0.231 ns, flat +0.018 ns | run 23, 2dbb610 |
+| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.231 ns | run 23, 2dbb610 |
+| Hold, slow and fast corners | no negative slack | partition +0.055 ns (run 19), top +0.068 ns, flat +0.019 ns (fast) | run 23, 2dbb610 |
+| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | clk_dsp 0.242 ns, clk_fab 0.118 ns (slow) | run 23, 2dbb610 |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 23, 2dbb610 |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 23, 2dbb610 |
 | Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 19, b72320c (`make check-macros`) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 19, b72320c |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 23, 2dbb610 |
 | Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 19, b72320c |
-| Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,296 placed | run 19, b72320c |
-| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 71,002 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 91,252 placed (4 x 19,489 + 13,296), 25% over the estimate with the buffers, hold cells and diodes of layout | run 19, b72320c |
+| Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,151 placed | run 23, 2dbb610 |
+| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 71,002 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 91,107 placed (4 x 19,489 + 13,151), 25% over the estimate with the buffers, hold cells and diodes of layout | runs 19 and 23 |
 | Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 19, b72320c |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 19, b72320c |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 23, 2dbb610 |
 | Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed; 50.9% routed over the core less the macros and their halos | run 19, b72320c, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 24.96 um | run 19, b72320c |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.141%, 0.258% together (VSS) | run 19, b72320c |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 19, b72320c |
-| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels | run 19, b72320c |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 19, b72320c |
+| Channels between partitions | at most 30 um | 24.96 um | run 23, 2dbb610 |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118% (run 19), top 0.144%, 0.262% together (VSS) | run 23, 2dbb610 |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | runs 19 and 23 |
+| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels | runs 19 and 23 |
+| Mutants | 85% at each level | partition 90% (27 of 30, run 19), top 76.7% (23 of 30, open, run 23) | runs 19 and 23 |
 
 ## Use
 
 The project needs the installed `signoff` command (version 1.6d), the
 OpenROAD flow scripts at `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP
 SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, Yosys with its built-in `read_slang`,
-Verilator and Icarus Verilog. Only SIGNOFF PASS from `signoff` counts as
+Verilator, Icarus Verilog and KLayout. Only SIGNOFF PASS from `signoff` counts as
 signed off.
 
 The test command, which CI runs through `.ci/run`, is
@@ -95,7 +104,15 @@ The routed database goes through `ECO_ROUNDS` rounds (3 by default) of
 extraction at the sign-off corners, slew, setup and hold repair, the move of
 any register left on a clock branch net onto a leaf buffer, and a full
 reroute. Each round writes its figures to `eco_N.rpt`, a round whose input is
-clean copies it, and the best result goes on to fill and GDS.
+clean copies it, and the best result goes on to fill and GDS. At the top,
+the best result first goes through up to two antenna rounds (`make
+DESIGN=linnet_dec antenna-eco`): the top's own routed layout, with the
+partitions' cells left empty, is read by `checks/antenna.py`, a diode goes
+beside each flagged cell and every net is routed again, with the reading
+in `antenna_check_N.rpt` and the diodes in `antenna_eco_N.rpt`. The top's
+tree also gets a step after it is built that feeds a branch from a higher
+level where port registers arrive more than 0.25 ns from their clock's mean
+(`flow/port_clock.tcl`).
 
 The project's own checks (`checks/`, run by `make project-checks`) cover what
 the sign-off command does not measure: a four-state reset simulation in
@@ -141,36 +158,44 @@ bits that CTRL stores, and cfg_parser keeps the table load mask of the
 packet's header when a memory test starts inside the packet. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Run 19 is the closing run of release 1.3. It rebuilt both levels from the
-RTL freeze with one change to the top's flow, a diode beside each gate that
-a top input port drives, and every project check passed on its layouts.
-Its partition repeats runs 17 and 18 exactly, and `make DESIGN=dec_channel
-handoff HANDOFF_RUN=19` built every hand-off view from its layouts and
+Release 1.4 rests on two runs. Run 19 rebuilt both levels from the RTL
+freeze (release 1.3), and every project check passed on its layouts; its
+partition repeats runs 17 and 18 exactly. Run 23 rebuilt the top on run
+19's partition with the top flow of this commit, and every project check
+passed on its layout with run 19's partition. `make DESIGN=dec_channel
+handoff HANDOFF_RUN=23` built every hand-off view from those layouts and
 sign-off runs.
 
-Two top runs followed on run 19's partition, and neither is released.
+Runs 20 to 23 rebuilt the top on run 19's partition, each recorded in `runs/`.
 
-- Run 20 (commit 4d80b7a): the flow's own mode used to time `scan_en` in
-  one clk_dsp period, which neither sign-off mode does, and that path led
-  every ECO round of runs 18 and 19. *Linnet-DEC interface* now states the
-  tester's rule for `scan_en` (section 2.1), the top's flow mode times that
-  rule, and the scan shift check and the internal checks assert it. The
-  round that run 20 kept read +0.250 ns of setup in the flow's mode, as func
-  does, and the sign-off command gave the top SIGNOFF OPEN on mutants alone
-  (setup +0.250 ns, hold +0.108 ns; `--release` fails on mutants alone). The
-  project's strict antenna check found three gates of the top over the
-  kit's ratio of 200 (200.3 to 202.3, two scan inputs of FIFO 2 word
-  registers and a fanout buffer), where run 19 had none, so run 20 is not
-  released. Every other project check passed.
+- Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
+  rule for `scan_en` (section 2.1), the top's flow mode times that rule, and
+  the scan shift check and the internal checks assert it. The flow's mode
+  and func then read the same setup. The project's strict antenna check
+  found three gates of the top over the kit's ratio of 200 (200.3 to 202.3).
 - Run 21 (commit d1092b4) placed the partitions' scan bypass gates beside
-  their reset registers. That raised the partition reset slack of `u_chan0`
-  from +0.74 ns (run 20) to +1.61 ns, and the others to +2.18 ns and more, but failed the sign-off slew limit
-  on the gates' shared input (2.888 ns against 2.507 ns), whose inv_1 driver
-  no repair sizes because the net is constant in every timed mode. Commit
-  191102e took the change back.
+  their reset registers, which raised the partition reset slack of
+  `u_chan0` from +0.74 ns to +1.61 ns, but failed the sign-off slew limit on
+  the gates' shared input, whose inv_1 driver no repair sizes because the
+  net is constant in every timed mode. It was taken back (191102e).
+- Run 22 (flow of commit 812251a) sized those drivers to 8 and passed
+  electrical, but the port skew of clk_dsp came out at 0.505 ns against
+  0.5 ns: the memory test port registers on the south edge hang below a
+  1.3 mm drop from the tree's branches in the north strip, and came 0.35
+  to 0.50 ns after the mean in every run.
+- Run 23 (commit 2dbb610) adds two stages to the top flow. After the tree,
+  a branch whose port registers arrive more than 0.25 ns from the mean is
+  fed from a higher level of the tree (port skew 0.242 ns). Before fill,
+  the top's own routed layout is read with the strict antenna reading and
+  a diode goes beside each flagged cell, with every net routed again, for
+  up to two rounds; on run 20's layout this cleared all three gates, and
+  run 23 needed none. The partition resets read +1.73 ns and more. The
+  sign-off command gave the top SIGNOFF OPEN on mutants alone (setup
+  +0.231 ns, hold +0.068 ns; `--release` fails on mutants alone).
 
 The RTL of this commit is the freeze, and its constraints and flow scripts
-are those of 4d80b7a, which built run 20's top.
+are those that built run 23 (one comment in the top's flow settings
+corrected since).
 
 Two earlier probes of the RTL against the interface found faults that are
 fixed and shown by fault patches (run 18 record), and a third, of the
@@ -193,7 +218,7 @@ The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16 and
-  17, on commit dae6a74 and in runs 18 to 21. They change nothing at the
+  17, on commit dae6a74 and in runs 18 to 23. They change nothing at the
   ports (lost resets that the settle count hides, the datapath clock gate
   held open, a read enable high during a write). The command's proof that
   would replace them ends at its CPU limit on the full top without a result.
@@ -201,18 +226,6 @@ The open items are these.
   `patience` does not raise it. The command's bench refuses checks inside
   the design. `make check-internal-rtl` stands in and catches each of these
   faults as a patch. The top's release run fails on this item alone.
-- Top antennas on a rebuild: run 20's top, built by this commit's flow, left
-  three gates at ratios of 200.3 to 202.3 under the strict reading, and run
-  21's top one gate at 202.1. The flow's own antenna check counts the
-  diffusion of a driver beside the gate, which the strict reading refuses
-  where only a higher metal joins them, so neither its repair nor a 5%
-  ratio margin reaches these nets.
-- Partition reset route: the gate behind each partition reset register that
-  passes `rst_dsp_n` in scan mode sits near the centre of the south edge, so
-  the reset of `u_chan0` crosses the top and back (+0.63 ns in func at slow
-  in run 19, against +1.15 ns and more for the others). Placing the gates
-  beside their registers (run 21) needs the driver of their shared input
-  sized with it.
 - Supply feed: the top's IR figures hold only if the chip feeds each
   TopMetal2 strap along its length. Fed at the ends alone, a hand estimate
   gives about 1% more drop on the straps over the partitions (integration
@@ -226,16 +239,21 @@ The open items are these.
   timing check reads. On it the design passes with setup +0.018 ns (the
   readback select inside partition 3, `u_table_port.read_field` to
   `tbl_rdata`) and hold +0.018 ns, against +0.133 ns and +0.056 ns on the
-  platform's copy (run 16 record; the flat check of runs 17 to 20 reads
-  the same +0.018 ns and +0.018 ns). Neither level was built or signed off
-  on the newer revision.
+  platform's copy (run 16 record; the flat check of runs 17 to 21 reads
+  the same +0.018 ns and +0.018 ns, and of run 23 +0.018 ns and +0.019 ns).
+  Neither level was built or signed off on the newer revision.
+- Antenna rounds: the top flow's diode rounds were exercised on run 20's
+  routed top, where they cleared all three gates at the second reading; run
+  23 needed none. A layout still flagged after two rounds goes on to fill
+  with a message, and the project's antenna check then fails on it.
 
-On run 19 the project's checks gave: no unknown control output after reset on
-the RTL and the synthesized netlist; all ten scan chains shifting (13,342
-flip-flops); no TopMetal2 spacing fault; no antenna item at either level
-under the strict reading; 0.258% of static drop on VSS
-over both levels; clock skew of at most 0.79 ns in the partition and 2.74 ns
-at the top (the top's registers against the partition pins); the partition's
-utilization at 52.1%; the internal checks passing in all twelve runs; and
-flat timing passing in both modes and corners (setup +0.018 ns, hold +0.018
-ns).
+On run 23's top with run 19's partition the project's checks gave: no
+unknown control output after reset on the RTL and the synthesized netlist;
+all ten scan chains shifting (13,342 flip-flops); no TopMetal2 spacing
+fault; no antenna item at either level under the strict reading; 0.262% of
+static drop on VSS over both levels; clock skew of at most 0.79 ns in the
+partition and 2.40 ns at the top (the top's registers against the partition
+pins); the partition's utilization at 52.1%; the internal checks passing in
+all twelve runs; and flat timing passing in both modes and corners (setup
++0.018 ns, hold +0.019 ns). On run 19 they had all passed as well (release
+1.3).
