@@ -25,8 +25,9 @@ partition is run 19's: one `make signoff` from a clean checkout of commit
 b72320c with an empty build folder rebuilt both levels to GDS, ran the
 sign-off command at each level and the project's checks, and `signoff run
 --release` at both levels (release 1.3). Its top is run 23's: `make
-DESIGN=linnet_dec final` from a clean top build folder at commit 2dbb610, on
-run 19's partition, then the sign-off command on the top (`--record`,
+DESIGN=linnet_dec final` from a clean top build folder on run 19's
+partition (synthesis and placement at commit 887e662, the tree onward at
+2dbb610, which changes only the tree step), then the sign-off command on the top (`--record`,
 figures in `runs/signoff.csv`), `signoff run --release` on the top and the
 project's checks on both layouts. The partition's inputs (its RTL,
 constraints and flow, and the shared flow scripts as the partition runs
