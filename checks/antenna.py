@@ -14,7 +14,8 @@ import xml.etree.ElementTree as ElementTree
 # the lower steps. The copy written here counts a diode only where the net
 # of that step reaches it, and judges every gate against the no-diode
 # limits. Partition pins and the gates that partitions drive are the nets
-# that need it: the partition abstract has no antenna values.
+# that need it: the partition abstract carries the gate area behind its
+# inputs but no diffusion behind its outputs.
 KIT_DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
 EDITS = [
     ("area(d) > 0.16 ? 1 : 0", "0"),

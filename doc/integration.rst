@@ -68,9 +68,10 @@ register that drives each partition's ``rst_n`` is placed just north of that
 pin, and the gate behind it that passes ``rst_dsp_n`` in scan mode just east of
 the register. The drivers of the gates' shared inputs, which span the top, are
 sized to 8. In run 23 the partition resets read +1.73, +2.19, +2.19 and
-+2.22 ns into ``u_chan0`` to ``u_chan3`` in func at slow, in a session of the
-flow's extraction on the final layout (run 19, with the gates left to the
-placer: +0.63 ns into ``u_chan0``).
++2.22 ns into ``u_chan0`` to ``u_chan3`` at slow, in a session that times the
+final layout as the flow's final report does (the flow's extraction, the
+func mode file read ahead of the flow's constraints); run 19, with the gates
+left to the placer, read +0.63 ns into ``u_chan0``.
 
 3 Pins and layers
 =================
@@ -206,10 +207,13 @@ views.
 
 The clock insertion delays that the trees must balance are listed below, from
 the port to the registers' clock pins, at slow_1p08V_125C and
-fast_1p32V_m40C. The top's figures come from the final layout of run 23,
-timed with the flow's extraction, which agrees with the sign-off command's
-(mean clk_dsp insertion 3.034 ns at slow, skew 0.366 ns), and the
-partition's from its sign-off run and its Liberty views (run 19).
+fast_1p32V_m40C. The top's insertion delays come from the final layout of
+run 23, timed with the flow's extraction, which agrees with the sign-off
+command's (mean clk_dsp insertion 3.034 ns at slow, skew 0.366 ns). The skew
+of the top's registers against the partition pins is the project's clock
+tree check on the sign-off parasitics (2.18 ns with the flow's extraction).
+The partition's figures come from its sign-off run and its Liberty views
+(run 19).
 
 ================================================ ======================= ======================= ======= ===========
 Delay                                            Slow                    Fast                    Run     Kind
@@ -368,7 +372,8 @@ sign-off command reports the drop.
 from the signed-off layouts and the sign-off runs. It writes the netlists, the
 abstracts and the partition's Liberty from the signed-off databases, checks
 every file against its source and fails if any check fails. Run 19's
-partition and run 23's top, with their sign-off runs, gave a hand-off with
+partition layout with its sign-off run of run 20 (the same layout judged
+again), and run 23's top with its own sign-off run, gave a hand-off with
 every check passed (``make DESIGN=dec_channel handoff HANDOFF_RUN=23``). The files are listed below, with LEVEL
 standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
@@ -455,8 +460,17 @@ Liberty revision                 Flow, views and sign-off time with the flow pla
                                  revision
 Antenna rounds                   The top flow's diode rounds, driven by the strict antenna reading, were
                                  exercised on run 20's routed top (three gates, clean at the second reading).
-                                 Run 23 needed none. A layout still flagged after two rounds goes on to fill
-                                 with a message, and the project's antenna check then fails on it
+                                 Run 23 needed none. A layout still flagged after two rounds goes on to GDS
+                                 with a message, and only the project's antenna check then fails on it. Other
+                                 cases that the rounds pass over are listed in the run 23 record
+Port clock step                  The step after the tree moves branches earlier only, so an early port
+                                 register stays (run 23's port skew of 0.242 ns is on an early register, where
+                                 the step read 0.100 ns on placement estimates), and it counts 32 port
+                                 registers of clk_dsp where sign-off counts 33
+Partition utilization            52.1% over the rows (the project's check, 51% to 53%), whose definition
+                                 leaves out the side-column stretches beside M1 and M2 that are kept free for
+                                 climbing nets; 50.9% over the core less the macros and their halos, as the
+                                 architecture defines it, 0.1 point below that window (run 19)
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions

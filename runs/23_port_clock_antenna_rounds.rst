@@ -26,7 +26,7 @@ Three changes to the top's flow, each for a cause found in runs 20 to 22.
   the partition reset registers, and the drivers of the gates' shared
   inputs are sized to 8, as in run 22.
 - Port skew (commits d5c9e9c and 2dbb610): after the tree is built, a
-  branch whose port registers arrive more than 0.25 ns from their clock's
+  branch whose port registers arrive more than 0.25 ns after their clock's
   mean at the slow corner is fed from a higher level of the tree. The
   step tries each of the three lowest tree buffers above the worst port
   register on each net up to six levels above its own input, and keeps the
@@ -103,9 +103,10 @@ of 0 ns), where run 20's was +0.108 ns. The worst setup path is the
 flow's final report read +0.231 ns of setup in func at slow and +0.068 ns
 of hold at fast, as sign-off did.
 
-The partition resets, timed on the final top in a session of the flow's
-extraction with the func constraints at slow, read +1.731, +2.185, +2.189
-and +2.219 ns into ``u_chan0`` to ``u_chan3`` (run 19: +0.63 ns into
+The partition resets, timed on the final top at slow in a session that
+does what the flow's final report does (the flow's extraction, the func
+mode file read ahead of the flow's constraints), read +1.731, +2.185,
++2.189 and +2.219 ns into ``u_chan0`` to ``u_chan3`` (run 19: +0.63 ns into
 ``u_chan0``).
 
 The top's mutants give the same seven survivors (23 of 30) with sign-off
@@ -120,7 +121,42 @@ levels (no item), shared IR 0.262% on VSS (top 0.144%), the clock trees
 (largest skew 2.397 ns at the top, against 2.743 ns in run 19), the
 partition's floorplan and utilization (52.1%) and the internal checks in
 all twelve runs. ``make DESIGN=dec_channel handoff HANDOFF_RUN=23`` then
-built every hand-off view with every check passed.
+built every hand-off view with every check passed, from run 23's top and
+its sign-off run and from run 19's partition layout with its sign-off run
+of run 20.
+
+Weaknesses
+==========
+
+A directed probe of this record, the release notes and the two new steps
+found the figures above consistent with the run's reports, and found these
+cases that the steps would pass over or mishandle on another layout. None
+acted on run 23.
+
+- Port clock step: it only feeds branches from higher levels, so it makes
+  registers earlier and cannot correct an early one; run 23's sign-off port
+  skew (0.242 ns) is on an early register, ``u_bist_ctrl.test_addr[0]``,
+  where the step had read the worst at 0.100 ns on placement estimates.
+  It judges a move on the port registers alone, at slow, without the slew
+  and load of the longer net or the skew of the branch's other registers,
+  and reports no timing around it (hold before repair read -0.43 ns
+  against run 22's -0.69 ns). It follows plain buffers only, so a branch
+  behind an inverter or clock gate gets no candidate. It counts 32 port
+  registers of clk_dsp where sign-off counts 33. A missed target is a
+  warning, not a stop. A buffer whose net also drives a port would count
+  as unloaded and be removed, and removed buffers are not logged (none was
+  removed in run 23).
+- Antenna rounds: a flagged cell gets diodes only on its signal nets whose
+  pins span more than 20 um, so a flagged clock pin, or a net whose pins
+  lie close but whose wire detours, gets none, and with other diodes
+  placed no message says so. A round reports the extracted timing after
+  its reroute but not before, and does not stop on a worse result or on
+  routing violations left by the router. A layout still flagged after two
+  rounds goes on to fill and GDS with a message; the kit's deck in
+  sign-off passes such gates, so only the project's antenna check fails.
+  The reading of the top's own layout leaves the partitions' cells empty,
+  so gates inside a partition are not judged and gates that a partition
+  drives are judged without its driver.
 
 Decision
 ========

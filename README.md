@@ -112,8 +112,8 @@ partitions' cells left empty, is read by `checks/antenna.py`, a diode goes
 beside each flagged cell and every net is routed again, with the reading
 in `antenna_check_N.rpt` and the diodes in `antenna_eco_N.rpt`. The top's
 tree also gets a step after it is built that feeds a branch from a higher
-level where port registers arrive more than 0.25 ns from their clock's mean
-(`flow/port_clock.tcl`).
+level where port registers arrive more than 0.25 ns after their clock's mean
+(`flow/port_clock.tcl`); it cannot move an early register later.
 
 The project's own checks (`checks/`, run by `make project-checks`) cover what
 the sign-off command does not measure: a four-state reset simulation in
@@ -164,8 +164,9 @@ freeze (release 1.3), and every project check passed on its layouts; its
 partition repeats runs 17 and 18 exactly. Run 23 rebuilt the top on run
 19's partition with the top flow of this commit, and every project check
 passed on its layout with run 19's partition. `make DESIGN=dec_channel
-handoff HANDOFF_RUN=23` built every hand-off view from those layouts and
-sign-off runs.
+handoff HANDOFF_RUN=23` built every hand-off view from those layouts, run
+23's top sign-off run and the partition's sign-off run of run 20, which
+judged run 19's partition layout again (SIGNOFF PASS).
 
 Runs 20 to 23 rebuilt the top on run 19's partition, each recorded in `runs/`.
 
@@ -185,8 +186,9 @@ Runs 20 to 23 rebuilt the top on run 19's partition, each recorded in `runs/`.
   1.3 mm drop from the tree's branches in the north strip, and came 0.35
   to 0.50 ns after the mean in every run.
 - Run 23 (commit 2dbb610) adds two stages to the top flow. After the tree,
-  a branch whose port registers arrive more than 0.25 ns from the mean is
-  fed from a higher level of the tree (port skew 0.242 ns). Before fill,
+  a branch whose port registers arrive more than 0.25 ns after the mean is
+  fed from a higher level of the tree (port skew 0.242 ns, now on an early
+  register). Before fill,
   the top's own routed layout is read with the strict antenna reading and
   a diode goes beside each flagged cell, with every net routed again, for
   up to two rounds; on run 20's layout this cleared all three gates, and
@@ -243,10 +245,23 @@ The open items are these.
   platform's copy (run 16 record; the flat check of runs 17 to 21 reads
   the same +0.018 ns and +0.018 ns, and of run 23 +0.018 ns and +0.019 ns).
   Neither level was built or signed off on the newer revision.
-- Antenna rounds: the top flow's diode rounds were exercised on run 20's
-  routed top, where they cleared all three gates at the second reading; run
-  23 needed none. A layout still flagged after two rounds goes on to fill
-  with a message, and the project's antenna check then fails on it.
+- Antenna rounds and the port clock step: the top flow's diode rounds were
+  exercised on run 20's routed top, where they cleared all three gates at
+  the second reading; run 23 needed none. A probe of both new steps found
+  cases that they would pass over or mishandle on another layout (listed in
+  the run 23 record): a flagged clock pin or a net whose pins lie within
+  20 um gets no diode without a message, a layout still flagged after two
+  rounds goes on to GDS (only the project's check then fails), a diode
+  round reports no timing before its reroute, and the port clock step can
+  only move registers earlier, judges its moves on the port registers
+  alone and counts 32 port registers of clk_dsp where sign-off counts 33.
+- Partition utilization on the plan's definition: the project's check
+  measures the cells without fill over the rows (52.1% in run 19, within
+  51% to 53%), and the rows leave out the stretches of the side columns
+  beside M1 and M2 (about 17,900 um2) that are kept free for the nets that
+  climb between the bands. Over the core less the macros and their halos,
+  as the architecture defines it, the routed partition is at 50.9%, 0.1
+  point below that window.
 
 On run 23's top with run 19's partition the project's checks gave: no
 unknown control output after reset on the RTL and the synthesized netlist;
