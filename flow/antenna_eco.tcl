@@ -8,9 +8,9 @@
 # driver is not yet joined. The project's strict reading does: three gates
 # at ratios of 200.3 to 202.3 in run 20, where repair_antennas found none
 # even with a ratio margin of 5. The report gives each gate's polygon, not
-# its pin, so the cell under it gets a diode beside it on every input net
-# that leaves the cell's neighbourhood. Every net is then routed again, as
-# in the timing rounds, and the round's extracted slack is written to REPORT.
+# its pin, so the cell under it gets a diode beside it on every routed input
+# net. Every net is then routed again, as in the timing rounds, and the
+# round's extracted slack before and after is written to REPORT.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_DIR)/extract.tcl
@@ -20,7 +20,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set reach [expr {round(20.0 * $dbu)}]
 
 # Gate polygons of the report
 set channel [open $::env(ANTENNA_REPORT)]
@@ -39,7 +38,7 @@ foreach {match coordinates} [regexp -all -inline {polygon: \(([^)]*)\)} $text] {
                          [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 * $dbu)}]]
 }
 if {$points eq {}} {
-    utl::error FLW 950 "No gate polygon in $::env(ANTENNA_REPORT)"
+    utl::error FLW 942 "No gate polygon in $::env(ANTENNA_REPORT)"
 }
 
 # Cells under the polygons
@@ -56,10 +55,16 @@ foreach point [lsort -unique $points] {
         }
     }
     if {$found eq ""} {
-        utl::error FLW 951 "No cell under the antenna item at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+        utl::error FLW 943 "No cell under the antenna item at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
     }
     dict set flagged [$found getName] $found
 }
+
+# Slack of the input, extracted
+read_extracted $::env(RESULTS_DIR)/5_2_route_antenna_in.spef [list $::env(CONSTRAINTS_SDC)]
+set before [format "before rerouting: setup %.3f hold %.3f slew %d capacitance %d" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 
 remove_fillers
 global_route -start_incremental
@@ -69,13 +74,11 @@ set lines {}
 set added 0
 dict for {name inst} $flagged {
     lassign [$inst getLocation] x y
+    set here 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set box [$net getTermBBox]
-        if {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin] < $reach} {
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} ||
+            [$net getWire] eq "NULL"} {
             continue
         }
         set cell [odb::dbInst_create $block $diode "antenna_eco_diode_$added"]
@@ -84,12 +87,13 @@ dict for {name inst} $flagged {
         $cell setPlacementStatus PLACED
         lappend lines "$name/[[$iterm getMTerm] getName] [$net getName] [$cell getName]"
         incr added
+        incr here
+    }
+    if {$here == 0} {
+        utl::error FLW 944 "Flagged cell $name has no routed input net for a diode"
     }
 }
-if {$added == 0} {
-    utl::error FLW 952 "No input net of the flagged cells reaches beyond 20 um: [dict keys $flagged]"
-}
-utl::info FLW 953 "Antenna diodes beside [dict size $flagged] flagged cells: $added"
+utl::info FLW 945 "Antenna diodes beside [dict size $flagged] flagged cells: $added"
 global_connect
 detailed_placement
 check_placement
@@ -107,6 +111,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_arguments
 }
+set markers $::env(REPORTS_DIR)/5_route_antenna_drc.rpt
+if {![file exists $markers] || [file size $markers] > 0} {
+    utl::error FLW 946 "Routing violations left after the antenna round, or no marker file: $markers"
+}
 global_connect
 write_db $::env(OUTPUT_ODB)
 
@@ -115,6 +123,7 @@ read_extracted $::env(RESULTS_DIR)/5_2_route_antenna.spef [list $::env(CONSTRAIN
 set channel [open $::env(REPORT) w]
 puts $channel "Antenna diodes of [file tail $::env(ANTENNA_REPORT)]: $added beside [dict size $flagged] cells"
 puts $channel [join $lines "\n"]
+puts $channel $before
 puts $channel [format "after rerouting: setup %.3f hold %.3f slew %d capacitance %d" \
     [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]

@@ -55,6 +55,9 @@ proc port_spread {clock ports} {
         incr count
         dict set times [get_full_name $pin] $time
     }
+    if {$count == 0} {
+        utl::error FLW 933 "Clock [get_name $clock]: no register arrival at the $::port_clock_corner corner"
+    }
     set mean [expr {$sum / $count}]
     set worst 0.0
     set where ""
@@ -99,8 +102,9 @@ proc output_net {inst} {
     return ""
 }
 
+# Loads of a net, ports included
 proc sink_count {net} {
-    set count 0
+    set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             incr count
@@ -181,7 +185,7 @@ foreach clock [all_clocks] {
         continue
     }
     lassign [port_spread $clock $ports] worst where mean
-    utl::info FLW 960 [format "Clock %s: %d port registers, worst %.3f ns from the mean (%s)" \
+    utl::info FLW 935 [format "Clock %s: %d port registers, worst %.3f ns from the mean (%s)" \
         $name [llength $ports] [expr {$worst * 1e9}] [get_full_name $where]]
 
     for {set round 0} {$round < 4 && $worst > $port_clock_target} {incr round} {
@@ -214,7 +218,7 @@ foreach clock [all_clocks] {
         lassign $best low net
         set old [input_net $low]
         move_input $low $net
-        utl::info FLW 961 [format "Clock %s: %s fed from %s, worst port register %.3f ns from the mean" \
+        utl::info FLW 936 [format "Clock %s: %s fed from %s, worst port register %.3f ns from the mean" \
             $name [$low getName] [$net getName] [expr {$best_worst * 1e9}]]
         incr lifted
         # A buffer left without loads goes, with its net
@@ -222,6 +226,7 @@ foreach clock [all_clocks] {
         while {$parent ne "" && [string match sg13g2_buf_* [[$parent getMaster] getName]] &&
                [sink_count $old] == 0} {
             set above [input_net $parent]
+            utl::info FLW 934 "Clock $name: [$parent getName] left without loads, removed with [$old getName]"
             odb::dbInst_destroy $parent
             odb::dbNet_destroy $old
             set old $above
@@ -230,9 +235,9 @@ foreach clock [all_clocks] {
         lassign [port_spread $clock $ports] worst where mean
     }
     if {$worst > $port_clock_target} {
-        utl::warn FLW 962 [format "Clock %s: worst port register %.3f ns from the mean, above %.3f" \
+        utl::warn FLW 937 [format "Clock %s: worst port register %.3f ns from the mean, above %.3f" \
             $name [expr {$worst * 1e9}] $::env(PORT_CLOCK_TARGET)]
     }
 }
-utl::info FLW 963 "Tree branches fed from higher levels for port registers: $lifted"
+utl::info FLW 938 "Tree branches fed from higher levels for port registers: $lifted"
 estimate_parasitics -placement

@@ -158,6 +158,20 @@ acted on run 23.
   so gates inside a partition are not judged and gates that a partition
   drives are judged without its driver.
 
+After release 1.4 (tag on d14e726) the two steps changed on main, and no
+run has built them yet. The diode round puts a diode on every routed input
+net of a flagged cell, clock nets included, stops on a flagged cell with no
+routed input and on routing violations left after the reroute, and writes
+the extracted slack before the reroute beside the one after. On run 20's
+routed layout it placed 11 diodes beside the 3 cells (two of them on leaf
+clock nets), the second reading was clean, and it read setup +0.250 ns and
+hold +0.108 ns before, +0.266 ns and +0.107 ns after. The port clock step
+counts a net's ports among its loads before it removes a buffer, logs each
+removal, and stops on a clock with no arrival at its corner; on run 22's
+tree it made the same move to the same 0.100 ns. The 33rd port register
+of clk_dsp was not found: counting the resets as port paths still gives
+32. The other cases above stay as listed.
+
 Decision
 ========
 

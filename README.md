@@ -196,9 +196,10 @@ Runs 20 to 23 rebuilt the top on run 19's partition, each recorded in `runs/`.
   sign-off command gave the top SIGNOFF OPEN on mutants alone (setup
   +0.231 ns, hold +0.068 ns; `--release` fails on mutants alone).
 
-The RTL of this commit is the freeze, and its constraints and flow scripts
-are those that built run 23 (one comment in the top's flow settings
-corrected since).
+The RTL of this commit is the freeze. Its constraints and flow scripts are
+those that built run 23 (one comment in the top's flow settings corrected
+since), but for the guards added to the antenna rounds and the port clock
+step after release 1.4, which no run has built yet.
 
 Two earlier probes of the RTL against the interface found faults that are
 fixed and shown by fault patches (run 18 record), and a third, of the
@@ -249,12 +250,14 @@ The open items are these.
   exercised on run 20's routed top, where they cleared all three gates at
   the second reading; run 23 needed none. A probe of both new steps found
   cases that they would pass over or mishandle on another layout (listed in
-  the run 23 record): a flagged clock pin or a net whose pins lie within
-  20 um gets no diode without a message, a layout still flagged after two
-  rounds goes on to GDS (only the project's check then fails), a diode
-  round reports no timing before its reroute, and the port clock step can
-  only move registers earlier, judges its moves on the port registers
-  alone and counts 32 port registers of clk_dsp where sign-off counts 33.
+  the run 23 record). Since the tag, main puts a diode on every routed
+  input of a flagged cell, stops on a cell it cannot serve and on routing
+  violations, reports the slack before each reroute, and keeps a clock
+  buffer that drives a port; no run has built these changes. Still open: a
+  layout still flagged after two rounds goes on to GDS (only the project's
+  check then fails), and the port clock step can only move registers
+  earlier, judges its moves on the port registers alone and counts 32 port
+  registers of clk_dsp where sign-off counts 33.
 - Partition utilization on the plan's definition: the project's check
   measures the cells without fill over the rows (52.1% in run 19, within
   51% to 53%), and the rows leave out the stretches of the side columns
