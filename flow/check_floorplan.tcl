@@ -68,10 +68,68 @@ puts [format "  die  %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
 # ----------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------
-# Standard-cell area without fill over the rows, which cover the core less
-# the macros, their halos and any keep-out. A placement is held only from
-# above, since the clock tree and repair still add cells. A routed layout
-# is held to the target both ways, with its placement (PLACED_ODB) beside it.
+# Standard-cell area without fill over the core less the macros and their
+# halos (ROW_HALO), as the architecture defines it. The figure over the
+# rows, which also leave out any keep-out and the partition's side-column
+# stretches beside M1 and M2, is reported beside it and not held. A
+# placement is held only from above, since the clock tree and repair still
+# add cells. A routed layout is held to the target both ways, with its
+# placement (PLACED_ODB) reported beside it.
+
+# Area of the union of boxes {x_low y_low x_high y_high}, in um2
+proc union_area {boxes} {
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set xa [lindex $xs $i]
+        set xb [lindex $xs [expr {$i + 1}]]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set ya [lindex $ys $j]
+            set yb [lindex $ys [expr {$j + 1}]]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {$x0 <= $xa && $x1 >= $xb && $y0 <= $ya && $y1 >= $yb} {
+                    set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+                    break
+                }
+            }
+        }
+    }
+    return $area
+}
+
+# Core less the macros and their halos, each clipped to the core, in um2
+proc free_core_area {block halo_x halo_y} {
+    set core [$block getCoreArea]
+    set cx0 [um [$core xMin]]
+    set cy0 [um [$core yMin]]
+    set cx1 [um [$core xMax]]
+    set cy1 [um [$core yMax]]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {max($cx0, [um [$box xMin]] - $halo_x)}]
+        set y0 [expr {max($cy0, [um [$box yMin]] - $halo_y)}]
+        set x1 [expr {min($cx1, [um [$box xMax]] + $halo_x)}]
+        set y1 [expr {min($cy1, [um [$box yMax]] + $halo_y)}]
+        if {$x0 < $x1 && $y0 < $y1} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    return [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $boxes]}]
+}
+
 proc utilization {block} {
     set cell_area 0.0
     set cells     0
@@ -100,44 +158,55 @@ foreach net [$block getNets] {
     }
 }
 
-lassign [utilization $block] cell_area cells row_area
-if {$row_area == 0} {
-    fail "no rows"
-} else {
-    set figure [expr {100.0 * $cell_area / $row_area}]
-    puts [format "  utilization %.1f%% %s (%d cells, %.0f um2 over %.0f um2 of rows)" \
-        $figure [expr {$routed ? "routed" : "placed"}] $cells $cell_area $row_area]
-    if {$routed} {
-        if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
-            fail "routed layout without a readable placed database (PLACED_ODB) to report beside it"
+# Prints both readings of one database and returns the held one, or ""
+proc report_utilization {block state source} {
+    lassign [utilization $block] cell_area cells row_area
+    set held ""
+    if {![info exists ::env(ROW_HALO)] || [llength $::env(ROW_HALO)] != 2} {
+        fail "flow setting ROW_HALO is missing, so utilization over the core less the macros and halos cannot be read"
+    } else {
+        set free_area [free_core_area $block {*}$::env(ROW_HALO)]
+        if {$free_area <= 0} {
+            fail "no core area outside the macros and their halos in $source"
         } else {
-            set placed_db [odb::dbDatabase_create]
-            odb::read_db $placed_db $::env(PLACED_ODB)
-            lassign [utilization [[$placed_db getChip] getBlock]] placed_area placed_cells placed_rows
-            if {$placed_rows == 0} {
-                fail "no rows in [file tail $::env(PLACED_ODB)]"
-            } else {
-                puts [format "  utilization %.1f%% placed (%d cells, %.0f um2 over %.0f um2 of rows, %s)" \
-                    [expr {100.0 * $placed_area / $placed_rows}] $placed_cells $placed_area $placed_rows \
-                    [file tail $::env(PLACED_ODB)]]
-            }
+            set held [expr {100.0 * $cell_area / $free_area}]
+            puts [format "  utilization %.1f%% %s (%d cells, %.0f um2 over %.0f um2 of core less the macros and halos, %s)" \
+                $held $state $cells $cell_area $free_area $source]
         }
     }
+    if {$row_area == 0} {
+        fail "no rows in $source"
+    } else {
+        puts [format "    over the rows %.1f%% (%.0f um2 of rows), reported only" \
+            [expr {100.0 * $cell_area / $row_area}] $row_area]
+    }
+    return $held
+}
 
-    # The target is the partition's, and the top is reported only.
-    if {$design eq "dec_channel"} {
-        set low  [expr {$target_utilization - $utilization_tolerance}]
-        set high [expr {$target_utilization + $utilization_tolerance}]
-        if {$routed} {
-            puts [format "  target %.0f%%, held to %.0f%% to %.0f%%" $target_utilization $low $high]
-            if {$figure < $low || $figure > $high} {
-                fail [format "routed utilization %.1f%% outside %.0f%% to %.0f%%" $figure $low $high]
-            }
-        } else {
-            puts [format "  target %.0f%%, failing above %.0f%%" $target_utilization $high]
-            if {$figure > $high} {
-                fail [format "utilization %.1f%% above %.0f%% + %.0f" $figure $target_utilization $utilization_tolerance]
-            }
+set figure [report_utilization $block [expr {$routed ? "routed" : "placed"}] [file tail $::env(ODB)]]
+if {$routed} {
+    if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
+        fail "routed layout without a readable placed database (PLACED_ODB) to report beside it"
+    } else {
+        set placed_db [odb::dbDatabase_create]
+        odb::read_db $placed_db $::env(PLACED_ODB)
+        report_utilization [[$placed_db getChip] getBlock] placed [file tail $::env(PLACED_ODB)]
+    }
+}
+
+# The target is the partition's, and the top is reported only.
+if {$design eq "dec_channel" && $figure ne ""} {
+    set low  [expr {$target_utilization - $utilization_tolerance}]
+    set high [expr {$target_utilization + $utilization_tolerance}]
+    if {$routed} {
+        puts [format "  target %.0f%%, held to %.0f%% to %.0f%%" $target_utilization $low $high]
+        if {$figure < $low || $figure > $high} {
+            fail [format "routed utilization %.1f%% outside %.0f%% to %.0f%%" $figure $low $high]
+        }
+    } else {
+        puts [format "  target %.0f%%, failing above %.0f%%" $target_utilization $high]
+        if {$figure > $high} {
+            fail [format "utilization %.1f%% above %.0f%% + %.0f" $figure $target_utilization $utilization_tolerance]
         }
     }
 }
