@@ -396,26 +396,28 @@ Partition utilization         52%, within 1 point
 Channels between partitions   At most 30 um
 ============================= ==================================================================
 
-Utilization is standard-cell area without fill over the rows, which cover the
-core less the macros, their 5 um halos and the stretches of the two side
-columns beside the back-to-back pair M1 and M2, which are kept free of cells
-for the nets that climb between the bands (about 17,900 um2). Over the core
-less the macros and their halos alone, the routed partition of run 19 is at
-50.9%. It is measured on the final routed
-layout by the project's floorplan check, which fails outside 51% to 53% and
-reports the figure after placement beside it. A placement alone is held only
-to 53% at most, since the clock tree and repair still add cells. (The sign-off
-figure utilisation_pct counts the macros and is not this target.) The
-partition outline is sized from the synthesized netlist as it is placed (ABC
-buffers removed, flip-flops replaced by their scan versions), so that the
-clock tree and repair still fit. The outline takes 1.15 times that area plus
-556 hold delay cells at 52% of the rows, which lie beside the macros, their 5
-um halos and the two side columns. The factor of 1.15 was taken from run 10's
-routed partition (1.196 times its netlist, hold cells included) and trial
-builds of the present flow, and runs 15 and 16 came to 52.1% with it. The die
-never grows past the goal above. Where
-the rows would need more, the die is held at the goal and the rows run fuller
-than 52%.
+Utilization is standard-cell area without fill over the core less the macros
+and their 5 um halos, as the architecture defines it. That area holds the
+rows and the stretches of the two side columns beside the back-to-back pair
+M1 and M2, which carry no rows and are kept free of cells for the nets that
+climb between the bands (about 17,500 um2), so the figure over the rows alone
+reads about 1.7 points higher; it is reported beside the target and not held.
+The figure is measured on the final routed layout by the project's floorplan
+check, which fails outside 51% to 53% and reports the figure after placement
+beside it. A placement alone is held only to 53% at most, since the clock tree
+and repair still add cells. (The sign-off figure utilisation_pct counts the
+macros and is not this target.) The partition outline is sized from the
+synthesized netlist as it is placed (ABC buffers removed, flip-flops replaced
+by their scan versions), so that the clock tree and repair still fit: the
+core is the smallest whose area less the macros and their halos takes 1.15
+times that area plus 556 hold delay cells at 52% at most. The factor of 1.15
+was taken from run 10's routed partition (1.196 times its netlist, hold cells
+included) and trial builds of the flow, and run 19's routed partition came
+0.3% over the area that it predicts. Up to run 24 the outline was sized on the rows
+alone, and those partitions read 52.1% over the rows and 50.4% over the core
+less the macros and their halos, below the target. The die never grows past
+the goal above. Where the core would need more, the die is held at the goal
+and the cells run fuller than 52%.
 
 The top's width is set by four partitions, three 25 um channels and 40 um
 margins (4 x 870.24 + 3 x 25 + 2 x 40 = 3,636 um), which exceeds

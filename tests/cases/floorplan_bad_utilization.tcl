@@ -7,7 +7,7 @@
 # Expect: outside 51% to 53%
 # One signal net gets a short Metal2 wire, so the check takes the database
 # as routed, and a third of the standard cells are removed, which leaves
-# the rows well below 51%.
+# utilization well below 51%.
 
 read_db $::env(IN)
 set block [ord::get_db_block]
