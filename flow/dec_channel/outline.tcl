@@ -24,6 +24,7 @@ set growth       1.15
 set hold_cells   556
 set hold_master  sg13g2_dlygate4sd3_1
 set column       $::env(SIDE_COLUMN)
+set mouth_depth  $::env(MOUTH_DEPTH)
 set halo         [lindex $::env(ROW_HALO) 1]
 set back_gap     2.0
 set die_margin_x 2.4
@@ -128,10 +129,11 @@ while 1 {
     set cut_m0  [cut_rows_in 0 [expr {$macro_height + $halo}]]
     set cut_m12 [cut_rows_in [expr {$y1 - $halo}] [expr {$y1 + 2 * $macro_height + $back_gap + $halo}]]
     set cut_m3  [cut_rows_in [expr {$core_height - $macro_height - $halo}] $core_height]
-    # the side columns beside M1 and M2 hold no rows
+    # the side columns beside M1 and M2 hold no rows, nor do their mouths
     set row_area [expr {$rows * $row_height * $core_width -
                         ($cut_m0 + $cut_m3) * $row_height * ($macro_width + 2 * $halo) -
-                        $cut_m12 * $row_height * $core_width}]
+                        $cut_m12 * $row_height * $core_width -
+                        4 * ceil($mouth_depth / $row_height) * $row_height * ($core_width - $macro_width) / 2}]
     # core less the macros and their halos: M0 and M3 stand on the core's
     # south and north edges, M1 and M2 back to back, all centred
     set halo_area [expr {($macro_width + 2 * $halo) *
