@@ -396,28 +396,30 @@ Partition utilization         52%, within 1 point
 Channels between partitions   At most 30 um
 ============================= ==================================================================
 
-Utilization is standard-cell area without fill over the core less the macros
-and their 5 um halos, as the architecture defines it. That area holds the
-rows and the stretches of the two side columns beside the back-to-back pair
-M1 and M2, which carry no rows and are kept free of cells for the nets that
-climb between the bands (about 17,500 um2), so the figure over the rows alone
-reads about 1.7 points higher; it is reported beside the target and not held.
-The figure is measured on the final routed layout by the project's floorplan
-check, which fails outside 51% to 53% and reports the figure after placement
-beside it. A placement alone is held only to 53% at most, since the clock tree
-and repair still add cells. (The sign-off figure utilisation_pct counts the
-macros and is not this target.) The partition outline is sized from the
-synthesized netlist as it is placed (ABC buffers removed, flip-flops replaced
-by their scan versions), so that the clock tree and repair still fit: the
-core is the smallest whose area less the macros and their halos takes 1.15
-times that area plus 556 hold delay cells at 52% at most. The factor of 1.15
-was taken from run 10's routed partition (1.196 times its netlist, hold cells
-included) and trial builds of the flow, and run 19's routed partition came
-0.3% over the area that it predicts. Up to run 24 the outline was sized on the rows
-alone, and those partitions read 52.1% over the rows and 50.4% over the core
-less the macros and their halos, below the target. The die never grows past
-the goal above. Where the core would need more, the die is held at the goal
-and the cells run fuller than 52%.
+Utilization is standard-cell area without fill, read two ways: over the rows,
+which cover the core less the macros, their 5 um halos and the stretches of
+the two side columns beside the back-to-back pair M1 and M2, which are kept
+free of cells for the nets that climb between the bands (about 22,500 um2
+with the rows that the halos cut); and over the core less the macros and
+their halos alone, as the architecture defines it. The second reads about
+1.7 points lower. Both are measured on the final routed layout by the
+project's floorplan check, which fails either outside 51% to 53% and reports
+the figures after placement beside them. A placement alone is held only to
+53% at most, since the clock tree and repair still add cells. (The sign-off
+figure utilisation_pct counts the macros and is not this target.) The
+routed partition of runs 15 to 24 reads 52.1% over the rows and 50.4% over
+the core less the macros and their halos, so it misses the second reading;
+the floorplan check fails on it, and the miss is listed with the attempts
+to close it in the run 25 record. The partition outline is sized from the
+synthesized netlist as it is placed (ABC buffers removed, flip-flops
+replaced by their scan versions), so that the clock tree and repair still
+fit. The outline takes 1.15 times that area plus 556 hold delay cells at
+52% of the rows, which lie beside the macros, their 5 um halos and the two
+side columns. The factor of 1.15 was taken from run 10's routed partition
+(1.196 times its netlist, hold cells included) and trial builds of the
+present flow, and runs 15 and 16 came to 52.1% with it. The die never grows
+past the goal above. Where the rows would need more, the die is held at the
+goal and the rows run fuller than 52%.
 
 The top's width is set by four partitions, three 25 um channels and 40 um
 margins (4 x 870.24 + 3 x 25 + 2 x 40 = 3,636 um), which exceeds
@@ -426,17 +428,20 @@ keep-out is then 909 x 363.6 um.
 
 The outlines as last built are listed below, with the run that built them.
 
-=========== ======================= ================ ====================== ==========
-Level       Die (um)                Die area (um2)   Utilization            Run
-=========== ======================= ================ ====================== ==========
-dec_channel 870.24 x 1,288.98       1,121,722        52.1% routed, 46.9%    19
-                                                     placed
-linnet_dec  3,636 x 1,818.18        6,610,902        Reported only          20
-=========== ======================= ================ ====================== ==========
+=========== ======================= ================ ============================ ==========
+Level       Die (um)                Die area (um2)   Utilization                  Run
+=========== ======================= ================ ============================ ==========
+dec_channel 870.24 x 1,288.98       1,121,722        Over the rows 52.1% routed,  19
+                                                     46.9% placed; over the core
+                                                     less the macros and halos
+                                                     50.4% routed, 45.4% placed
+linnet_dec  3,636 x 1,818.18        6,610,902        Reported only                20
+=========== ======================= ================ ============================ ==========
 
-The partition's figure is measured on the final routed layout by the floorplan
-check (standard cells without fill over 691,504 um2 of rows), with the figure
-after placement beside it.
+The partition's figures are measured on the final routed layout by the
+floorplan check (standard cells without fill over 691,504 um2 of rows, and
+over 714,040 um2 of core less the macros and their halos), with the figures
+after placement beside them.
 
 7 Power grid
 ============

@@ -68,12 +68,13 @@ puts [format "  die  %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
 # ----------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------
-# Standard-cell area without fill over the core less the macros and their
-# halos (ROW_HALO), as the architecture defines it. The figure over the
-# rows, which also leave out any keep-out and the partition's side-column
-# stretches beside M1 and M2, is reported beside it and not held. A
-# placement is held only from above, since the clock tree and repair still
-# add cells. A routed layout is held to the target both ways, with its
+# Standard-cell area without fill, read two ways: over the rows, which
+# cover the core less the macros, their halos, any keep-out and the
+# partition's side-column stretches beside M1 and M2 (the specification's
+# definition), and over the core less the macros and their halos (ROW_HALO)
+# alone, as the architecture defines it. The partition is held to the
+# target on both. A placement is held only from above, since the clock tree
+# and repair still add cells. A routed layout is held both ways, with its
 # placement (PLACED_ODB) reported beside it.
 
 # Area of the union of boxes {x_low y_low x_high y_high}, in um2
@@ -158,10 +159,19 @@ foreach net [$block getNets] {
     }
 }
 
-# Prints both readings of one database and returns the held one, or ""
+# Prints both readings of one database and returns them as a list of
+# reading and figure, without a reading that could not be made
 proc report_utilization {block state source} {
     lassign [utilization $block] cell_area cells row_area
-    set held ""
+    set readings {}
+    if {$row_area == 0} {
+        fail "no rows in $source"
+    } else {
+        set figure [expr {100.0 * $cell_area / $row_area}]
+        puts [format "  utilization %.1f%% %s over the rows (%d cells, %.0f um2 over %.0f um2, %s)" \
+            $figure $state $cells $cell_area $row_area $source]
+        lappend readings "over the rows" $figure
+    }
     if {![info exists ::env(ROW_HALO)] || [llength $::env(ROW_HALO)] != 2} {
         fail "flow setting ROW_HALO is missing, so utilization over the core less the macros and halos cannot be read"
     } else {
@@ -169,21 +179,16 @@ proc report_utilization {block state source} {
         if {$free_area <= 0} {
             fail "no core area outside the macros and their halos in $source"
         } else {
-            set held [expr {100.0 * $cell_area / $free_area}]
-            puts [format "  utilization %.1f%% %s (%d cells, %.0f um2 over %.0f um2 of core less the macros and halos, %s)" \
-                $held $state $cells $cell_area $free_area $source]
+            set figure [expr {100.0 * $cell_area / $free_area}]
+            puts [format "  utilization %.1f%% %s over the core less the macros and their halos (%.0f um2 over %.0f um2)" \
+                $figure $state $cell_area $free_area]
+            lappend readings "over the core less the macros and their halos" $figure
         }
     }
-    if {$row_area == 0} {
-        fail "no rows in $source"
-    } else {
-        puts [format "    over the rows %.1f%% (%.0f um2 of rows), reported only" \
-            [expr {100.0 * $cell_area / $row_area}] $row_area]
-    }
-    return $held
+    return $readings
 }
 
-set figure [report_utilization $block [expr {$routed ? "routed" : "placed"}] [file tail $::env(ODB)]]
+set readings [report_utilization $block [expr {$routed ? "routed" : "placed"}] [file tail $::env(ODB)]]
 if {$routed} {
     if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
         fail "routed layout without a readable placed database (PLACED_ODB) to report beside it"
@@ -195,18 +200,22 @@ if {$routed} {
 }
 
 # The target is the partition's, and the top is reported only.
-if {$design eq "dec_channel" && $figure ne ""} {
+if {$design eq "dec_channel"} {
     set low  [expr {$target_utilization - $utilization_tolerance}]
     set high [expr {$target_utilization + $utilization_tolerance}]
     if {$routed} {
-        puts [format "  target %.0f%%, held to %.0f%% to %.0f%%" $target_utilization $low $high]
-        if {$figure < $low || $figure > $high} {
-            fail [format "routed utilization %.1f%% outside %.0f%% to %.0f%%" $figure $low $high]
+        puts [format "  target %.0f%%, held to %.0f%% to %.0f%% on both readings" $target_utilization $low $high]
+        foreach {reading figure} $readings {
+            if {$figure < $low || $figure > $high} {
+                fail [format "routed utilization %.1f%% %s outside %.0f%% to %.0f%%" $figure $reading $low $high]
+            }
         }
     } else {
         puts [format "  target %.0f%%, failing above %.0f%%" $target_utilization $high]
-        if {$figure > $high} {
-            fail [format "utilization %.1f%% above %.0f%% + %.0f" $figure $target_utilization $utilization_tolerance]
+        foreach {reading figure} $readings {
+            if {$figure > $high} {
+                fail [format "utilization %.1f%% %s above %.0f%% + %.0f" $figure $reading $target_utilization $utilization_tolerance]
+            }
         }
     }
 }

@@ -25,7 +25,6 @@ export SKIP_BUFFER_REMOVAL    = 1
 # The core and band L1 are sized by outline.tcl from the synthesized
 # netlist, into the build folder.
 export SIDE_COLUMN            = 40.0
-export MOUTH_DEPTH            = 15.0
 -include $(WORK_HOME)/outline.mk
 export ROW_HALO               = 5.0 5.0
 

@@ -63,19 +63,6 @@ foreach {branch y orient} [list \
 lassign $::env(ROW_HALO) halo_x halo_y
 set span_low  [expr {[[$table(1) getBBox] yMin] - round($halo_y * $dbu)}]
 set span_high [expr {[[$table(2) getBBox] yMax] + round($halo_y * $dbu)}]
-# Column mouths
-# The nets that climb the columns leave them through the last rows of the
-# bands below and above the span. With the core sized on the architecture's
-# definition of utilization (seven rows shorter than run 19's), global
-# routing ran one track short in three gcells just below the left column:
-# on Metal2 among the cells there, and, with those cells kept out by a soft
-# blockage, on Metal4, where the rows' rails climb to the grid. The
-# columns' blockages therefore reach MOUTH_DEPTH beyond the span at both
-# ends, so those rows are cut as well.
-set mouth [expr {round($::env(MOUTH_DEPTH) * $dbu)}]
-set span_low  [expr {$span_low - $mouth}]
-set span_high [expr {$span_high + $mouth}]
 set stack     [$table(1) getBBox]
 odb::dbBlockage_create $block [$core xMin] $span_low [$stack xMin] $span_high
 odb::dbBlockage_create $block [$stack xMax] $span_low [$core xMax] $span_high
-

@@ -12,19 +12,11 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # came to 1.173 times the netlist as placed, hold cells included, and run
 # 10 grew by another 0.5% from there to the routed layout. With the
 # planned hold cells counted on top, 1.15 puts the routed layout at 52%.
-#
-# Utilization is cell area over the core less the macros and their halos,
-# as the architecture defines it. That area also holds the stretches of
-# the side columns beside M1 and M2, which carry no rows, so the figure
-# over the rows reads about 1.7 points higher. Runs up to 24 sized the core
-# on the rows instead and read 52.1% over the rows, 50.4% over the core
-# less the macros and halos.
 set utilization  0.52
 set growth       1.15
 set hold_cells   556
 set hold_master  sg13g2_dlygate4sd3_1
 set column       $::env(SIDE_COLUMN)
-set mouth_depth  $::env(MOUTH_DEPTH)
 set halo         [lindex $::env(ROW_HALO) 1]
 set back_gap     2.0
 set die_margin_x 2.4
@@ -101,10 +93,11 @@ foreach inst [$block getInsts] {
 set netlist_area [expr {$cell_area - $buffer_area + $scan_area}]
 set hold_area    [expr {$hold_cells * [master_area $hold_master]}]
 set placed_area  [expr {$growth * $netlist_area + $hold_area}]
+set row_target   [expr {$placed_area / $utilization}]
 set l1_share     [expr {$l1_flops / 2.0 / $flops}]
 
 # ----------------------------------------------------------------
-# Core that gives that utilization
+# Core that gives those rows
 # ----------------------------------------------------------------
 set macro        [[lindex $macros 0] getMaster]
 set macro_width  [expr {[$macro getWidth] / $dbu}]
@@ -129,27 +122,20 @@ while 1 {
     set cut_m0  [cut_rows_in 0 [expr {$macro_height + $halo}]]
     set cut_m12 [cut_rows_in [expr {$y1 - $halo}] [expr {$y1 + 2 * $macro_height + $back_gap + $halo}]]
     set cut_m3  [cut_rows_in [expr {$core_height - $macro_height - $halo}] $core_height]
-    # the side columns beside M1 and M2 hold no rows, nor do their mouths
+    # the side columns beside M1 and M2 hold no rows
     set row_area [expr {$rows * $row_height * $core_width -
                         ($cut_m0 + $cut_m3) * $row_height * ($macro_width + 2 * $halo) -
-                        $cut_m12 * $row_height * $core_width -
-                        4 * ceil($mouth_depth / $row_height) * $row_height * ($core_width - $macro_width) / 2}]
-    # core less the macros and their halos: M0 and M3 stand on the core's
-    # south and north edges, M1 and M2 back to back, all centred
-    set halo_area [expr {($macro_width + 2 * $halo) *
-                         (2 * ($macro_height + $halo) + 2 * $macro_height + $back_gap + 2 * $halo)}]
-    set free_area [expr {$core_width * $core_height - $halo_area}]
+                        $cut_m12 * $row_height * $core_width}]
     set die_area [expr {($core_width + 2 * $die_margin_x) * ($core_height + 2 * $die_margin_y)}]
-    set expected [expr {$placed_area / $free_area}]
-    if {$expected <= $utilization} {
+    if {$row_area >= $row_target} {
         break
     }
-    # The die never grows past the specification's goal. The layout then
-    # runs fuller than 52%, which the floorplan check reports.
+    # The die never grows past the specification's goal. The rows then run
+    # fuller than 52%, which the floorplan check reports on the layout.
     set next_area [expr {($core_width + 2 * $die_margin_x) * ($core_height + $row_height + 2 * $die_margin_y)}]
     if {$next_area > $die_goal} {
-        utl::warn FLW 952 [format "%.0f%% needs a die over the goal of %.0f um2; held at %.0f um2 (%.1f%%)" \
-            [expr {100 * $utilization}] $die_goal $die_area [expr {100 * $expected}]]
+        utl::warn FLW 952 [format "Rows of %.0f um2 need a die over the goal of %.0f um2; held at %.0f um2" \
+            $row_target $die_goal $die_area]
         break
     }
     incr rows
@@ -169,13 +155,11 @@ set lines [list \
     [format "  plus scan flops          %6d  %10.0f um2" $flops $scan_area] \
     [format "Netlist as placed                  %10.0f um2" $netlist_area] \
     [format "x %.3f plus %d hold cells         %10.0f um2" $growth $hold_cells $placed_area] \
+    [format "Rows needed at %.0f%%               %10.0f um2" [expr {100 * $utilization}] $row_target] \
     [format "Core %.2f x %.2f um, rows %.0f um2, band L1 %.0f um (%.0f%% of flops)" \
         $core_width $core_height $row_area $band_l1 [expr {100 * $l1_share}]] \
     [format "Die  %.2f x %.2f um, %.0f um2 (goal at most %.0f um2)" $die_width $die_height $die_area $die_goal] \
-    [format "Core less macros and halos %.0f um2" $free_area] \
-    [format "Expected %.1f%% over the core less macros and halos (at most %.0f%%), %.1f%% over the rows" \
-        [expr {100.0 * $placed_area / $free_area}] [expr {100 * $utilization}] \
-        [expr {100.0 * $placed_area / $row_area}]]]
+    [format "Rows expected at %.1f%%" [expr {100.0 * $placed_area / $row_area}]]]
 puts [join $lines "\n"]
 
 set channel [open $::env(OUTLINE) w]

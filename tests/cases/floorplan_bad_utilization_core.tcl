@@ -9,8 +9,8 @@
 # the rows that remain, while the core less the macros and their halos
 # stays as it was, so the figure that the check holds stays below 51%. One
 # signal net gets a short Metal2 wire, so the check takes the database as
-# routed. This is the case of the partitions up to run 24, whose outline
-# was sized on the rows.
+# routed. Runs 15 to 24 built partitions of this kind, at 52.1% over the
+# rows and 50.4% over the core less the macros and halos.
 
 read_db $::env(IN)
 set block [ord::get_db_block]
