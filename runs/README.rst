@@ -41,4 +41,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 21    linnet_dec   GDS, sign-off     +0.251    0         +0.107    0          0     218,880
 22    linnet_dec   GDS, sign-off     +0.287    0         +0.084    0          0     218,944
 23    linnet_dec   GDS, sign-off     +0.231    0         +0.068    0          0     218,365
+25    dec_channel  global route x4   n/a       n/a       n/a       37, 3, 3,  n/a   268,352 (synthesis)
+                                                                   33
 ===== ============ ================= ========= ========= ========= ========== ===== ============

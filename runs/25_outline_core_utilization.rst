@@ -1,0 +1,119 @@
+====================================================================
+Run 25: partition outline on the architecture's utilization
+====================================================================
+
+Run 25 tried to size the partition so that its utilization meets the
+architecture's definition (standard-cell area without fill over the core
+less the macros and their halos) as well as the specification's (over the
+rows). It stopped at global routing in four attempts, each from an empty
+build folder in a clean clone at 8 threads: the first as ``make signoff``
+of commit 3509bbc, the other three as ``make DESIGN=dec_channel cts``
+followed by the flow's global-route step. None reached detailed routing,
+and the changes were taken back (commit 1cb5764). The partition of runs 15
+to 24 stays, with the miss listed.
+
+Cause of the miss
+=================
+
+The project's floorplan check of runs 15 to 24 held the routed partition to
+52% within 1 point over the rows, and read 52.1% on run 19's partition.
+The rows leave out the stretches of the side columns beside M1 and M2,
+which carry no rows so that the nets between the two bands can climb there
+(``flow/dec_channel/macros.tcl``), and the rows that the halos cut. Over the
+core less the macros and their halos, the check now reads the same
+partition at 50.4% (360,026 um2 of cells over 714,040 um2), below the
+window of 51% to 53%. The integration notes and the README of release 1.4
+gave 50.9% for that reading, from a hand calculation; the check's figure
+replaces it.
+
+Attempt 1: outline sized on the core less the macros and halos
+==============================================================
+
+``flow/dec_channel/outline.tcl`` took the smallest core whose expected
+utilization over the core less the macros and halos is at most 52% (same
+growth factor and hold cells as before). On run 19's netlist that is seven
+rows shorter:
+
+========================== ===================== =====================
+Figure                     Runs 15 to 24         Attempt 1
+========================== ===================== =====================
+Core (um)                  865.44 x 1,281.42     865.44 x 1,254.96
+Die area (um2)             1,121,722             1,098,695
+Band L1 (um)               94                    91
+Expected, over the rows    51.9%                 53.7%
+Expected, over the core    50.3%                 51.9%
+less macros and halos
+========================== ===================== =====================
+
+Global routing failed (GRT-0116) after 30 iterations with 37 overflows:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2           92569         43670           47.18%             0 /  1 /  2
+    Metal3          109527         52009           47.49%             1 /  0 /  1
+    Metal4          156986         26766           17.05%             0 /  1 / 33
+    Metal5          185592         25252           13.61%             1 /  0 /  1
+
+33 of them are one net, ``clknet_1_0_1_clk_dsp``, the macro clock net that
+drives the clock pins of M0 and M1 (facing band L1) and M2 (facing band L2)
+from a buffer above M2: it went straight over the macros on Metal4 at x =
+374 to 382 um, where the macros leave no vertical capacity. In run 19 the
+same net ran through the west column. Run 19's guides and a global route
+of this attempt's tree in a session of its own (congestion allowed, 3
+overflows there) both show 90 nets in the west column and 86 in the east
+one, but 18 clock nets crossed the columns here against 15 in run 19 (the clk_dsp
+input net itself among them), and clock nets were limited to Metal3 and
+above, so Metal4 was their only vertical layer in the columns. The other
+four overflows lay at the mouth of the west column, where its nets leave
+band L1's last rows.
+
+Attempt 2: clock nets on Metal2 in the partition
+================================================
+
+Commit 9080a3d let the partition's clock nets use Metal2 in global routing.
+Global routing failed with 3 overflows, one track short on Metal2 in three
+gcells of the row just below the west column's span (y = 201.6 to 208.8 um,
+capacity 18 to 19), among the span repeaters' nets and the cells of band
+L1's top rows.
+
+Attempt 3: soft blockages at the column mouths
+==============================================
+
+Commit 1a450d7 added soft blockages 15 um deep at both ends of both columns,
+to keep global placement out of those rows. Global routing failed with 3
+overflows: two on Metal4 in the same gcell row below the west column and
+one on Metal5 at its corner with M1's halo.
+
+Attempt 4: column blockages 15 um past the span
+===============================================
+
+Commit 6ba6923 extended the columns' hard blockages 15 um past the span at
+both ends, so the mouth rows (and their rails' via stacks to the grid) were
+cut and the nets could spread out of the columns before meeting rows. The
+mouths were clean, but global routing failed with 33 overflows on Metal4,
+all on one net: ``clknet_6_33__leaf_g_group[0].u_group_sum.gated_clk``, a
+net of the gated datapath tree whose buffer at (503, 720) um drives four
+leaf buffers at y = 720 to 777 um in band L2 and one at (532, 179) um in
+band L1. The global router took it straight over the macros at x = 374 to
+382 um rather than through the east column, 290 um to the side.
+
+Conclusion
+==========
+
+The two side columns are the only vertical way between the bands and run at
+about their global-routing capacity in every build: some 90 signal nets
+each plus 15 to 18 clock nets, which the tree builder draws across the span
+without regard to the macros. Run 19's core passes with no overflow; a core
+seven rows shorter changes placement and tree enough to push past it, and
+each attempt moved the shortfall to another place (a clock net over the
+macros, a Metal2 or Metal4 track at a mouth). Not tried: a clock tree built
+for each band and joined through one column, repeaters on the clock nets
+that cross, and wider columns, which the top's width at its die-area goal
+leaves no room for without narrower margins.
+
+The partition of runs 15 to 24 stays: 52.1% over the rows, 50.4% over the
+core less the macros and halos. The floorplan check holds both readings
+from commit 1cb5764 and fails that partition on the second. The miss is
+listed in the README and in ``signoff/pending`` (as a comment, since the
+sign-off command does not judge this figure).
