@@ -467,10 +467,12 @@ Port clock step                  The step after the tree moves branches earlier 
                                  register stays (run 23's port skew of 0.242 ns is on an early register, where
                                  the step read 0.100 ns on placement estimates), and it counts 32 port
                                  registers of clk_dsp where sign-off counts 33
-Partition utilization            52.1% over the rows (the project's check, 51% to 53%), whose definition
-                                 leaves out the side-column stretches beside M1 and M2 that are kept free for
-                                 climbing nets; 50.9% over the core less the macros and their halos, as the
-                                 architecture defines it, 0.1 point below that window (run 19)
+Partition utilization            The floorplan check holds the routed partition to 51% to 53% both over the
+                                 rows (52.1%) and over the core less the macros and their halos, as the
+                                 architecture defines it (50.4%), and fails it on the second: the side-column
+                                 stretches beside M1 and M2, kept free for climbing nets, count in that area.
+                                 A core seven rows shorter stopped at global routing in four attempts, since
+                                 the columns run at about their capacity (run 25 record)
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions

@@ -90,7 +90,10 @@ It runs the reference model's own tests, the internal checks on the RTL, the
 sign-off command's function checks at both levels (bench, coverage and
 mutants), the partition from a clean folder through global placement with the
 flow's checks, and the early sign-off runs of both levels. `.ci/run` then
-shows each rule of the floorplan check failing on its bad input. The flow is
+shows each of the partition's floorplan rules, the two utilization readings
+among them, failing on its bad input built from the placement that CI made
+(the top's case needs a placed top, and runs with `make floorplan-cases`
+after the flow). The flow is
 run per level or whole:
 
     make DESIGN=dec_channel place views
