@@ -396,30 +396,34 @@ Partition utilization         52%, within 1 point
 Channels between partitions   At most 30 um
 ============================= ==================================================================
 
-Utilization is standard-cell area without fill, read two ways: over the rows,
-which cover the core less the macros, their 5 um halos and the stretches of
-the two side columns beside the back-to-back pair M1 and M2, which are kept
-free of cells for the nets that climb between the bands (about 22,500 um2
-with the rows that the halos cut); and over the core less the macros and
-their halos alone, as the architecture defines it. The second reads about
-1.7 points lower. Both are measured on the final routed layout by the
-project's floorplan check, which fails either outside 51% to 53% and reports
-the figures after placement beside them. A placement alone is held only to
-53% at most, since the clock tree and repair still add cells. (The sign-off
-figure utilisation_pct counts the macros and is not this target.) The
-routed partition of runs 15 to 24 reads 52.1% over the rows and 50.4% over
-the core less the macros and their halos, so it misses the second reading;
-the floorplan check fails on it, and the miss is listed with the attempts
-to close it in the run 25 record. The partition outline is sized from the
-synthesized netlist as it is placed (ABC buffers removed, flip-flops
-replaced by their scan versions), so that the clock tree and repair still
-fit. The outline takes 1.15 times that area plus 556 hold delay cells at
-52% of the rows, which lie beside the macros, their 5 um halos and the two
-side columns. The factor of 1.15 was taken from run 10's routed partition
-(1.196 times its netlist, hold cells included) and trial builds of the
-present flow, and runs 15 and 16 came to 52.1% with it. The die never grows
-past the goal above. Where the rows would need more, the die is held at the
-goal and the rows run fuller than 52%.
+Utilization is standard-cell area without fill, read two ways. The first is
+over the rows, which cover the core less the macros, their 5 um halos and the
+stretches of the two side columns beside the back-to-back pair M1 and M2.
+Those stretches are kept free of cells for the nets that climb between the
+bands (about 22,500 um2 with the rows that the halos cut). The second is over
+the core less the macros and their halos alone, as the architecture defines
+it, and reads about 1.6 points lower on the routed partition. Both are
+measured on the final routed layout by the project's floorplan check, which
+fails either outside 51% to 53% and reports the figures after placement
+beside them. A placement alone is held only to 53% at most, since the clock
+tree and repair still add cells. (The sign-off figure utilisation_pct counts
+the macros and is not this target.) Both readings pass together only from
+52.7% to 53.0% over the rows.
+
+The routed partition of run 19, which runs 20 to 24 reuse or repeat, reads
+52.1% over the rows and 50.4% over the core less the macros and their halos.
+It misses the second reading, so the floorplan check fails on it, and the
+miss is listed with the attempts to close it in the run 25 record.
+
+The partition outline is sized from the synthesized netlist as it is placed
+(ABC buffers removed, flip-flops replaced by their scan versions), so that
+the clock tree and repair still fit. The outline takes 1.15 times that area
+plus 556 hold delay cells at 52% of the rows, which lie beside the macros,
+their 5 um halos and the two side columns. The factor of 1.15 was taken from
+run 10's routed partition (1.196 times its netlist, hold cells included) and
+trial builds of the present flow, and runs 15 and 16 came to 52.1% with it.
+The die never grows past the goal above. Where the rows would need more, the
+die is held at the goal and the rows run fuller than 52%.
 
 The top's width is set by four partitions, three 25 um channels and 40 um
 margins (4 x 870.24 + 3 x 25 + 2 x 40 = 3,636 um), which exceeds

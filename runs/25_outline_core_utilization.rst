@@ -2,15 +2,14 @@
 Run 25: partition outline on the architecture's utilization
 ====================================================================
 
-Run 25 tried to size the partition so that its utilization meets the
-architecture's definition (standard-cell area without fill over the core
-less the macros and their halos) as well as the specification's (over the
-rows). It stopped at global routing in four attempts, each from an empty
-build folder in a clean clone at 8 threads: the first as ``make signoff``
-of commit 3509bbc, the other three as ``make DESIGN=dec_channel cts``
+Run 25 tried to size the partition so that its utilization over the core
+less the macros and their halos (the architecture's definition) comes to
+52%. Four attempts stopped at global routing, each from an empty build
+folder in a clean clone at 8 threads: the first as ``make signoff`` of
+commit 3509bbc, the other three as ``make DESIGN=dec_channel cts``
 followed by the flow's global-route step. None reached detailed routing,
-and the changes were taken back (commit 1cb5764). The partition of runs 15
-to 24 stays, with the miss listed.
+and the changes were taken back (commit 1cb5764). The partition of run 19
+stays, with the miss listed.
 
 Cause of the miss
 =================
@@ -59,14 +58,18 @@ Global routing failed (GRT-0116) after 30 iterations with 37 overflows:
 drives the clock pins of M0 and M1 (facing band L1) and M2 (facing band L2)
 from a buffer above M2: it went straight over the macros on Metal4 at x =
 374 to 382 um, where the macros leave no vertical capacity. In run 19 the
-same net ran through the west column. Run 19's guides and a global route
-of this attempt's tree in a session of its own (congestion allowed, 3
-overflows there) both show 90 nets in the west column and 86 in the east
-one, but 18 clock nets crossed the columns here against 15 in run 19 (the clk_dsp
-input net itself among them), and clock nets were limited to Metal3 and
-above, so Metal4 was their only vertical layer in the columns. The other
-four overflows lay at the mouth of the west column, where its nets leave
-band L1's last rows.
+same net, with its driver 19 um away, ran through the west column. Three
+more are ``span_net_9`` in gcells over M1's west edge, and one is a track
+short at the mouth of the west column. The global router also took the
+non-default rule off ``clk_dsp`` and ``delaynet_35_clk_dsp`` to reduce
+congestion, which it did not do in run 19. Classed by the centre of each
+guide, the columns carried the same nets as in run 19: 107 in the west
+column (10 of them clock nets) and 85 in the east one (7), against 106 (10)
+and 86 (8). Clock nets were limited to Metal3 and above, so Metal4 was
+their only vertical layer in the columns.
+
+This outline would also have failed the floorplan check now in force on
+its second reading: it was expected at 53.7% over the rows, above 53%.
 
 Attempt 2: clock nets on Metal2 in the partition
 ================================================
@@ -101,19 +104,27 @@ band L1. The global router took it straight over the macros at x = 374 to
 Conclusion
 ==========
 
-The two side columns are the only vertical way between the bands and run at
-about their global-routing capacity in every build: some 90 signal nets
-each plus 15 to 18 clock nets, which the tree builder draws across the span
-without regard to the macros. Run 19's core passes with no overflow; a core
-seven rows shorter changes placement and tree enough to push past it, and
-each attempt moved the shortfall to another place (a clock net over the
-macros, a Metal2 or Metal4 track at a mouth). Not tried: a clock tree built
-for each band and joined through one column, repeaters on the clock nets
-that cross, and wider columns, which the top's width at its die-area goal
-leaves no room for without narrower margins.
+The two side columns are the only vertical way between the bands. In every
+attempt they carried the same nets as in run 19 (106 to 107 in the west
+column, 85 to 86 in the east one), and run 19's core routed them with no
+overflow. 66 of the 76 overflows over the four attempts are two clock nets
+that the global router took straight over the macros, through gcells with no
+vertical capacity, rather than through a column, once with a driver and
+sinks like those of a net that run 19 routed through the west column; why
+it did so is not known. Of the other ten, three are ``span_net_9`` over
+M1's west edge and seven are single tracks short at the west column's
+mouth, the column with 20 more nets. Each change moved the
+shortfall to another place. Not tried: a clock tree built for each band and
+joined through one column, repeaters on the clock nets that cross, and
+wider columns, which the top's width at its die-area goal leaves no room for
+without narrower margins.
 
-The partition of runs 15 to 24 stays: 52.1% over the rows, 50.4% over the
-core less the macros and halos. The floorplan check holds both readings
-from commit 1cb5764 and fails that partition on the second. The miss is
-listed in the README and in ``signoff/pending`` (as a comment, since the
-sign-off command does not judge this figure).
+Both readings of the floorplan check pass together only in a narrow band,
+since the rows are 3.3% smaller than the core less the macros and halos:
+from 52.7% to 53.0% over the rows. On run 19's cell area a core three rows
+shorter than run 19's falls in it (52.8% and 51.1%), by 0.1 to 0.2 point.
+
+The partition of run 19 stays: 52.1% over the rows, 50.4% over the core
+less the macros and halos. The floorplan check holds both readings from
+commit 1cb5764 and fails that partition on the second. The miss is listed
+in the README and in ``signoff/pending``.
