@@ -471,8 +471,9 @@ Partition utilization            The floorplan check holds the routed partition 
                                  rows (52.1%) and over the core less the macros and their halos, as the
                                  architecture defines it (50.4%), and fails it on the second: the side-column
                                  stretches beside M1 and M2, kept free for climbing nets, count in that area.
-                                 A core seven rows shorter stopped at global routing in four attempts, since
-                                 the columns run at about their capacity (run 25 record)
+                                 A core seven rows shorter stopped at global routing in four attempts, and one
+                                 three rows shorter met both readings but failed the sign-off slew limit on
+                                 four macro data pins (run 25 record)
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions

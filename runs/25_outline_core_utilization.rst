@@ -4,12 +4,13 @@ Run 25: partition outline on the architecture's utilization
 
 Run 25 tried to size the partition so that its utilization over the core
 less the macros and their halos (the architecture's definition) comes to
-52%. Four attempts stopped at global routing, each from an empty build
-folder in a clean clone at 8 threads: the first as ``make signoff`` of
-commit 3509bbc, the other three as ``make DESIGN=dec_channel cts``
-followed by the flow's global-route step. None reached detailed routing,
-and the changes were taken back (commit 1cb5764). The partition of run 19
-stays, with the miss listed.
+52%. Four attempts at that figure stopped at global routing, each from an
+empty build folder in a clean clone at 8 threads: the first as ``make
+signoff`` of commit 3509bbc, the other three as ``make DESIGN=dec_channel
+cts`` followed by the flow's global-route step. Their changes were taken
+back (commit 1cb5764). A fifth attempt, a core three rows shorter, met both
+readings of the floorplan check but failed sign-off electrical on four
+macro pins. The partition of run 19 stays, with the miss listed.
 
 Cause of the miss
 =================
@@ -101,11 +102,53 @@ leaf buffers at y = 720 to 777 um in band L2 and one at (532, 179) um in
 band L1. The global router took it straight over the macros at x = 374 to
 382 um rather than through the east column, 290 um to the side.
 
+Attempt 5: a core three rows shorter
+====================================
+
+Both readings of the floorplan check pass together only in a narrow band
+(see below). A trial clone of commit 7dd036f with the outline taken at the
+mean of the two expected readings at most 52% gave a core three rows
+shorter than run 19's (865.44 x 1,270.08 um, die 870.24 x 1,277.64 um,
+1,111,853 um2, band L1 93 um), with run 19's clock layers and column
+blockages. It was built to GDS in one folder (the clock tree and global
+route as in attempts 2 to 4, then ``make DESIGN=dec_channel final``) and
+judged by the sign-off command.
+
+Global routing ended with no overflow, and detailed routing with no
+violation. The ECO rounds read (flow's mode, setup and hold in ns, pins over
+the slew and load targets):
+
+===== ============================= =============================
+Round Before                        After
+===== ============================= =============================
+1     -0.002, -0.161, 28 and 0      +0.181, +0.059, 8 and 0
+2     +0.181, +0.059, 8 and 0       +0.159, +0.057, 4 and 0
+3     +0.159, +0.057, 4 and 0       -0.700, +0.057, 0 and 0
+===== ============================= =============================
+
+Round 2 was kept. The floorplan check passes both readings: 52.7% over the
+rows and 51.0% over the core less the macros and halos (359,503 um2 over
+704,226 um2, 0.05 point above the limit), 47.6% and 46.0% placed. The flow's
+final report read setup +0.230 ns at slow and hold +0.057 ns at fast. The
+sign-off command failed the partition on electrical alone:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 62 s
+   fail slew/func/slow_1p08V_125C: 4 pins over; worst g_branch[0].u_table.u_macro/A_DIN[49]
+        0.9597 ns (at most 0.5952), g_branch[1].u_table.u_macro/A_DIN[49] 0.9596 ns (at most 0.5952)
+
+The four pins are ``A_DIN[33]`` and ``A_DIN[49]`` of M0 and M1 on one net,
+which repair had left on an ``sg13g2_buf_1`` (``load_slew2652``) about
+150 to 320 um from the pins. Round 3 repaired that slew and lost 0.86 ns of
+setup, so the rounds kept round 2. Not tried in this run: a stronger
+driver on that net as an ECO, or repair that keeps both.
+
 Conclusion
 ==========
 
-The two side columns are the only vertical way between the bands. In every
-attempt they carried the same nets as in run 19 (106 to 107 in the west
+The two side columns are the only vertical way between the bands. In each
+of attempts 1 to 4 they carried the same nets as in run 19 (106 to 107 in the west
 column, 85 to 86 in the east one), and run 19's core routed them with no
 overflow. 66 of the 76 overflows over the four attempts are two clock nets
 that the global router took straight over the macros, through gcells with no
@@ -123,6 +166,9 @@ Both readings of the floorplan check pass together only in a narrow band,
 since the rows are 3.3% smaller than the core less the macros and halos:
 from 52.7% to 53.0% over the rows. On run 19's cell area a core three rows
 shorter than run 19's falls in it (52.8% and 51.1%), by 0.1 to 0.2 point.
+
+Attempt 5 fell in that band and met both readings with 0.05 point to
+spare, but failed sign-off electrical on four macro data pins.
 
 The partition of run 19 stays: 52.1% over the rows, 50.4% over the core
 less the macros and halos. The floorplan check holds both readings from

@@ -41,6 +41,9 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 21    linnet_dec   GDS, sign-off     +0.251    0         +0.107    0          0     218,880
 22    linnet_dec   GDS, sign-off     +0.287    0         +0.084    0          0     218,944
 23    linnet_dec   GDS, sign-off     +0.231    0         +0.068    0          0     218,365
+24    dec_channel  GDS, sign-off     +0.133    0         +0.055    0          0     360,026
+24    linnet_dec   GDS, sign-off     +0.231    0         +0.068    0          0     218,365
 25    dec_channel  global route x4   n/a       n/a       n/a       37, 3, 3,  n/a   268,352 (synthesis)
                                                                    33
+25    dec_channel  GDS, attempt 5    +0.230    0         +0.057    0          0     359,503
 ===== ============ ================= ========= ========= ========= ========== ===== ============
