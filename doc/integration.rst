@@ -61,14 +61,15 @@ u_chan3   3 (antenna 1, Q)  2,725.92, 40.00    R0
 The origins follow from the partition width of 870.24 um, which is one macro
 (784.48 um) and two 40 um side columns, and does not change with the
 partition's height. They are snapped to the 0.48 um placement grid. The
-partition of run 19 is 870.24 x 1,288.98 um, so partition 3 ends at y =
+partition of runs 19 and 24 is 870.24 x 1,288.98 um, so partition 3 ends at y =
 1,328.98 um, 125.56 um below the keep-out (at least 60 um are required). Rows
 keep a halo of 15 um beside and 10 um above and below each partition. The
 register that drives each partition's ``rst_n`` is placed just north of that
 pin, and the gate behind it that passes ``rst_dsp_n`` in scan mode just east of
 the register. The drivers of the gates' shared inputs, which span the top, are
-sized to 8. In run 23 the partition resets read +1.73, +2.19, +2.19 and
-+2.22 ns into ``u_chan0`` to ``u_chan3`` at slow, in a session that times the
+sized to 8. In run 23, whose top netlist run 24 repeats exactly, the
+partition resets read +1.73, +2.19, +2.19 and +2.22 ns into ``u_chan0`` to
+``u_chan3`` at slow, in a session that times the
 final layout as the flow's final report does (the flow's extraction, the
 func mode file read ahead of the flow's constraints); run 19, with the gates
 left to the placer, read +0.63 ns into ``u_chan0``.
@@ -208,12 +209,12 @@ views.
 The clock insertion delays that the trees must balance are listed below, from
 the port to the registers' clock pins, at slow_1p08V_125C and
 fast_1p32V_m40C. The top's insertion delays come from the final layout of
-run 23, timed with the flow's extraction, which agrees with the sign-off
+run 23 (repeated exactly by run 24), timed with the flow's extraction, which agrees with the sign-off
 command's (mean clk_dsp insertion 3.034 ns at slow, skew 0.366 ns). The skew
 of the top's registers against the partition pins is the project's clock
 tree check on the sign-off parasitics (2.18 ns with the flow's extraction).
 The partition's figures come from its sign-off run and its Liberty views
-(run 19).
+(runs 19 and 24).
 
 ================================================ ======================= ======================= ======= ===========
 Delay                                            Slow                    Fast                    Run     Kind
@@ -240,15 +241,15 @@ stitched by location once the cells are placed.
 ========== ================== ========= ============================ ===================
 Chain      Ports              Clock     Content                      Flip-flops
 ========== ================== ========= ============================ ===================
-2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 19)
+2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 24)
            scan_out[2c+1:2c]
-8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 23)
+8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 24)
            scan_out[8]
-9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 23)
+9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 24)
            scan_out[9]
 ========== ================== ========= ============================ ===================
 
-The lengths are those of runs 19 and 23 (13,342 flip-flops over ten chains),
+The lengths are those of run 24 (13,342 flip-flops over ten chains),
 which the project's scan shift check measured on the signed-off netlists. The modes
 are listed below.
 
@@ -340,7 +341,8 @@ The top's drop figures take every TopMetal2 strap as held at the supply
 along its whole length, as the sign-off command feeds its pin shapes. A
 strap is 5 um wide and 3,617 um long, about 10.5 ohm at the kit's 0.0145
 ohm per square, and each of the 22 or so VDD straps over the partitions
-carries about 9 mA (246.8 mW for the four partitions at typical, run 19).
+carries about 9 mA (246.8 mW for the four partitions at typical, runs 19
+and 24).
 By hand estimate, such a strap fed only at its two ends adds about 12 mV
 (1.0%) at its middle, and one fed at one end about 47 mV (3.9%), which the
 budget below does not hold. Fed at points at most 1,000 um apart, it adds
@@ -371,10 +373,9 @@ sign-off command reports the drop.
 ``make handoff`` collects the views of both levels into ``build/handoff``
 from the signed-off layouts and the sign-off runs. It writes the netlists, the
 abstracts and the partition's Liberty from the signed-off databases, checks
-every file against its source and fails if any check fails. Run 19's
-partition layout with its sign-off run of run 20 (the same layout judged
-again), and run 23's top with its own sign-off run, gave a hand-off with
-every check passed (``make DESIGN=dec_channel handoff HANDOFF_RUN=23``). The files are listed below, with LEVEL
+every file against its source and fails if any check fails. Run 24's
+layouts with their own sign-off runs gave a hand-off with every check passed
+(``make DESIGN=dec_channel handoff HANDOFF_RUN=24``). The files are listed below, with LEVEL
 standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
 ====================== ============ ========================================== ======================================
@@ -423,7 +424,7 @@ the cell Liberty is in pF. A tool must read them after ``set_units
 The timing figures of the top's own sign-off run (slack, clock latency and
 skew, port figures) time the four partitions by their Liberty views, so they
 are estimates. Its power and IR drop figures take each partition as a block
-that draws the partition's own sign-off power (61.70 mW in runs 19 and 20,
+that draws the partition's own sign-off power (61.70 mW in runs 19, 20 and 24,
 246.81 mW for the four) at its place, not as its own cells and grid, so they
 are estimates too. The project's flat timing check reads both netlists and their
 parasitics and does not rest on the views. Before the views folded in the derates
@@ -441,11 +442,12 @@ fast_1p32V_m40C corner of the cells.
 10 Open items
 =============
 
-The items below are open on release 1.4: run 19's partition and run 23's
-top. Runs 20 to 22 rebuilt the top on run 19's partition and are not
-released. The top flow that built run 23 acts on the causes that they found:
-top gates over the antenna limit under the strict reading, the partition
-reset route and the port skew of clk_dsp (run 23 record).
+The items below are open on release 1.5, both levels of run 24 from one
+``make signoff`` of a clean checkout. Runs 20 to 22 rebuilt the top on run
+19's partition and are not released. The top flow that built runs 23 and 24
+acts on the causes that they found: top gates over the antenna limit under
+the strict reading, the partition reset route and the port skew of clk_dsp
+(run 23 record).
 
 ================================ ==================================================================================
 Item                             State
@@ -455,18 +457,18 @@ Top mutants                      23 of 30 caught, 85% required (sign-off item un
                                  which stand in. The top's release run fails on this item alone
 Liberty revision                 Flow, views and sign-off time with the flow platform's copy of the cell Liberty
                                  (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
-                                 +0.018 ns and hold +0.019 ns (run 23), against +0.133 ns and +0.056 ns on the
-                                 platform's copy (run 16). Neither level was built or signed off on the newer
-                                 revision
+                                 +0.018 ns and hold +0.019 ns (runs 23 and 24), against +0.133 ns and +0.056 ns
+                                 on the platform's copy (run 16). Neither level was built or signed off on the
+                                 newer revision
 Antenna rounds                   The top flow's diode rounds, driven by the strict antenna reading, were
                                  exercised on run 20's routed top (three gates, clean at the second reading).
-                                 Run 23 needed none. A layout still flagged after two rounds goes on to GDS
-                                 with a message, and only the project's antenna check then fails on it. Other
-                                 cases that the rounds pass over are listed in the run 23 record
+                                 Runs 23 and 24 needed none. A layout still flagged after two rounds goes on to
+                                 GDS with a message, and only the project's antenna check then fails on it.
+                                 Other cases that the rounds pass over are listed in the run 23 record
 Port clock step                  The step after the tree moves branches earlier only, so an early port
-                                 register stays (run 23's port skew of 0.242 ns is on an early register, where
-                                 the step read 0.100 ns on placement estimates), and it counts 32 port
-                                 registers of clk_dsp where sign-off counts 33
+                                 register stays (the port skew of 0.242 ns in runs 23 and 24 is on an early
+                                 register, where the step read 0.100 ns on placement estimates), and it counts
+                                 32 port registers of clk_dsp where sign-off counts 33
 Partition utilization            The floorplan check holds the routed partition to 51% to 53% both over the
                                  rows (52.1%) and over the core less the macros and their halos, as the
                                  architecture defines it (50.4%), and fails it on the second: the side-column

@@ -435,11 +435,11 @@ The outlines as last built are listed below, with the run that built them.
 =========== ======================= ================ ============================ ==========
 Level       Die (um)                Die area (um2)   Utilization                  Run
 =========== ======================= ================ ============================ ==========
-dec_channel 870.24 x 1,288.98       1,121,722        Over the rows 52.1% routed,  19
+dec_channel 870.24 x 1,288.98       1,121,722        Over the rows 52.1% routed,  24
                                                      46.9% placed; over the core
                                                      less the macros and halos
                                                      50.4% routed, 45.4% placed
-linnet_dec  3,636 x 1,818.18        6,610,902        Reported only                20
+linnet_dec  3,636 x 1,818.18        6,610,902        Reported only                24
 =========== ======================= ================ ============================ ==========
 
 The partition's figures are measured on the final routed layout by the

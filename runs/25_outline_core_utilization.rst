@@ -134,6 +134,7 @@ sign-off command failed the partition on electrical alone:
 
 .. code-block:: text
 
+   SIGNOFF FAIL dec_channel (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
    FAIL  electrical   15 of 19 items passed, 62 s
    fail slew/func/slow_1p08V_125C: 4 pins over; worst g_branch[0].u_table.u_macro/A_DIN[49]
         0.9597 ns (at most 0.5952), g_branch[1].u_table.u_macro/A_DIN[49] 0.9596 ns (at most 0.5952)

@@ -16,63 +16,64 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 23.
+layout of run 24.
 
-## Release 1.4
+## Release 1.5
 
-This README is release 1.4, and **release 1.4 is not signed off**. Its
-partition is run 19's: one `make signoff` from a clean checkout of commit
-b72320c with an empty build folder rebuilt both levels to GDS, ran the
-sign-off command at each level and the project's checks, and `signoff run
---release` at both levels (release 1.3). Its top is run 23's: `make
-DESIGN=linnet_dec final` from a clean top build folder on run 19's
-partition (synthesis and placement at commit 887e662, the tree onward at
-2dbb610, which changes only the tree step), then the sign-off command on the top (`--record`,
-figures in `runs/signoff.csv`), `signoff run --release` on the top and the
-project's checks on both layouts. The partition's inputs (its RTL,
-constraints and flow, and the shared flow scripts as the partition runs
-them) are the same at b72320c and at this commit, and its build repeated
-exactly in runs 17, 18 and 19, so it was not built again. The top flow of
-this commit is the one that built run 23.
+This README is release 1.5, and **release 1.5 is not signed off**. It rests
+on run 24: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit 3ffd6eb with an empty build folder rebuilt both levels to GDS,
+ran the sign-off command at each level (figures in `runs/signoff.csv`) and
+the project's checks, with no step by hand. `signoff run --release` ran at
+both levels, and `make DESIGN=dec_channel handoff HANDOFF_RUN=24` built the
+hand-off views. Both final netlists are identical to those of release 1.4
+(run 19's partition, run 23's top), so the figures repeat those runs. The
+RTL, constraints and flow scripts of this commit are those of 3ffd6eb.
+Since then the floorplan check holds the partition's utilization on the
+architecture's definition as well, and fails run 24's partition on it
+(50.4%, below 51%), which stands as a listed miss (run 25 record).
 
 | Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
-| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 19) | **SIGNOFF PASS**, 30 checks (run 19) |
-| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) (run 23) | SIGNOFF FAIL, 30 checks pass, failed: mutants (run 23) |
+| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 24) | **SIGNOFF PASS**, 30 checks (run 24) |
+| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) (run 24) | SIGNOFF FAIL, 30 checks pass, failed: mutants (run 24) |
 
-The partition is signed off. The top passes every check of the sign-off
-command but the mutant bar, among them setup and hold, electrical, clocks,
-crossings, macros, levels, LVS and DRC. The project's checks pass on both
-layouts. The open items, with their figures and causes, are listed under
-Status below and in `signoff/pending`.
+The partition is signed off by the sign-off command. The top passes every
+check of the command but the mutant bar, among them setup and hold,
+electrical, clocks, crossings, macros, levels, LVS and DRC. Of the
+project's checks, every one passed on run 24's layouts at 3ffd6eb; the
+floorplan check of this commit fails the partition's utilization over the
+core less the macros and their halos. The open items, with their figures
+and causes, are listed under Status below and in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured figure,
 with the run and commit that gave it. Runs are recorded in `runs/`, and the
-sign-off command's recorded figures in `runs/signoff.csv`.
+sign-off command's recorded figures in `runs/signoff.csv`. Run 24 built both
+levels from commit 3ffd6eb.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns (run 19), top +0.231 ns, flat +0.018 ns | run 23, 2dbb610 |
-| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.231 ns | run 23, 2dbb610 |
-| Hold, slow and fast corners | no negative slack | partition +0.055 ns (run 19), top +0.068 ns, flat +0.019 ns (fast) | run 23, 2dbb610 |
-| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | clk_dsp 0.242 ns, clk_fab 0.118 ns (slow) | run 23, 2dbb610 |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 23, 2dbb610 |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 23, 2dbb610 |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 19, b72320c (`make check-macros`) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 23, 2dbb610 |
-| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 19, b72320c |
-| Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,151 placed | run 23, 2dbb610 |
-| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 71,002 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 91,107 placed (4 x 19,489 + 13,151), 25% over the estimate with the buffers, hold cells and diodes of layout | runs 19 and 23 |
-| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 19, b72320c |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 23, 2dbb610 |
-| Partition utilization | 52% within 1 point (cells without fill over the rows) | 52.1% routed, 46.9% placed; 50.9% routed over the core less the macros and their halos | run 19, b72320c, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 24.96 um | run 23, 2dbb610 |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118% (run 19), top 0.144%, 0.262% together (VSS) | run 23, 2dbb610 |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | runs 19 and 23 |
-| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels | runs 19 and 23 |
-| Mutants | 85% at each level | partition 90% (27 of 30, run 19), top 76.7% (23 of 30, open, run 23) | runs 19 and 23 |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.231 ns, flat +0.018 ns | run 24, 3ffd6eb |
+| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.231 ns | run 24, 3ffd6eb |
+| Hold, slow and fast corners | no negative slack | partition +0.055 ns, top +0.068 ns, flat +0.019 ns (fast) | run 24, 3ffd6eb |
+| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | clk_dsp 0.242 ns, clk_fab 0.118 ns (slow) | run 24, 3ffd6eb |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 24, 3ffd6eb |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 24, 3ffd6eb |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 24, 3ffd6eb (`make check-macros`) |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 24, 3ffd6eb |
+| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 24, 3ffd6eb |
+| Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,151 placed | run 24, 3ffd6eb |
+| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 71,002 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 91,107 placed (4 x 19,489 + 13,151), 25% over the estimate with the buffers, hold cells and diodes of layout | run 24, 3ffd6eb |
+| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 24, 3ffd6eb |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 24, 3ffd6eb |
+| Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.1% over the rows and **50.4% over the core less the macros and halos (missed)** routed; 46.9% and 45.4% placed | run 24, 3ffd6eb, `make check-floorplan` |
+| Channels between partitions | at most 30 um | 24.96 um | run 24, 3ffd6eb |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.144%, 0.262% together (VSS) | run 24, 3ffd6eb |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 24, 3ffd6eb |
+| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels | run 24, 3ffd6eb |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 24, 3ffd6eb |
 
 ## Use
 
@@ -162,16 +163,18 @@ bits that CTRL stores, and cfg_parser keeps the table load mask of the
 packet's header when a memory test starts inside the packet. Later RTL
 changes need a reason from a report, a review or a failing test.
 
-Release 1.4 rests on two runs. Run 19 rebuilt both levels from the RTL
-freeze (release 1.3), and every project check passed on its layouts; its
-partition repeats runs 17 and 18 exactly. Run 23 rebuilt the top on run
-19's partition with the top flow of this commit, and every project check
-passed on its layout with run 19's partition. `make DESIGN=dec_channel
-handoff HANDOFF_RUN=23` built every hand-off view from those layouts, run
-23's top sign-off run and the partition's sign-off run of run 20, which
-judged run 19's partition layout again (SIGNOFF PASS).
+Release 1.5 rests on run 24, one `make signoff` of commit 3ffd6eb from a
+clean checkout. Its partition netlist repeats runs 17 to 19 exactly and its
+top netlist repeats run 23 exactly, so the guards added after release 1.4
+to the antenna rounds and the port clock step changed nothing on this
+layout: the strict antenna reading was clean at the first reading, and the
+port clock step made run 23's one move. `make DESIGN=dec_channel handoff
+HANDOFF_RUN=24` built every hand-off view from run 24's layouts and sign-off
+runs.
 
-Runs 20 to 23 rebuilt the top on run 19's partition, each recorded in `runs/`.
+Runs 20 to 23 rebuilt the top on run 19's partition and found the causes
+that the top flow now acts on. Run 25 tried the partition outline again.
+Each run is recorded in `runs/`.
 
 - Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
   rule for `scan_en` (section 2.1), the top's flow mode times that rule, and
@@ -191,18 +194,21 @@ Runs 20 to 23 rebuilt the top on run 19's partition, each recorded in `runs/`.
 - Run 23 (commit 2dbb610) adds two stages to the top flow. After the tree,
   a branch whose port registers arrive more than 0.25 ns after the mean is
   fed from a higher level of the tree (port skew 0.242 ns, now on an early
-  register). Before fill,
-  the top's own routed layout is read with the strict antenna reading and
-  a diode goes beside each flagged cell, with every net routed again, for
-  up to two rounds; on run 20's layout this cleared all three gates, and
-  run 23 needed none. The partition resets read +1.73 ns and more. The
-  sign-off command gave the top SIGNOFF OPEN on mutants alone (setup
-  +0.231 ns, hold +0.068 ns; `--release` fails on mutants alone).
+  register). Before fill, the top's own routed layout is read with the
+  strict antenna reading and a diode goes beside each flagged cell, with
+  every net routed again, for up to two rounds; on run 20's layout this
+  cleared all three gates, and run 23 needed none. The partition resets
+  read +1.73 ns and more.
+- Run 25 sized the partition's core on the architecture's definition of
+  utilization (seven rows shorter than run 19's). It stopped at global
+  routing in four attempts, each on a clock net that the global router took
+  over the macros or a track short at the mouth of the west side column,
+  and was taken back (commit 1cb5764). A fifth attempt, three rows shorter,
+  met both readings of the floorplan check but failed the sign-off slew
+  limit on four macro data pins.
 
-The RTL of this commit is the freeze. Its constraints and flow scripts are
-those that built run 23 (one comment in the top's flow settings corrected
-since), but for the guards added to the antenna rounds and the port clock
-step after release 1.4, which no run has built yet.
+The RTL of this commit is the freeze, and its constraints and flow scripts
+are those that built run 24.
 
 Two earlier probes of the RTL against the interface found faults that are
 fixed and shown by fault patches (run 18 record), and a third, of the
@@ -225,7 +231,7 @@ The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16 and
-  17, on commit dae6a74 and in runs 18 to 23. They change nothing at the
+  17, on commit dae6a74 and in runs 18 to 24. They change nothing at the
   ports (lost resets that the settle count hides, the datapath clock gate
   held open, a read enable high during a write). The command's proof that
   would replace them ends at its CPU limit on the full top without a result.
@@ -247,35 +253,41 @@ The open items are these.
   readback select inside partition 3, `u_table_port.read_field` to
   `tbl_rdata`) and hold +0.018 ns, against +0.133 ns and +0.056 ns on the
   platform's copy (run 16 record; the flat check of runs 17 to 21 reads
-  the same +0.018 ns and +0.018 ns, and of run 23 +0.018 ns and +0.019 ns).
+  the same +0.018 ns and +0.018 ns, and of runs 23 and 24 +0.018 ns and
+  +0.019 ns).
   Neither level was built or signed off on the newer revision.
 - Antenna rounds and the port clock step: the top flow's diode rounds were
   exercised on run 20's routed top, where they cleared all three gates at
-  the second reading; run 23 needed none. A probe of both new steps found
-  cases that they would pass over or mishandle on another layout (listed in
-  the run 23 record). Since the tag, main puts a diode on every routed
-  input of a flagged cell, stops on a cell it cannot serve and on routing
-  violations, reports the slack before each reroute, and keeps a clock
-  buffer that drives a port; no run has built these changes. Still open: a
-  layout still flagged after two rounds goes on to GDS (only the project's
-  check then fails), and the port clock step can only move registers
-  earlier, judges its moves on the port registers alone and counts 32 port
-  registers of clk_dsp where sign-off counts 33.
-- Partition utilization on the plan's definition: the project's check
-  measures the cells without fill over the rows (52.1% in run 19, within
-  51% to 53%), and the rows leave out the stretches of the side columns
-  beside M1 and M2 (about 17,900 um2) that are kept free for the nets that
-  climb between the bands. Over the core less the macros and their halos,
-  as the architecture defines it, the routed partition is at 50.9%, 0.1
-  point below that window.
+  the second reading, and on no other layout with a flagged gate (runs 23
+  and 24 were clean at the first reading). The guards that a probe of both
+  steps asked for (a diode on every routed input of a flagged cell, a stop
+  on a cell they cannot serve and on routing violations, the slack before
+  each reroute, clock buffers that drive a port kept) are built by run 24
+  but were not exercised there. Still open: a layout still flagged after
+  two rounds goes on to GDS (only the project's check then fails), and the
+  port clock step can only move registers earlier, judges its moves on the
+  port registers alone and counts 32 port registers of clk_dsp where
+  sign-off counts 33.
+- Partition utilization (a miss of the project's floorplan check): the
+  routed partition fills 52.1% of its rows, within 51% to 53%, but 50.4% of
+  the core less the macros and their halos, as the architecture defines it.
+  The rows leave out the stretches of the side columns beside M1 and M2
+  that are kept free for the nets that climb between the bands. The check
+  holds both readings and fails the partition on the second; the figure of
+  50.9% given for it in release 1.4 was a hand calculation in error. Both
+  readings pass together only from 52.7% to 53.0% over the rows. A core
+  seven rows shorter stopped at global routing in four attempts, and one
+  three rows shorter met both readings (51.0% and 52.7%) but failed the
+  sign-off command's slew limit on four macro data pins (run 25 record).
 
-On run 23's top with run 19's partition the project's checks gave: no
+On run 24's layouts the project's checks of commit 3ffd6eb gave: no
 unknown control output after reset on the RTL and the synthesized netlist;
 all ten scan chains shifting (13,342 flip-flops); no TopMetal2 spacing
 fault; no antenna item at either level under the strict reading; 0.262% of
 static drop on VSS over both levels; clock skew of at most 0.79 ns in the
 partition and 2.40 ns at the top (the top's registers against the partition
-pins); the partition's utilization at 52.1%; the internal checks passing in
-all twelve runs; and flat timing passing in both modes and corners (setup
-+0.018 ns, hold +0.019 ns). On run 19 they had all passed as well (release
-1.3).
+pins); the partition's utilization at 52.1% over its rows; the internal
+checks passing in all twelve runs; and flat timing passing in both modes
+and corners (setup +0.018 ns, hold +0.019 ns). The floorplan check of this
+commit reads the same partition at 50.4% over the core less the macros and
+their halos, and fails it.
