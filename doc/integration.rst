@@ -358,9 +358,9 @@ because their drops add. The shares and the latest figures are listed below.
 =========== ========== ========================== =========== ============
 Level       Share      Worst static drop          Run         Kind
 =========== ========== ========================== =========== ============
-dec_channel 2.0%       1.41 mV (0.118%) on VSS    19          Measured
-linnet_dec  1.0%       1.73 mV (0.144%) on VSS    23          Estimate
-Both        3.0%       0.262% on VSS              19 and 23   Estimate
+dec_channel 2.0%       1.41 mV (0.118%) on VSS    24          Measured
+linnet_dec  1.0%       1.73 mV (0.144%) on VSS    24          Estimate
+Both        3.0%       0.262% on VSS              24          Estimate
 =========== ========== ========================== =========== ============
 
 The partition's drop was taken with its supplies fed at the 12 TopMetal1 pin

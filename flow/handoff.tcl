@@ -459,7 +459,7 @@ foreach level $levels {
 # ----------------------------------------------------------------
 set estimates {}
 lappend estimates "The timing figures of the linnet_dec sign-off run (slack, clock latency and skew, port figures) time the four partitions by dec_channel_*.lib, so they rest on an abstract. Flat timing across both netlists and SPEFs (make check-flat-timing) does not."
-lappend estimates "The power and IR drop figures of the linnet_dec sign-off run rest on the same abstract, which carries no power, so they count nothing inside the partitions."
+lappend estimates "The power and IR drop figures of the linnet_dec sign-off run take each partition as a block that draws the partition's own sign-off power at its place, not as its own cells and grid, so they are estimates."
 set memories [file join $work $partition memories macros.mk]
 if {[file readable $memories]} {
     set text [read_text $memories]

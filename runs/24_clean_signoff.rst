@@ -5,7 +5,7 @@ Run 24: make signoff of the top flow's new stages
 ``make signoff SIGNOFF_ARGS=--record`` ran at 8 threads in a clean clone
 of commit 3ffd6eb with an empty build folder, as one command with no step
 by hand, and the clone was not changed while it ran. It took 4 h 10 min
-(16:05 to 20:15): the partition to GDS in 1 h 27 min, its views and
+(16:05 to 20:15): the partition to GDS in 1 h 26 min, its views and
 reports in 2 min, the top to GDS in 1 h 7 min and its reports in 2 min,
 sign-off 30 min at the partition and 18 min at the top, the project's
 checks 44 min. ``signoff run --release`` ran at both levels with their own output folders, the
@@ -61,7 +61,14 @@ The two runs of ``make signoff`` (``--record``, figures in
 
 .. code-block:: text
 
+   PASS  electrical   19 of 19 items passed, 76 s
+   PASS  slack        42 of 42 items passed, 79 s
+   PASS  clocks       10 of 10 items passed, 137 s
+   PASS  mutants      2 of 2 items passed, 513 s
+   PASS  lvs          10 of 10 items passed, 573 s
+   PASS  drc          3 of 3 items passed, 1811 s
    SIGNOFF PASS dec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
    PASS  electrical   19 of 19 items passed, 111 s
    PASS  slack        36 of 36 items passed, 113 s
    PASS  clocks       16 of 16 items passed, 201 s
@@ -86,6 +93,11 @@ folder) ended:
 The top's release run started once the recorded run had written its
 figures, so its record check compared its figures with those just recorded
 and passed (in run 19 it had started too early and failed on that check).
+The partition's release run ran before the recorded run, so its record
+check compared its figures with those committed from runs 19 and 23, which
+are the same. The release runs left out the kit's extra DRC rules, which the
+command runs only below 10,000 cells in a release run; the partition's
+recorded run ran them.
 
 ================= ==========================================================================
 Check             Result
@@ -111,7 +123,8 @@ both corners (setup +0.018 ns, hold +0.019 ns, on the kit's Liberty);
 TopMetal2 spacing (0 faults); the strict antenna reading (0 items at either
 level); shared IR 0.262% on VSS and 0.241% on VDD; the clock tree checks
 (largest skew 0.789 ns in the partition and 2.397 ns at the top against the
-partition pins, no pin over a slew limit); the partition's utilization over
+partition pins; worst clock slew 0.542 ns and 0.394 ns at slow, reported
+only, since the constraints set no clock slew limit); the partition's utilization over
 its rows, 52.1% routed and 46.9% placed; the internal checks in all twelve
 runs.
 

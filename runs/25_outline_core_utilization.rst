@@ -106,8 +106,9 @@ Attempt 5: a core three rows shorter
 ====================================
 
 Both readings of the floorplan check pass together only in a narrow band
-(see below). A trial clone of commit 7dd036f with the outline taken at the
-mean of the two expected readings at most 52% gave a core three rows
+(see below). A trial clone of commit d61575e, with one change to
+``flow/dec_channel/outline.tcl`` (the core taken as the smallest at which
+the mean of the two expected readings is at most 52%), gave a core three rows
 shorter than run 19's (865.44 x 1,270.08 um, die 870.24 x 1,277.64 um,
 1,111,853 um2, band L1 93 um), with run 19's clock layers and column
 blockages. It was built to GDS in one folder (the clock tree and global
@@ -139,7 +140,8 @@ sign-off command failed the partition on electrical alone:
    fail slew/func/slow_1p08V_125C: 4 pins over; worst g_branch[0].u_table.u_macro/A_DIN[49]
         0.9597 ns (at most 0.5952), g_branch[1].u_table.u_macro/A_DIN[49] 0.9596 ns (at most 0.5952)
 
-The four pins are ``A_DIN[33]`` and ``A_DIN[49]`` of M0 and M1 on one net,
+The same four pins fail at typ as well (0.570 ns against 0.476 ns) in both
+modes. They are ``A_DIN[33]`` and ``A_DIN[49]`` of M0 and M1 on one net,
 which repair had left on an ``sg13g2_buf_1`` (``load_slew2652``) about
 150 to 320 um from the pins. Round 3 repaired that slew and lost 0.86 ns of
 setup, so the rounds kept round 2. Not tried in this run: a stronger

@@ -28,8 +28,8 @@ the project's checks, with no step by hand. `signoff run --release` ran at
 both levels, and `make DESIGN=dec_channel handoff HANDOFF_RUN=24` built the
 hand-off views. Both final netlists are identical to those of release 1.4
 (run 19's partition, run 23's top), so the figures repeat those runs. The
-RTL, constraints and flow scripts of this commit are those of 3ffd6eb.
-Since then the floorplan check holds the partition's utilization on the
+RTL, constraints and the flow scripts that build the layouts are those of
+3ffd6eb. Since then the floorplan check holds the partition's utilization on the
 architecture's definition as well, and fails run 24's partition on it
 (50.4%, below 51%), which stands as a listed miss (run 25 record).
 
@@ -55,8 +55,8 @@ levels from commit 3ffd6eb.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.231 ns, flat +0.018 ns | run 24, 3ffd6eb |
-| clk_fab setup | 100 MHz | met, within the top's worst setup of +0.231 ns | run 24, 3ffd6eb |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.351 ns (FIFO 3 write pointer to its word registers), flat +0.018 ns | run 24, 3ffd6eb |
+| clk_fab setup | 100 MHz | top +0.231 ns (`fab_in_valid` to `u_cfg_cdc.op_data[7]`), the top's worst setup | run 24, 3ffd6eb |
 | Hold, slow and fast corners | no negative slack | partition +0.055 ns, top +0.068 ns, flat +0.019 ns (fast) | run 24, 3ffd6eb |
 | Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | clk_dsp 0.242 ns, clk_fab 0.118 ns (slow) | run 24, 3ffd6eb |
 | Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 24, 3ffd6eb |
@@ -71,7 +71,7 @@ levels from commit 3ffd6eb.
 | Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.1% over the rows and **50.4% over the core less the macros and halos (missed)** routed; 46.9% and 45.4% placed | run 24, 3ffd6eb, `make check-floorplan` |
 | Channels between partitions | at most 30 um | 24.96 um | run 24, 3ffd6eb |
 | Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.144%, 0.262% together (VSS) | run 24, 3ffd6eb |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules) | run 24, 3ffd6eb |
+| DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 24, 3ffd6eb |
 | Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels | run 24, 3ffd6eb |
 | Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 24, 3ffd6eb |
 
@@ -126,7 +126,7 @@ ahead of it and the interface's rule for `scan_en` asserted), flat timing
 across the hierarchy, TopMetal2 spacing (TM2.bR), antenna ratios of both
 layouts under a strict reading of the kit's deck (a diode counts only where
 the net of a metal step reaches it), the static IR drop shared between the
-levels, clock tree skew and slew, the partition's utilization on its routed
+levels, clock tree skew (with the clock slew reported), the partition's utilization on its routed
 layout, and internal checks bound into the testbench at points that no port
 shows (`checks/internal_checks.sv`: the guard cycles around A_BIST_EN at every
 macro, the datapath clock gate, reset values, no read of a macro in the cycle
@@ -207,8 +207,8 @@ Each run is recorded in `runs/`.
   met both readings of the floorplan check but failed the sign-off slew
   limit on four macro data pins.
 
-The RTL of this commit is the freeze, and its constraints and flow scripts
-are those that built run 24.
+The RTL of this commit is the freeze, and its constraints and the flow
+scripts that build the layouts are those that built run 24.
 
 Two earlier probes of the RTL against the interface found faults that are
 fixed and shown by fault patches (run 18 record), and a third, of the
