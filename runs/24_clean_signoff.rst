@@ -147,4 +147,7 @@ the 33 tracked inputs of both runs match commit 3ffd6eb; the partition's
 Liberty against the layout's own timing of 214 boundary slacks at each
 corner (largest difference 2.2 ps, limit 20 ps); the LEF pins of both
 levels (110 and 209 ports); both netlists identical to the sign-off runs'
-exports.
+exports. Its manifest said that the top's power and IR figures count
+nothing inside the partitions, while the sign-off command counts each
+partition as a block at its own sign-off power (61.70 mW). The manifest's
+note is corrected for later hand-offs (commit 04cb912).
