@@ -115,7 +115,7 @@ set macro_width  [expr {[$macro getWidth] / $dbu}]
 set macro_height [expr {[$macro getHeight] / $dbu}]
 set site_width   0.48
 set row_height   3.78
-set base_width   [expr {ceil(($macro_width + 2 * $column) / $site_width + 2) * $site_width}]
+set core_width   [expr {ceil(($macro_width + 2 * $column) / $site_width + 2) * $site_width}]
 
 proc cut_rows_in {low high} {
     # rows of the core that a macro and its halo reach, bottom row at 0
@@ -149,41 +149,31 @@ proc outline_areas {rows core_width} {
     return [list $row_area $free_area $band_l1 $die_area]
 }
 
-# Both readings must fall within the target's tolerance, and the two differ
+# Both readings must fall within the target's tolerance, and they differ
 # by about 1.7 points, so they hold together only in a window of about 0.3
-# points, about one row of the core. A row changes the readings by about
-# 0.25 points, so the core is searched over its rows and over widening each
-# side column by up to two sites (about 0.18 points per site), and the core
-# whose nearer reading lies farthest inside the tolerance is taken; of
-# equal ones, the smaller die. The columns never narrow below the plan.
+# points, about one row of the core. The core whose nearer reading lies
+# farthest inside the tolerance is taken. The core keeps its width: the
+# top's die follows the partition's width and stands within 100 um2 of its
+# goal.
 set low       [expr {$utilization - $tolerance}]
 set high      [expr {$utilization + $tolerance}]
 set best      ""
 set min_rows  [expr {int(ceil((4 * $macro_height + $back_gap + 2 * $l1_minimum) / $row_height))}]
-# rows up to the die area goal at the planned columns
-set max_rows  [expr {int(floor(($die_goal / ($base_width + 2 * $die_margin_x) - 2 * $die_margin_y) / $row_height))}]
+set max_rows  [expr {int(floor(($die_goal / ($core_width + 2 * $die_margin_x) - 2 * $die_margin_y) / $row_height))}]
 for {set rows $min_rows} {$rows <= $max_rows} {incr rows} {
-    for {set sites 0} {$sites <= 2} {incr sites} {
-        set width [expr {$base_width + 2 * $sites * $site_width}]
-        lassign [outline_areas $rows $width] row_area free_area band die_area
-        if {$die_area > $die_goal} {
-            continue
-        }
-        set over_rows [expr {$placed_area / $row_area}]
-        set over_free [expr {$placed_area / $free_area}]
-        set margin [expr {min($over_rows - $low, $high - $over_rows, $over_free - $low, $high - $over_free)}]
-        if {$best eq "" || $margin > $best_margin + 1e-9 ||
-            (abs($margin - $best_margin) <= 1e-9 && $die_area < $best_die)} {
-            set best        [list $rows $width]
-            set best_margin $margin
-            set best_die    $die_area
-        }
+    lassign [outline_areas $rows $core_width] row_area free_area band die_area
+    set over_rows [expr {$placed_area / $row_area}]
+    set over_free [expr {$placed_area / $free_area}]
+    set margin [expr {min($over_rows - $low, $high - $over_rows, $over_free - $low, $high - $over_free)}]
+    if {$best eq "" || $margin > $best_margin} {
+        set best        $rows
+        set best_margin $margin
     }
 }
 if {$best eq ""} {
-    utl::error FLW 953 [format "No outline within the die area goal of %.0f um2" $die_goal]
+    utl::error FLW 953 [format "Smallest outline exceeds the die area goal of %.0f um2" $die_goal]
 }
-lassign $best rows core_width
+set rows        $best
 set core_height [expr {$rows * $row_height}]
 lassign [outline_areas $rows $core_width] row_area free_area band_l1 die_area
 if {$best_margin < 0} {
@@ -211,8 +201,7 @@ set lines [list \
     [format "Expected %.1f%% over the core less macros and halos, %.1f%% over the rows (held to %.0f%% to %.0f%%)" \
         [expr {100.0 * $placed_area / $free_area}] [expr {100.0 * $placed_area / $row_area}] \
         [expr {100 * $low}] [expr {100 * $high}]] \
-    [format "Column widened by %d sites, nearer reading %.2f points inside" \
-        [expr {round(($core_width - $base_width) / 2 / $site_width)}] [expr {100 * $best_margin}]]]
+    [format "Nearer reading %.2f points inside" [expr {100 * $best_margin}]]]
 puts [join $lines "\n"]
 
 set channel [open $::env(OUTLINE) w]

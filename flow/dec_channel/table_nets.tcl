@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------
 
 # The 16 write data and 4 field mask nets reach the DIN and BM pins of all
-# four macros. Each gets two buffers in band L1 for the pins of M0 and M1,
-# one for each half of the macros' width, so it crosses the M1 and M2 span
-# once, in a side column, before fanning out there. The hold delay that
-# the macros need is added ahead of these fan-outs when the tree is built.
+# four macros. Each gets a buffer in band L1 for the pins of M0 and M1 in
+# each half of the macros' width (two for a data net, one for a mask net,
+# whose field lies in one half), so it crosses the M1 and M2 span once, in
+# a side column, before fanning out there. The hold delay that the macros
+# need is added ahead of these fan-outs when the tree is built.
 set block  [ord::get_db_block]
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
