@@ -140,18 +140,15 @@ route: cts
 
 # Rounds of timing repair on the routed layout with its own extraction,
 # after the one at the end of detailed routing. A round with a clean input
-# copies it. Each writes its slack and electrical misses to eco_N.rpt and
-# its database to 5_2_route_ecoN_out.odb. Every round starts from the best
-# result so far, and the best round's database goes on to fill.
+# copies it. Each writes its slack and electrical misses to eco_N.rpt, and
+# the best round's database goes on to fill.
 ECO_ROUNDS ?= 3
 eco: route
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco0_out.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_eco$${round}_in.odb && \
-	    ODB=$(RESULTS)/5_2_route_eco$${round}_in.odb OUTPUT_ODB=$(RESULTS)/5_2_route_eco$${round}_out.odb \
+	    ODB=$(RESULTS)/5_2_route_eco$${round}_in.odb OUTPUT_ODB=$(RESULTS)/5_2_route.odb \
 	        REPORT=$(BUILD)/eco_$$round.rpt $(ORFS) run RUN_SCRIPT=$(REPO)/flow/route_eco_run.tcl \
 	        RUN_LOG_NAME_STEM=5_2_route_eco$$round || exit 1; \
-	    tclsh flow/eco_pick.tcl $(BUILD) $(RESULTS) $$round || exit 1; \
 	done
 	$(MAKE) --no-print-directory eco-fill
 

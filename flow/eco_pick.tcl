@@ -7,10 +7,7 @@
 # than an earlier one (on the partition: +0.443 ns and 6 electrical misses
 # after the second round, -0.055 ns and 12 after the third). The round
 # whose result meets setup and hold with the fewest slew and load misses
-# and registers on clock branch nets, then the most setup slack, is kept,
-# and it is copied to 5_2_route.odb. After each round this picks the next
-# round's input too: in run 26 the second and third rounds started from
-# worse results and lost 0.15 and 0.05 ns more.
+# and registers on clock branch nets, then the most setup slack, is kept.
 
 lassign $argv build results rounds
 
@@ -58,11 +55,9 @@ for {set round 0} {$round <= $rounds} {incr round} {
     }
 }
 
-# Round 0 is the routing step's own result
-set chosen [file join $results 5_2_route_eco${best}_out.odb]
-if {![file readable $chosen]} {
-    puts stderr "eco_pick: missing $chosen"
-    exit 1
+# Round N's output is round N+1's input, and the last one's is 5_2_route.odb.
+if {$best < $rounds} {
+    set chosen [file join $results 5_2_route_eco[expr {$best + 1}]_in.odb]
+    file copy -force $chosen [file join $results 5_2_route.odb]
 }
-file copy -force $chosen [file join $results 5_2_route.odb]
 puts "eco_pick: round $best kept"
