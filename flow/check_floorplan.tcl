@@ -653,7 +653,7 @@ switch $design {
     }
 }
 set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] && $::env(SCAN_NOT_LAST) ne "" ?
-    $::env(SCAN_NOT_LAST) : "*stage_q*"}]
+    $::env(SCAN_NOT_LAST) : "*stage_q* *rst_sync.settled*"}]
 
 # Flow setting: the chains that the stitcher builds
 if {![info exists ::env(SCAN_CHAINS)]} {
@@ -890,8 +890,10 @@ foreach {scan_in scan_out clock} $own_chains {
     }
     if {$ended && [llength $flops]} {
         set last [plain [[lindex $flops end] getName]]
-        if {[string match $not_last $last]} {
-            fail "chain $scan_in ends on $last, a synchronizer stage ($not_last)"
+        foreach pattern $not_last {
+            if {[string match $pattern $last]} {
+                fail "chain $scan_in ends on $last, a synchronizer stage ($pattern)"
+            }
         }
     }
     lappend chain_lengths($clock) [llength $flops]

@@ -60,7 +60,10 @@ export SETUP_SLACK_MARGIN     = 0.05
 # ----------------------------------------------------------------
 # SCAN_CHAINS (per level) lists scan input, scan output and clock port of
 # each chain. Chains are stitched by location once cells are placed.
-export SCAN_NOT_LAST          = *stage_q*
+# SCAN_NOT_LAST names the synchronizers' first stages, which no chain may
+# end on. The single-copy reset synchronizer's first stage takes the name
+# of its output, settled: it ended chain 9 of run 26's top.
+export SCAN_NOT_LAST          = *stage_q* *rst_sync.settled*
 export SCAN_CHAIN_LIST        = $(WORK_HOME)/scan_chains.txt
 export SCAN_NETLIST           = $(WORK_HOME)/scan.v
 

@@ -206,6 +206,15 @@ proc chain_order {flops strip} {
 # port. No chain may end on the first stage of a synchronizer, since that
 # stage would then feed the scan output straight across a crossing.
 set not_last   [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : ""}]
+
+proc matches_any {patterns name} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set scan_enable [core_side_net scan_en]
 array unset chains
 foreach {scan_in scan_out clock} $::env(SCAN_CHAINS) {
@@ -231,7 +240,7 @@ foreach clock [lsort [array names chains]] {
         if {$not_last ne ""} {
             for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
                 set name [scan_net_name [[lindex $order $position] getName]]
-                if {![string match $not_last $name]} {
+                if {![matches_any $not_last $name]} {
                     break
                 }
             }
