@@ -475,7 +475,9 @@ Partition utilization            The floorplan check holds the routed partition 
                                  stretches beside M1 and M2, kept free for climbing nets, count in that area.
                                  A core seven rows shorter stopped at global routing in four attempts, and one
                                  three rows shorter met both readings but failed the sign-off slew limit on
-                                 four macro data pins (run 25 record)
+                                 four macro data pins (run 25 record). Run 26 built that core with the data
+                                 pins' slew repaired and met both readings, but missed setup by 0.063 ns on
+                                 the table readback path, which crosses the span twice (run 26 record)
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions

@@ -413,7 +413,9 @@ the macros and is not this target.) Both readings pass together only from
 The routed partition of run 19, which runs 20 to 24 reuse or repeat, reads
 52.1% over the rows and 50.4% over the core less the macros and their halos.
 It misses the second reading, so the floorplan check fails on it, and the
-miss is listed with the attempts to close it in the run 25 record.
+miss is listed with the attempts to close it in the run 25 and run 26
+records. Run 26 met both readings (52.7% and 51.0%) with a core three rows
+shorter, but missed setup on the table readback path.
 
 The partition outline is sized from the synthesized netlist as it is placed
 (ABC buffers removed, flip-flops replaced by their scan versions), so that

@@ -31,7 +31,11 @@ hand-off views. Both final netlists are identical to those of release 1.4
 RTL, constraints and the flow scripts that build the layouts are those of
 3ffd6eb. Since then the floorplan check holds the partition's utilization on the
 architecture's definition as well, and fails run 24's partition on it
-(50.4%, below 51%), which stands as a listed miss (run 25 record).
+(50.4%, below 51%), which stands as a listed miss (runs 25 and 26). Run
+26's top showed that a scan chain could end on the fab reset synchronizer's
+first stage, which sign-off fails as a reset crossing. The stitcher and the
+floorplan check now exclude that chain end; run 24's chains end elsewhere,
+so its layouts are unchanged by it.
 
 | Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
@@ -279,6 +283,11 @@ The open items are these.
   seven rows shorter stopped at global routing in four attempts, and one
   three rows shorter met both readings (51.0% and 52.7%) but failed the
   sign-off command's slew limit on four macro data pins (run 25 record).
+  Run 26 built that core in one `make signoff` with a band L1 buffer for
+  each half of the macro width: both readings passed (52.7% and 51.0%) and
+  no slew miss was left, but the partition missed setup by 0.063 ns on the
+  table readback path, which crosses the M1 and M2 span twice in one cycle
+  (run 26 record). The flow went back to run 24's.
 
 On run 24's layouts the project's checks of commit 3ffd6eb gave: no
 unknown control output after reset on the RTL and the synthesized netlist;
