@@ -154,6 +154,35 @@ module idle_select_checks (
 endmodule
 
 // ----------------------------------------------------------------
+// Decoded readback select
+// ----------------------------------------------------------------
+// The table port takes the readback field by a decoded select registered
+// one edge after the select registers' first stage, so in every cycle it
+// must equal the decode of the select that stage held one edge before: one
+// bit, for the macro and field of that select.
+module readback_pick_checks (
+  input logic            clk,
+  input logic [1:0]      branch,
+  input logic [1:0]      field,
+  input logic [3:0][3:0] pick
+);
+
+  logic            primed = 1'b0;
+  logic [3:0][3:0] wanted_q;
+
+  always @(negedge clk) begin
+    if (primed) begin
+      readback_pick: assert (pick == wanted_q)
+        else $error("INTERNAL FAIL readback_pick: %m: decoded readback select %h, %h wanted", pick, wanted_q);
+    end
+
+    wanted_q <= 16'(1) << {branch, field};
+    primed   <= 1'b1;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------
 // Reset values
 // ----------------------------------------------------------------
 // Every register that the specification resets clears to zero. A register
@@ -257,6 +286,13 @@ bind dec_channel idle_select_checks u_idle_select_checks (
   .tbl_branch   (tbl_branch),
   .macro_select ({g_branch[3].u_table.select, g_branch[2].u_table.select,
                   g_branch[1].u_table.select, g_branch[0].u_table.select})
+);
+
+bind dec_table_port readback_pick_checks u_readback_pick_checks (
+  .clk    (clk),
+  .branch (read_branch[1]),
+  .field  (read_field[1]),
+  .pick   (read_pick_q)
 );
 
 /* verilator lint_off WIDTHEXPAND */

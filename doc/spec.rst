@@ -286,6 +286,19 @@ command path are reset synchronously, so a reset never moves a macro input
 inside a cycle. SRAM contents survive both resets, except a table word in
 flight, which is either completed or reported lost.
 
+The table port's decoded readback select, one bit for each field of each
+macro, is the one register without a reset of its own. It is loaded at every
+edge from the first stage of the readback select registers, which reset
+synchronously, so two edges into any reset it holds the decode of branch 0,
+field 0. It drives no macro input and no port: ``tbl_rdata`` loads only in
+the cycle of a read's take, three edges after the read, and takes the field
+that this register selects. Registering the select decoded, one edge after
+that first stage, keeps the readback latency and lets each bit's register
+stand beside its macro's read registers, so that the select crosses no
+macro span in the cycle of the take (run 26 record). A bench assertion
+checks it against the decode of the select in every cycle
+(``readback_pick``).
+
 The dsp reset synchronizer has three stages. Its common second stage feeds
 five third-stage registers: dsp_rst_n of the top, and the ``rst_n`` of each
 partition, one register per partition placed beside its ``rst_n`` pin. A
@@ -357,7 +370,10 @@ sent the A_BIST inputs of M2 and M3 across the span.
 The SRAM inputs need about 1.05 ns of hold (A_DIN, A_BM) and 0.85 ns
 (A_ADDR) at the slow corner, so the hold delay is put on the 16 write data
 and 4 field nets ahead of their fan-out to the 128 DIN and BM pins of each
-macro. A_BIST_DIN of a band's two macros comes from 4 register bits that
+macro. Each of these nets reaches M0 and M1 through a buffer in band L1 for
+each half of the macro's width, two for a data net and one for a field net,
+whose pins lie in one half, so that repair leaves no far field on a weak
+branch. A_BIST_DIN of a band's two macros comes from 4 register bits that
 fan out to 128 pins. No flow step places its hold delay ahead of that
 fan-out, so it is left to the hold repair after the clock tree.
 
@@ -419,13 +435,15 @@ shorter, but missed setup on the table readback path.
 
 The partition outline is sized from the synthesized netlist as it is placed
 (ABC buffers removed, flip-flops replaced by their scan versions), so that
-the clock tree and repair still fit. The outline takes 1.15 times that area
-plus 556 hold delay cells at 52% of the rows, which lie beside the macros,
-their 5 um halos and the two side columns. The factor of 1.15 was taken from
-run 10's routed partition (1.196 times its netlist, hold cells included) and
-trial builds of the present flow, and runs 15 and 16 came to 52.1% with it.
-The die never grows past the goal above. Where the rows would need more, the
-die is held at the goal and the rows run fuller than 52%.
+the clock tree and repair still fit. The expected routed cell area is 1.152
+times that area plus 556 hold delay cells. The factor is the mean of the
+routed partitions of run 24 and of the fifth attempt of run 25 (1.1532 and
+1.1515 times the netlist, the hold cells taken off). The core keeps the
+width of one macro and two 40 um side columns, because the top's width
+follows it, and takes the number of rows at which the nearer of the two
+expected readings lies farthest inside 51% to 53%. One row moves both
+readings by about 0.25 points, so only one height meets both. The die
+never grows past the goal above.
 
 The top's width is set by four partitions, three 25 um channels and 40 um
 margins (4 x 870.24 + 3 x 25 + 2 x 40 = 3,636 um), which exceeds

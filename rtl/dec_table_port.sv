@@ -72,11 +72,21 @@ module dec_table_port (
   // Readback
   // ----------------------------------------------------------------
   // The read register of the macro holds the word two edges after the port
-  // register, and the field is taken one edge later.
-  logic [2:0]      read_valid;
-  logic [2:0][1:0] read_branch;
-  logic [2:0][1:0] read_field;
-  logic [63:0]     read_word;
+  // register, and the field is taken one edge later. The select of that
+  // edge is known one edge ahead, so it is registered decoded, one bit for
+  // each field of each macro: each bit's register then serves only the
+  // 16 read data bits of its field, beside that macro's read registers,
+  // and the select needs no trip across the macros in the cycle of the
+  // take. A plain copy of the select registers would be merged with them
+  // by synthesis. The decoded select has no reset of its own: it follows
+  // the reset select registers and is known two edges into any reset.
+  logic [2:0]            read_valid;
+  logic [1:0][1:0]       read_branch;
+  logic [1:0][1:0]       read_field;
+  logic [3:0][3:0]       read_pick_next;
+  logic [3:0][3:0]       read_pick_q;
+  logic [15:0][15:0]     read_term;
+  logic [15:0]           read_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,12 +95,29 @@ module dec_table_port (
       read_field  <= '0;
     end else begin
       read_valid  <= {read_valid[1:0], tbl_rd};
-      read_branch <= {read_branch[1:0], tbl_branch};
-      read_field  <= {read_field[1:0], tbl_field};
+      read_branch <= {read_branch[0], tbl_branch};
+      read_field  <= {read_field[0], tbl_field};
     end
   end
 
-  assign read_word = read_data_q[read_branch[2]];
+  for (genvar branch = 0; branch < 4; branch++) begin : g_pick
+    for (genvar field = 0; field < 4; field++) begin : g_field
+      assign read_pick_next[branch][field] = read_branch[1] == 2'(branch) && read_field[1] == 2'(field);
+      assign read_term[4 * branch + field] = {16{read_pick_q[branch][field]}} &
+                                             read_data_q[branch][16 * field +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pick_q <= read_pick_next;
+  end
+
+  always_comb begin
+    read_take = '0;
+    for (int term = 0; term < 16; term++) begin
+      read_take = read_take | read_term[term];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,7 +126,7 @@ module dec_table_port (
     end else begin
       tbl_rvalid <= read_valid[2];
       if (read_valid[2]) begin
-        tbl_rdata <= read_word[16 * read_field[2] +: 16];
+        tbl_rdata <= read_take;
       end
     end
   end

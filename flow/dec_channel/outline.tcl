@@ -11,9 +11,21 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # The growth over the netlist is measured. After the clock tree the cells
 # came to 1.173 times the netlist as placed, hold cells included, and run
 # 10 grew by another 0.5% from there to the routed layout. With the
-# planned hold cells counted on top, 1.15 puts the routed layout at 52%.
+# planned hold cells counted on top, 1.15 put the routed layout at 52%.
+# On the netlist of runs 19 to 25 the routed layouts came to 1.1532
+# (run 24, 360,026 um2) and 1.1515 (run 25, 359,503 um2) times the netlist
+# as placed, the planned hold cells taken off, so the growth is now their
+# mean, 1.152.
+#
+# Utilization is cell area over the core less the macros and their halos,
+# as the architecture defines it. That area also holds the stretches of
+# the side columns beside M1 and M2, which carry no rows, so the figure
+# over the rows reads about 1.7 points higher. Runs up to 24 sized the core
+# on the rows instead and read 52.1% over the rows, 50.4% over the core
+# less the macros and halos.
 set utilization  0.52
-set growth       1.15
+set tolerance    0.01
+set growth       1.152
 set hold_cells   556
 set hold_master  sg13g2_dlygate4sd3_1
 set column       $::env(SIDE_COLUMN)
@@ -93,11 +105,10 @@ foreach inst [$block getInsts] {
 set netlist_area [expr {$cell_area - $buffer_area + $scan_area}]
 set hold_area    [expr {$hold_cells * [master_area $hold_master]}]
 set placed_area  [expr {$growth * $netlist_area + $hold_area}]
-set row_target   [expr {$placed_area / $utilization}]
 set l1_share     [expr {$l1_flops / 2.0 / $flops}]
 
 # ----------------------------------------------------------------
-# Core that gives those rows
+# Core that gives that utilization
 # ----------------------------------------------------------------
 set macro        [[lindex $macros 0] getMaster]
 set macro_width  [expr {[$macro getWidth] / $dbu}]
@@ -113,8 +124,11 @@ proc cut_rows_in {low high} {
     return [expr {max(0, $last - $first + 1)}]
 }
 
-set rows [expr {int(ceil((4 * $macro_height + $back_gap + 2 * $l1_minimum) / $row_height))}]
-while 1 {
+# Both readings of one core: rows area, core less the macros and halos,
+# band L1 and die area
+proc outline_areas {rows core_width} {
+    global row_height macro_height macro_width back_gap l1_minimum l1_share halo \
+        die_margin_x die_margin_y
     set core_height [expr {$rows * $row_height}]
     set free        [expr {$core_height - 4 * $macro_height - $back_gap}]
     set band_l1     [expr {max($l1_minimum, round($l1_share * $free))}]
@@ -126,22 +140,47 @@ while 1 {
     set row_area [expr {$rows * $row_height * $core_width -
                         ($cut_m0 + $cut_m3) * $row_height * ($macro_width + 2 * $halo) -
                         $cut_m12 * $row_height * $core_width}]
-    set die_area [expr {($core_width + 2 * $die_margin_x) * ($core_height + 2 * $die_margin_y)}]
-    if {$row_area >= $row_target} {
-        break
-    }
-    # The die never grows past the specification's goal. The rows then run
-    # fuller than 52%, which the floorplan check reports on the layout.
-    set next_area [expr {($core_width + 2 * $die_margin_x) * ($core_height + $row_height + 2 * $die_margin_y)}]
-    if {$next_area > $die_goal} {
-        utl::warn FLW 952 [format "Rows of %.0f um2 need a die over the goal of %.0f um2; held at %.0f um2" \
-            $row_target $die_goal $die_area]
-        break
-    }
-    incr rows
+    # core less the macros and their halos: M0 and M3 stand on the core's
+    # south and north edges, M1 and M2 back to back, all centred
+    set halo_area [expr {($macro_width + 2 * $halo) *
+                         (2 * ($macro_height + $halo) + 2 * $macro_height + $back_gap + 2 * $halo)}]
+    set free_area [expr {$core_width * $core_height - $halo_area}]
+    set die_area  [expr {($core_width + 2 * $die_margin_x) * ($core_height + 2 * $die_margin_y)}]
+    return [list $row_area $free_area $band_l1 $die_area]
 }
-if {$die_area > $die_goal} {
-    utl::error FLW 953 [format "Smallest outline %.0f um2 exceeds the die area goal of %.0f um2" $die_area $die_goal]
+
+# Both readings must fall within the target's tolerance, and they differ
+# by about 1.7 points, so they hold together only in a window of about 0.3
+# points, about one row of the core. The core whose nearer reading lies
+# farthest inside the tolerance is taken. The core keeps its width: the
+# top's die follows the partition's width and stands within 100 um2 of its
+# goal.
+set low       [expr {$utilization - $tolerance}]
+set high      [expr {$utilization + $tolerance}]
+set best      ""
+set min_rows  [expr {int(ceil((4 * $macro_height + $back_gap + 2 * $l1_minimum) / $row_height))}]
+set max_rows  [expr {int(floor(($die_goal / ($core_width + 2 * $die_margin_x) - 2 * $die_margin_y) / $row_height))}]
+for {set rows $min_rows} {$rows <= $max_rows} {incr rows} {
+    lassign [outline_areas $rows $core_width] row_area free_area band die_area
+    set over_rows [expr {$placed_area / $row_area}]
+    set over_free [expr {$placed_area / $free_area}]
+    set margin [expr {min($over_rows - $low, $high - $over_rows, $over_free - $low, $high - $over_free)}]
+    if {$best eq "" || $margin > $best_margin} {
+        set best        $rows
+        set best_margin $margin
+    }
+}
+if {$best eq ""} {
+    utl::error FLW 953 [format "Smallest outline exceeds the die area goal of %.0f um2" $die_goal]
+}
+set rows        $best
+set core_height [expr {$rows * $row_height}]
+lassign [outline_areas $rows $core_width] row_area free_area band_l1 die_area
+if {$best_margin < 0} {
+    # The layout then runs outside the tolerance, which the floorplan check
+    # reports.
+    utl::warn FLW 952 [format "No outline within the die area goal of %.0f um2 holds both readings within %.0f%% to %.0f%%" \
+        $die_goal [expr {100 * $low}] [expr {100 * $high}]]
 }
 set die_width  [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
@@ -155,11 +194,14 @@ set lines [list \
     [format "  plus scan flops          %6d  %10.0f um2" $flops $scan_area] \
     [format "Netlist as placed                  %10.0f um2" $netlist_area] \
     [format "x %.3f plus %d hold cells         %10.0f um2" $growth $hold_cells $placed_area] \
-    [format "Rows needed at %.0f%%               %10.0f um2" [expr {100 * $utilization}] $row_target] \
     [format "Core %.2f x %.2f um, rows %.0f um2, band L1 %.0f um (%.0f%% of flops)" \
         $core_width $core_height $row_area $band_l1 [expr {100 * $l1_share}]] \
     [format "Die  %.2f x %.2f um, %.0f um2 (goal at most %.0f um2)" $die_width $die_height $die_area $die_goal] \
-    [format "Rows expected at %.1f%%" [expr {100.0 * $placed_area / $row_area}]]]
+    [format "Core less macros and halos %.0f um2" $free_area] \
+    [format "Expected %.1f%% over the core less macros and halos, %.1f%% over the rows (held to %.0f%% to %.0f%%)" \
+        [expr {100.0 * $placed_area / $free_area}] [expr {100.0 * $placed_area / $row_area}] \
+        [expr {100 * $low}] [expr {100 * $high}]] \
+    [format "Nearer reading %.2f points inside" [expr {100 * $best_margin}]]]
 puts [join $lines "\n"]
 
 set channel [open $::env(OUTLINE) w]
