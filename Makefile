@@ -378,7 +378,7 @@ cases:
 # Function at both levels and the internal checks on RTL, the partition
 # through global placement with its checks, then the early sign-off runs on
 # the placed partition and on the synthesized top.
-ci: model-test check-internal-rtl ci-signoff ci-flow ci-early
+ci: model-test check-internal-rtl check-table-port-equiv ci-signoff ci-flow ci-early
 
 # The goals are left to the full runs, since the die area goal needs a layout
 ci-signoff:
@@ -403,7 +403,7 @@ export CHECK_DIR := $(WORK)/checks
 SIGNOFF_OUT      := $(WORK)/signoff
 PROJECT_CHECKS   := xprop-rtl xprop-synth scan-dec_channel scan-linnet_dec flat-timing \
                     tm2-spacing antenna-dec_channel antenna-linnet_dec ir-shared clock-dec_channel \
-                    clock-linnet_dec floorplan-dec_channel internal-rtl
+                    clock-linnet_dec floorplan-dec_channel internal-rtl table-port-equiv
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 project-checks: $(addprefix check-,$(PROJECT_CHECKS))
@@ -436,6 +436,21 @@ check-floorplan-dec_channel:
 	$(MAKE) --no-print-directory DESIGN=dec_channel ODB=$(WORK)/dec_channel/final.odb check-floorplan
 check-internal-rtl:
 	checks/internal.sh
+check-table-port-equiv:
+	checks/table_port_equiv.sh
+
+# The bad input of the table port proof: the fault patch that takes the
+# decoded readback select one edge late. The target fails if the proof
+# passes it.
+.PHONY: table-port-equiv-case
+table-port-equiv-case:
+	rm -rf $(CHECK_DIR)/table_port_case
+	mkdir -p $(CHECK_DIR)/table_port_case/rtl
+	cp rtl/dec_table_port.sv $(CHECK_DIR)/table_port_case/rtl/
+	cd $(CHECK_DIR)/table_port_case && patch -s -p1 < $(REPO)/tests/cases/faults/internal_readback_pick_late.patch
+	if checks/table_port_equiv.sh $(CHECK_DIR)/table_port_case; then \
+	    echo "table_port_case: the proof passed a bad input"; exit 1; fi
+	echo "table_port_case: failed as expected"
 
 # ----------------------------------------------------------------
 # Sign-off

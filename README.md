@@ -92,11 +92,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's own tests, the internal checks on the RTL, the
-sign-off command's function checks at both levels (bench, coverage and
+table port's equivalence proof, the sign-off command's function checks at both levels (bench, coverage and
 mutants), the partition from a clean folder through global placement with the
 flow's checks, and the early sign-off runs of both levels. `.ci/run` then
 shows each of the partition's floorplan rules, the two utilization readings
-among them, failing on its bad input built from the placement that CI made
+among them, failing on its bad input built from the placement that CI made,
+and the table port's proof failing on its bad input
 (the top's case needs a placed top, and runs with `make floorplan-cases`
 after the flow). The flow is
 run per level or whole:
@@ -134,7 +135,10 @@ levels, clock tree skew (with the clock slew reported), the partition's utilizat
 layout, and internal checks bound into the testbench at points that no port
 shows (`checks/internal_checks.sv`: the guard cycles around A_BIST_EN at every
 macro, the datapath clock gate, reset values, no read of a macro in the cycle
-it is written, and the rule for `scan_en` at the top's pins). The sign-off
+it is written, the decoded readback select, and the rule for `scan_en` at
+the top's pins), and a proof with sby (`checks/table_port_equiv.sh`) that
+the table port gives the same outputs in every cycle after a reset as its
+form before the readback select was registered decoded. The sign-off
 command's bench refuses any check inside the design, so these run beside it;
 they stand in for the top's mutant bar, which stays open in `signoff/pending`
 under a `tool:` row.
