@@ -134,7 +134,7 @@ if [ ! -f "$source/rtl/linnet_dec.f" ]; then
   exit 1
 fi
 
-BOUND="u_table_macro_checks u_clock_gate_checks u_idle_select_checks u_reset_value_checks u_flag_reset_checks u_scan_en_checks u_readback_pick_checks"
+BOUND="u_table_macro_checks u_clock_gate_checks u_idle_select_checks u_reset_value_checks u_flag_reset_checks u_scan_en_checks u_readback_pick_checks u_partition_port_checks"
 rtl_files=$(sed -e 's@//.*@@' -e '/^[ \t]*$/d' -e "s@^@$source/@" "$source/rtl/linnet_dec.f")
 # shellcheck disable=SC2086
 build "$name" $rtl_files && run_all "$name"

@@ -183,6 +183,45 @@ module readback_pick_checks (
 endmodule
 
 // ----------------------------------------------------------------
+// Partition outputs that the top reads only in part
+// ----------------------------------------------------------------
+// The top takes tbl_rdata only with tbl_rvalid and sat_event only of a
+// live channel, so two rules of the partition's ports (Linnet-DEC
+// interface, section 2.2) are checked at the partition: tbl_rdata holds its
+// value until the next read, so it changes only at the edge that raises
+// tbl_rvalid or at an edge in reset, and sat_event is high only where
+// chan_mute was low at the edge that set it.
+module partition_port_checks (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        chan_mute,
+  input logic [15:0] tbl_rdata,
+  input logic        tbl_rvalid,
+  input logic        sat_event
+);
+
+  logic        primed = 1'b0;
+  logic [15:0] rdata_q;
+  logic        mute_q;
+  logic        rst_n_q;
+
+  always @(negedge clk) begin
+    if (primed) begin
+      readback_hold: assert (tbl_rdata == rdata_q || tbl_rvalid || !rst_n_q)
+        else $error("INTERNAL FAIL readback_hold: %m: tbl_rdata %h -> %h with tbl_rvalid low", rdata_q, tbl_rdata);
+      sat_event_muted: assert (!(sat_event && mute_q))
+        else $error("INTERNAL FAIL sat_event_muted: %m: sat_event high for a sample taken with chan_mute high");
+    end
+
+    rdata_q <= tbl_rdata;
+    mute_q  <= chan_mute;
+    rst_n_q <= rst_n;
+    primed  <= 1'b1;
+  end
+
+endmodule
+
+// ----------------------------------------------------------------
 // Reset values
 // ----------------------------------------------------------------
 // Every register that the specification resets clears to zero. A register
@@ -286,6 +325,15 @@ bind dec_channel idle_select_checks u_idle_select_checks (
   .tbl_branch   (tbl_branch),
   .macro_select ({g_branch[3].u_table.select, g_branch[2].u_table.select,
                   g_branch[1].u_table.select, g_branch[0].u_table.select})
+);
+
+bind dec_channel partition_port_checks u_partition_port_checks (
+  .clk        (clk_dsp),
+  .rst_n      (rst_n),
+  .chan_mute  (chan_mute),
+  .tbl_rdata  (tbl_rdata),
+  .tbl_rvalid (tbl_rvalid),
+  .sat_event  (sat_event)
 );
 
 bind dec_table_port readback_pick_checks u_readback_pick_checks (

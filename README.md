@@ -135,8 +135,10 @@ levels, clock tree skew (with the clock slew reported), the partition's utilizat
 layout, and internal checks bound into the testbench at points that no port
 shows (`checks/internal_checks.sv`: the guard cycles around A_BIST_EN at every
 macro, the datapath clock gate, reset values, no read of a macro in the cycle
-it is written, the decoded readback select, and the rule for `scan_en` at
-the top's pins), and a proof with sby (`checks/table_port_equiv.sh`) that
+it is written, the decoded readback select, two rules of the partition's
+ports that the top reads only in part (`tbl_rdata` held between reads,
+no `sat_event` for a muted sample), and the rule for `scan_en` at the
+top's pins), and a proof with sby (`checks/table_port_equiv.sh`) that
 the table port gives the same outputs in every cycle after a reset as its
 form before the readback select was registered decoded. The sign-off
 command's bench refuses any check inside the design, so these run beside it;
