@@ -85,7 +85,9 @@ module dec_table_port (
   logic [1:0][1:0]       read_field;
   logic [3:0][3:0]       read_pick_next;
   logic [3:0][3:0]       read_pick_q;
-  logic [15:0][15:0]     read_term;
+  logic [3:0][3:0][15:0] read_term;
+  (* keep *) logic [3:0][15:0] read_macro_take;
+  (* keep *) logic [1:0][15:0] read_pair_take;
   logic [15:0]           read_take;
 
   always_ff @(posedge clk) begin
@@ -103,21 +105,26 @@ module dec_table_port (
   for (genvar branch = 0; branch < 4; branch++) begin : g_pick
     for (genvar field = 0; field < 4; field++) begin : g_field
       assign read_pick_next[branch][field] = read_branch[1] == 2'(branch) && read_field[1] == 2'(field);
-      assign read_term[4 * branch + field] = {16{read_pick_q[branch][field]}} &
-                                             read_data_q[branch][16 * field +: 16];
+      assign read_term[branch][field] = {16{read_pick_q[branch][field]}} &
+                                        read_data_q[branch][16 * field +: 16];
     end
+    assign read_macro_take[branch] = read_term[branch][0] | read_term[branch][1] |
+                                     read_term[branch][2] | read_term[branch][3];
   end
 
   always_ff @(posedge clk) begin
     read_pick_q <= read_pick_next;
   end
 
-  always_comb begin
-    read_take = '0;
-    for (int term = 0; term < 16; term++) begin
-      read_take = read_take | read_term[term];
-    end
-  end
+  // The fields are combined for each macro, then for each pair of macros
+  // that the floorplan puts in one band (0 with 1, 2 with 3), and the two
+  // pairs last. The keep attributes hold synthesis to that grouping, so the
+  // read data of a macro meets only its band's logic and 16 nets join the
+  // two pairs. Without them synthesis paired fields of different bands, and
+  // over 100 read data nets crossed between the bands (run 27 record).
+  assign read_pair_take[0] = read_macro_take[0] | read_macro_take[1];
+  assign read_pair_take[1] = read_macro_take[2] | read_macro_take[3];
+  assign read_take         = read_pair_take[0] | read_pair_take[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
