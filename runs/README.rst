@@ -48,4 +48,5 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 25    dec_channel  GDS, attempt 5    +0.230    0         +0.057    0          0     359,503
 26    dec_channel  GDS, sign-off     -0.063    -0.063    +0.056    0          0     359,496
 26    linnet_dec   GDS, cut off      n/a       n/a       n/a       n/a        n/a   n/a
+27    dec_channel  global route      n/a       n/a       n/a       894        n/a   267,078 (synthesis)
 ===== ============ ================= ========= ========= ========= ========== ===== ============
