@@ -346,7 +346,10 @@ pair-sum bits, 22 address and control nets of M2 and M3, 29 table write nets,
 16 readback nets, control, scan and the clock trunk). The memory test port
 adds about 17 (its command to band L2 and the two fail flags of M2 and M3 on
 their way back), which gives about 162 nets on 333 vertical tracks of Metal2
-and Metal4, 49% before the global-route adjustment.
+and Metal4, 49% before the global-route adjustment. The readback takes 16
+of them only because the table port combines the fields of each macro, then
+the two macros of each band, before the two bands' results meet; synthesis
+is held to that grouping (run 27 record).
 
 The columns beside M1 and M2 hold no rows and no cells, because rows there
 would bring the grid's via stacks from Metal1 to TopMetal1 into them. A net
