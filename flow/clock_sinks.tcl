@@ -8,6 +8,9 @@
 # wire, where its clock pin once switched at 231 ps at the typical corner
 # against 150 ps. The cluster settings (CTS_ARGS) are chosen to leave none,
 # and any that remains is listed for the sign-off clock slew check.
+# Antenna diodes are no sinks: the router's antenna repair may hang several
+# on a long clock net, and the sign-off command's fanout limit sets them
+# aside as well.
 set block            [ord::get_db_block]
 set fanout           8
 set misses           0
@@ -23,9 +26,12 @@ foreach net [$block getNets] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        incr sinks
         set inst   [$iterm getInst]
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_ANTENNACELL" || [$master getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        incr sinks
         if {[string match clkbuf_leaf_* [$inst getName]]} {
             incr leaves
         } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] &&
