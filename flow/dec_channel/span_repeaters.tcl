@@ -16,6 +16,12 @@ set block  [ord::get_db_block]
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]
 set core   [$block getCoreArea]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
+# A macro input allows 0.595 ns of slew at the slow corner, against 2.5 ns
+# at a cell. Run 29's repeater on M1's A_WEN drove about 0.26 pF through
+# the column at 0.67 to 0.81 ns with a buf_4, and repair neither sized it
+# nor could put a buffer in the column, which holds no rows. A repeater
+# with a macro pin among its loads is therefore a buf_8.
+set macro_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 array unset span_table
 foreach inst [$block getInsts] {
@@ -155,7 +161,14 @@ foreach item $assigned {
     while {[$block findInst "span_repeater_$index"] ne "NULL" || [$block findNet "span_net_$index"] ne "NULL"} {
         incr index
     }
-    set repeater [odb::dbInst_create $block $master "span_repeater_$index"]
+    set repeater_master $master
+    foreach load $far {
+        set term [lindex $load 0]
+        if {[string match "*dbITerm*" $term] && [[[$term getInst] getMaster] isBlock]} {
+            set repeater_master $macro_master
+        }
+    }
+    set repeater [odb::dbInst_create $block $repeater_master "span_repeater_$index"]
     set branch   [odb::dbNet_create $block "span_net_$index"]
     foreach load $far {
         set term [lindex $load 0]
