@@ -17,10 +17,14 @@ set dbu    [expr {double([$block getDbUnitsPerMicron])}]
 set core   [$block getCoreArea]
 set master [[ord::get_db] findMaster sg13g2_buf_4]
 # A macro input allows 0.595 ns of slew at the slow corner, against 2.5 ns
-# at a cell. Run 29's repeater on M1's A_WEN drove about 0.26 pF through
-# the column at 0.67 to 0.81 ns with a buf_4, and repair neither sized it
-# nor could put a buffer in the column, which holds no rows. A repeater
-# with a macro pin among its loads is therefore a buf_8.
+# at a cell. Run 29's repeater on M1's A_WEN, a buf_4 at the column's far
+# end from the pin, drove about 0.26 pF through the column and along band
+# L1 at 0.67 to 0.81 ns, and repair neither sized it nor could put a buffer
+# in the column, which holds no rows. As a buf_8 in run 30 it still gave
+# 0.67 ns at the pin, from the wire's own resistance over some 650 um. A
+# net with a macro pin among its far loads therefore gets a second
+# repeater at the column's other mouth, which drives those loads from the
+# macro's own band, and both are buf_8.
 set macro_master [[ord::get_db] findMaster sg13g2_buf_8]
 
 array unset span_table
@@ -153,23 +157,57 @@ foreach item [lsort -real -decreasing -index 0 $ranked] {
 # Repeaters at the column mouths
 # Each mouth takes four repeaters a row, from the row next to the span
 # outwards, and legalization settles them.
-array unset mouth_count
-set index 0
+# Hook scripts run inside a procedure, so these procedures take what they
+# need as arguments and share their counters in the global namespace.
+array unset ::span_mouth_count
+proc mouth_place {repeater column side macro core halo row_height span_low span_high} {
+    set mouth "$column$side"
+    if {![info exists ::span_mouth_count($mouth)]} {
+        set ::span_mouth_count($mouth) 0
+    }
+    set slot $::span_mouth_count($mouth)
+    incr ::span_mouth_count($mouth)
+    if {$column eq "west"} {
+        set x_low  [$core xMin]
+        set x_high [expr {[$macro xMin] - $halo}]
+    } else {
+        set x_low  [expr {[$macro xMax] + $halo}]
+        set x_high [$core xMax]
+    }
+    set x [expr {$x_low + ($slot % 4) * ($x_high - $x_low) / 4}]
+    set row [expr {$slot / 4}]
+    if {$side eq "south"} {
+        set y [expr {$span_low - $halo - ($row + 1) * $row_height}]
+    } else {
+        set y [expr {$span_high + $halo + $row * $row_height}]
+    }
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+}
+proc new_repeater {block master} {
+    while {[$block findInst "span_repeater_$::span_index"] ne "NULL" ||
+           [$block findNet "span_net_$::span_index"] ne "NULL"} {
+        incr ::span_index
+    }
+    set repeater [odb::dbInst_create $block $master "span_repeater_$::span_index"]
+    set net      [odb::dbNet_create $block "span_net_$::span_index"]
+    incr ::span_index
+    return [list $repeater $net]
+}
+set ::span_index 0
+set far_repeaters 0
 foreach item $assigned {
     lassign $item column entry
     lassign $entry net driver far
-    while {[$block findInst "span_repeater_$index"] ne "NULL" || [$block findNet "span_net_$index"] ne "NULL"} {
-        incr index
-    }
-    set repeater_master $master
+    set macro_load 0
     foreach load $far {
         set term [lindex $load 0]
         if {[string match "*dbITerm*" $term] && [[[$term getInst] getMaster] isBlock]} {
-            set repeater_master $macro_master
+            set macro_load 1
         }
     }
-    set repeater [odb::dbInst_create $block $repeater_master "span_repeater_$index"]
-    set branch   [odb::dbNet_create $block "span_net_$index"]
+    set repeater_master [expr {$macro_load ? $macro_master : $master}]
+    lassign [new_repeater $block $repeater_master] repeater branch
     foreach load $far {
         set term [lindex $load 0]
         $term disconnect
@@ -177,31 +215,22 @@ foreach item $assigned {
     }
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $branch
+    set near [span_side [lindex $driver 2] $span_low $span_high]
+    mouth_place $repeater $column $near $span_table(1) $core $halo $row_height $span_low $span_high
 
-    set near  [span_side [lindex $driver 2] $span_low $span_high]
-    set mouth "$column$near"
-    if {![info exists mouth_count($mouth)]} {
-        set mouth_count($mouth) 0
+    if {$macro_load} {
+        lassign [new_repeater $block $macro_master] second leg
+        foreach load $far {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $leg
+        }
+        [$second findITerm A] connect $branch
+        [$second findITerm X] connect $leg
+        mouth_place $second $column [expr {$near eq "south" ? "north" : "south"}] \
+            $span_table(1) $core $halo $row_height $span_low $span_high
+        incr far_repeaters
     }
-    set slot  $mouth_count($mouth)
-    incr mouth_count($mouth)
-    if {$column eq "west"} {
-        set x_low  [$core xMin]
-        set x_high [expr {[$span_table(1) xMin] - $halo}]
-    } else {
-        set x_low  [expr {[$span_table(1) xMax] + $halo}]
-        set x_high [$core xMax]
-    }
-    set x [expr {$x_low + ($slot % 4) * ($x_high - $x_low) / 4}]
-    set row [expr {$slot / 4}]
-    if {$near eq "south"} {
-        set y [expr {$span_low - $halo - ($row + 1) * $row_height}]
-    } else {
-        set y [expr {$span_high + $halo + $row * $row_height}]
-    }
-    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
-    $repeater setPlacementStatus PLACED
-    incr index
 }
-utl::info FLW 961 "Span repeaters: $column_nets(west) in the west column, $column_nets(east) in the east column"
+utl::info FLW 961 "Span repeaters: $column_nets(west) in the west column, $column_nets(east) in the east column, $far_repeaters at the far mouth for macro pins"
 global_connect
