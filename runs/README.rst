@@ -49,4 +49,7 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 26    dec_channel  GDS, sign-off     -0.063    -0.063    +0.056    0          0     359,496
 26    linnet_dec   GDS, cut off      n/a       n/a       n/a       n/a        n/a   n/a
 27    dec_channel  global route      n/a       n/a       n/a       894        n/a   267,078 (synthesis)
+28    dec_channel  detailed route    n/a       n/a       n/a       0          0     264,160 (synthesis)
+29    dec_channel  ECO 3, flow       +0.287    0         +0.062    0          0     354,447
+30    dec_channel  ECO 2, flow       +0.255    0         +0.063    0          0     n/a
 ===== ============ ================= ========= ========= ========= ========== ===== ============
