@@ -468,7 +468,10 @@ Antenna rounds                   The top flow's diode rounds, driven by the stri
 Port clock step                  The step after the tree moves branches earlier only, so an early port
                                  register stays (the port skew of 0.242 ns in runs 23 and 24 is on an early
                                  register, where the step read 0.100 ns on placement estimates), and it counts
-                                 32 port registers of clk_dsp where sign-off counts 33
+                                 32 port registers of clk_dsp where sign-off counts 33. In run 31 its moves,
+                                 judged on placement estimates (0.147 ns after), left ``bist_fail[15]`` 0.567 ns
+                                 before the mean at slow once extracted, and the top failed the sign-off clocks
+                                 check on it (run 31 record)
 Partition utilization            The floorplan check holds the routed partition to 51% to 53% both over the
                                  rows (52.1%) and over the core less the macros and their halos, as the
                                  architecture defines it (50.4%), and fails it on the second: the side-column
@@ -477,7 +480,10 @@ Partition utilization            The floorplan check holds the routed partition 
                                  three rows shorter met both readings but failed the sign-off slew limit on
                                  four macro data pins (run 25 record). Run 26 built that core with the data
                                  pins' slew repaired and met both readings, but missed setup by 0.063 ns on
-                                 the table readback path, which crosses the span twice (run 26 record)
+                                 the table readback path, which crosses the span twice (run 26 record). With
+                                 the readback select registered decoded, run 31's signed-off partition reads
+                                 52.6% over the rows and 50.9% over the core less the macros and halos,
+                                 0.06 point under the window (run 31 record)
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions
@@ -486,5 +492,7 @@ Partition scan enable            The partition's flow constraints time ``scan_en
                                  now times. The partition was not rebuilt for it
 ================================ ==================================================================================
 
-The partition is signed off (SIGNOFF PASS, also with ``--release``). The
-top, and so the design, is not.
+The partition is signed off (SIGNOFF PASS, also with ``--release``; release
+1.5 on run 24, and run 31 on the decoded readback select). The top, and so
+the design, is not: release 1.5's top is open on the mutant bar alone, and
+run 31's top failed the clk_dsp port skew as well.

@@ -434,7 +434,11 @@ The routed partition of run 19, which runs 20 to 24 reuse or repeat, reads
 It misses the second reading, so the floorplan check fails on it, and the
 miss is listed with the attempts to close it in the run 25 and run 26
 records. Run 26 met both readings (52.7% and 51.0%) with a core three rows
-shorter, but missed setup on the table readback path.
+shorter, but missed setup on the table readback path. Run 31, with the
+readback select registered decoded, passes sign-off at the partition and
+reads 52.6% and 50.9%, 0.06 point under the window, since its clean layout
+grew by 1.146 over the netlist where the outline rule expects 1.152 (run 31
+record).
 
 The partition outline is sized from the synthesized netlist as it is placed
 (ABC buffers removed, flip-flops replaced by their scan versions), so that

@@ -175,6 +175,6 @@ of clk_dsp was not found: counting the resets as port paths still gives
 Decision
 ========
 
-Release 1.4 takes run 23's top with run 19's partition. The layout picture
-``runs/linnet_dec.png`` is run 23's, and the top's rows of
-``runs/signoff.csv`` are its sign-off run's.
+Release 1.4 takes run 23's top with run 19's partition. At release 1.4 the
+layout picture ``runs/linnet_dec.png`` was run 23's, and the top's rows of
+``runs/signoff.csv`` were its sign-off run's; later runs replaced both.

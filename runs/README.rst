@@ -52,4 +52,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 28    dec_channel  detailed route    n/a       n/a       n/a       0          0     264,160 (synthesis)
 29    dec_channel  ECO 3, flow       +0.287    0         +0.062    0          0     354,447
 30    dec_channel  ECO 2, flow       +0.255    0         +0.063    0          0     n/a
+31    dec_channel  GDS, sign-off     +0.181    0         +0.052    0          0     353,739
+31    linnet_dec   GDS, sign-off     +0.472    0         +0.050    0          0     218,203
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -16,15 +16,16 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 24.
+layout of run 31.
 
 ## Release 1.5
 
 This README is release 1.5, and **release 1.5 is not signed off**. It rests
 on run 24: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
 of commit 3ffd6eb with an empty build folder rebuilt both levels to GDS,
-ran the sign-off command at each level (figures in `runs/signoff.csv`) and
-the project's checks, with no step by hand. `signoff run --release` ran at
+ran the sign-off command at each level (figures in `runs/signoff.csv` at
+tag 1.5; the file now holds run 31's) and the project's checks, with no
+step by hand. `signoff run --release` ran at
 both levels, and `make DESIGN=dec_channel handoff HANDOFF_RUN=24` built the
 hand-off views. Both final netlists are identical to those of release 1.4
 (run 19's partition, run 23's top), so the figures repeat those runs. The
@@ -49,6 +50,42 @@ project's checks, every one passed on run 24's layouts at 3ffd6eb; the
 floorplan check of this commit fails the partition's utilization over the
 core less the macros and their halos. The open items, with their figures
 and causes, are listed under Status below and in `signoff/pending`.
+
+## Run 31, after release 1.5
+
+Run 31 is one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit 3502cc5 with an empty build folder, with no step by hand. It
+builds the table port's readback select registered decoded (the cause of
+run 26's setup miss), the readback grouped by macro and band, and the
+partition outline of run 26. It is not a release: the top failed a check
+that run 24's top passed.
+
+| Level | Sign-off run (`--record`) | `signoff run --release` |
+|---|---|---|
+| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 31) | **SIGNOFF PASS**, 30 checks (run 31) |
+| `linnet_dec` | SIGNOFF FAIL, 28 checks pass, failed: clocks, open: mutants (`tool:` row) (run 31) | not run |
+
+| Target | Specification | Run 31 (3502cc5) |
+|---|---|---|
+| clk_dsp and clk_fab setup | 8.51 ns and 10 ns, slow corner | partition +0.181 ns (`rst_n` to the datapath clock gate), top +0.472 ns (clk_fab, `fab_out_ready` to `fab_out_data[0]`) |
+| Hold | no negative slack | partition +0.052 ns, top +0.050 ns |
+| Port registers against the clock's mean arrival | 0.5 ns with macros | partition 0.165 ns; top clk_dsp **0.567 ns (missed)**, an early `bist_fail[15]` left by the port clock step; clk_fab 0.092 ns |
+| Partition die area | at most 1,135,000 um2 | 1,101,985 um2 (870.24 x 1,266.30 um) |
+| Partition utilization | 52% within 1 point, both readings | 52.6% over the rows, **50.9% over the core less the macros and halos (missed by 0.06 point)**; 47.7% and 46.1% placed |
+| Partition cells | about 16,000, at most 32,000 | 16,336 synthesized, 18,909 routed |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.149%, top 0.145% |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) |
+| DRC, LVS, antennas | clean | clean at both levels in sign-off; the strict antenna reading 0 items at both levels |
+
+Of the project's checks on run 31's layouts, xprop, scan shift through every
+chain, TopMetal2 spacing, the shared IR drop, the clock trees, the internal
+checks and the table port proof pass, and the strict antenna reading passes
+at both levels (0 items). Two fail: the floorplan check on the
+partition's utilization over the core less the macros and halos (50.9%),
+and flat timing on hold at fast, -0.018 ns on the output `bist_fail[7]`,
+from the same early memory test fail branch as the top's port skew (run
+31 record).
 
 ## Targets and results
 
@@ -171,7 +208,13 @@ catches: the dsp reset synchronizer's five output copies take one common
 second stage, a CTRL write accepted as a memory test ends sends the mute
 bits that CTRL stores, and cfg_parser keeps the table load mask of the
 packet's header when a memory test starts inside the packet. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. One such
+change followed, in the partition's table port (commits 7f65c36 and
+12a3f0e), for run 26's setup miss on the readback path: the readback select
+is registered decoded one edge after the first select stage, and the fields
+are combined by macro and then by band. The readback latency is unchanged;
+a proof with sby shows the port's outputs equal to those of its earlier
+form in every cycle after a reset (`checks/table_port_equiv.sh`).
 
 Release 1.5 rests on run 24, one `make signoff` of commit 3ffd6eb from a
 clean checkout. Its partition netlist repeats runs 17 to 19 exactly and its
@@ -184,7 +227,9 @@ runs.
 
 Runs 20 to 23 rebuilt the top on run 19's partition and found the causes
 that the top flow now acts on. Run 25 tried the partition outline again.
-Each run is recorded in `runs/`.
+Runs 26 to 31 met both utilization readings once (run 26), found the
+readback path's two span crossings and fixed them in the RTL, and ended in
+run 31's signed-off partition. Each run is recorded in `runs/`.
 
 - Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
   rule for `scan_en` (section 2.1), the top's flow mode times that rule, and
@@ -241,7 +286,7 @@ The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16 and
-  17, on commit dae6a74 and in runs 18 to 24. They change nothing at the
+  17, on commit dae6a74, in runs 18 to 24 and in run 31. They change nothing at the
   ports (lost resets that the settle count hides, the datapath clock gate
   held open, a read enable high during a write). The command's proof that
   would replace them ends at its CPU limit on the full top without a result.
@@ -293,7 +338,16 @@ The open items are these.
   each half of the macro width: both readings passed (52.7% and 51.0%) and
   no slew miss was left, but the partition missed setup by 0.063 ns on the
   table readback path, which crosses the M1 and M2 span twice in one cycle
-  (run 26 record). The flow went back to run 24's.
+  (run 26 record). The readback select is now registered decoded, and run
+  31 built that outline again: the partition passes sign-off, and reads
+  52.6% over the rows and 50.9% over the core less the macros and halos,
+  0.06 point under the window, since its layout needed no repair and grew
+  by 1.146 over the netlist where the outline rule expects 1.152 (run 31
+  record).
+- Top port skew (run 31): the port clock step's moves, judged on placement
+  estimates, left the memory test fail register `bist_fail[15]` 0.567 ns
+  before the mean of clk_dsp's port registers at slow once extracted,
+  against 0.5 ns; the step cannot make a register later.
 
 On run 24's layouts the project's checks of commit 3ffd6eb gave: no
 unknown control output after reset on the RTL and the synthesized netlist;
