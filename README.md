@@ -227,9 +227,10 @@ runs.
 
 Runs 20 to 23 rebuilt the top on run 19's partition and found the causes
 that the top flow now acts on. Run 25 tried the partition outline again.
-Runs 26 to 31 met both utilization readings once (run 26), found the
-readback path's two span crossings and fixed them in the RTL, and ended in
-run 31's signed-off partition. Each run is recorded in `runs/`.
+Runs 26 to 31 met both utilization readings twice (runs 26 and 29, each
+with a sign-off miss elsewhere), found the readback path's two span
+crossings and fixed them in the RTL, and ended in run 31's signed-off
+partition. Each run is recorded in `runs/`.
 
 - Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
   rule for `scan_en` (section 2.1), the top's flow mode times that rule, and
