@@ -355,7 +355,10 @@ The columns beside M1 and M2 hold no rows and no cells, because rows there
 would bring the grid's via stacks from Metal1 to TopMetal1 into them. A net
 across the span is routed through a column, while the estimates ahead of
 routing take the straight line over the macros. Each such net therefore gets a
-repeater at the mouth of a column, which drives the loads beyond the span. The
+repeater at the mouth of a column, which drives the loads beyond the span.
+A net with a macro pin beyond the span, whose slew limit is 0.595 ns, gets
+a second repeater at the column's other mouth, so that the pin is driven
+from its own band (runs 28 to 30 record). The
 net then runs in the estimates as long as on the layout, and repair sizes and
 buffers it for the real length. The step runs again after placement repair,
 after the clock tree and in each routed repair round. The columns run close to
