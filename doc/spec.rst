@@ -445,10 +445,12 @@ record).
 
 The partition outline is sized from the synthesized netlist as it is placed
 (ABC buffers removed, flip-flops replaced by their scan versions), so that
-the clock tree and repair still fit. The expected routed cell area is 1.152
+the clock tree and repair still fit. The expected routed cell area is 1.147
 times that area plus 556 hold delay cells. The factor is the mean of the
-routed partitions of run 24 and of the fifth attempt of run 25 (1.1532 and
-1.1515 times the netlist, the hold cells taken off). The core keeps the
+routed partitions of runs 29 and 31 on the netlist of the decoded readback
+select (1.1482 and 1.1458 times the netlist, the hold cells taken off); the
+netlist of runs 19 to 25 grew by 1.152 (runs 24 and 25), which sized run
+31's core. The core keeps the
 width of one macro and two 40 um side columns, because the top's width
 follows it, and takes the number of rows at which the nearer of the two
 expected readings lies farthest inside 51% to 53%. One row moves both

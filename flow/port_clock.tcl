@@ -11,7 +11,21 @@
 # is fed from a higher level of the tree, skipping buffers, and the
 # arrangement that brings the worst port register nearest the mean is kept.
 # Timing repair follows on the changed tree.
+#
+# The step judges arrivals on placement estimates. The platform's clock wire
+# resistance (2.49 ohm/um) is near Metal2's, while the router lays the top's
+# clock mostly on Metal3 and Metal4; on run 31's routed top, that estimate
+# read the memory test registers' 1.3 mm branch 0.49 ns later, relative to
+# the mean, than the extracted layout, so a branch that the step moved up
+# came out early at sign-off. Where PORT_CLOCK_WIRE_LAYERS names a
+# horizontal and a vertical layer, the step estimates clock wires with
+# their resistance and capacitance, and the platform's values stand again
+# after it.
 set port_clock_target [expr {$::env(PORT_CLOCK_TARGET) * 1e-9}]
+if {[info exists ::env(PORT_CLOCK_WIRE_LAYERS)] && $::env(PORT_CLOCK_WIRE_LAYERS) ne ""} {
+    set_wire_rc -clock -layers $::env(PORT_CLOCK_WIRE_LAYERS)
+    utl::info FLW 939 "Port clock step: clock wires estimated on $::env(PORT_CLOCK_WIRE_LAYERS)"
+}
 set ::port_clock_corner slow
 set port_clock_skip   $::env(PORT_CLOCK_SKIP)
 set block             [ord::get_db_block]
@@ -240,4 +254,7 @@ foreach clock [all_clocks] {
     }
 }
 utl::info FLW 938 "Tree branches fed from higher levels for port registers: $lifted"
+if {[info exists ::env(PORT_CLOCK_WIRE_LAYERS)] && $::env(PORT_CLOCK_WIRE_LAYERS) ne ""} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement

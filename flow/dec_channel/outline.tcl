@@ -14,8 +14,11 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # planned hold cells counted on top, 1.15 put the routed layout at 52%.
 # On the netlist of runs 19 to 25 the routed layouts came to 1.1532
 # (run 24, 360,026 um2) and 1.1515 (run 25, 359,503 um2) times the netlist
-# as placed, the planned hold cells taken off, so the growth is now their
-# mean, 1.152.
+# as placed, the planned hold cells taken off, so the growth was their
+# mean, 1.152. The netlist of the decoded readback select (300,797 um2)
+# grew by 1.1482 in run 29 and 1.1458 in run 31, whose clean layout read
+# 50.9% over the core less the macros and halos at 1.152; the growth is now
+# the mean of those two runs, 1.147, which puts the core one row shorter.
 #
 # Utilization is cell area over the core less the macros and their halos,
 # as the architecture defines it. That area also holds the stretches of
@@ -25,7 +28,7 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # less the macros and halos.
 set utilization  0.52
 set tolerance    0.01
-set growth       1.152
+set growth       1.147
 set hold_cells   556
 set hold_master  sg13g2_dlygate4sd3_1
 set column       $::env(SIDE_COLUMN)

@@ -58,7 +58,14 @@ export PLACE_DENSITY          = 0.40
 
 # Port registers at most 0.25 ns from their clock's mean arrival at the
 # slow corner after the tree is built, against sign-off's 0.5 ns. The scan
-# ports are held or untimed in func, and the resets reach only their
-# synchronizers, so their registers are not counted.
+# ports are held or untimed in func, so their registers are not counted;
+# the reset synchronizers' registers are, as sign-off counts them.
 export PORT_CLOCK_TARGET      = 0.25
-export PORT_CLOCK_SKIP        = scan_en scan_mode scan_in* rst_*
+export PORT_CLOCK_SKIP        = scan_en scan_mode scan_in*
+# Clock wires estimated on the layers that the router gives the top's
+# clock (Metal3 and Metal4 carried 47 of its 62 mm in run 31). On run 31's
+# routed top, these estimates put each clk_dsp register within 0.20 ns of
+# its extracted arrival relative to the mean (0.034 ns RMS over 1,252
+# registers), against 0.55 ns (0.097 ns RMS) with the platform's clock
+# wire values.
+export PORT_CLOCK_WIRE_LAYERS = Metal3 Metal4
