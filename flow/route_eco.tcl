@@ -42,7 +42,28 @@ if {[info exists ::env(SPAN_REPEATERS)]} {
 # extraction, and rerouting moves others, so slew, load and setup keep
 # margins. The extraction here reads the sign-off corners' capacitance, so
 # setup no longer needs the 0.45 ns that once stood in for it.
+#
+# repair_design passes over a net that case analysis holds constant. At the
+# top that left the scan_mode net (4.2 mm from one port buffer to the four
+# partitions and the reset bypass) at 2.69 ns of slew against 2.51 ns,
+# which sign-off judges. The ports in ECO_FREE_CASE_PORTS are freed for
+# repair_design only and held at 0 again for timing repair, as the flow's
+# constraints hold them.
+set free_ports {}
+if {[info exists ::env(ECO_FREE_CASE_PORTS)]} {
+    foreach name $::env(ECO_FREE_CASE_PORTS) {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            utl::error FLW 997 "ECO_FREE_CASE_PORTS: no port $name"
+        }
+        lappend free_ports $port
+        unset_case_analysis $port
+    }
+}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach port $free_ports {
+    set_case_analysis 0 $port
+}
 repair_timing -setup -setup_margin 0.15 -verbose
 # The flow drops HOLD_SLACK_MARGIN in its routing step, where this file
 # runs first.

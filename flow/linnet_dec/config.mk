@@ -69,3 +69,7 @@ export PORT_CLOCK_SKIP        = scan_en scan_mode scan_in*
 # registers), against 0.55 ns (0.097 ns RMS) with the platform's clock
 # wire values.
 export PORT_CLOCK_WIRE_LAYERS = Metal3 Metal4
+
+# scan_mode is held at 0 by the flow's constraints, so repair_design would
+# pass over its net; the routed ECO rounds free it for that repair alone.
+export ECO_FREE_CASE_PORTS    = scan_mode
