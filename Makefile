@@ -161,17 +161,23 @@ eco-fill:
 # Rounds of diodes on the routed layout before fill, each at the gates that
 # the project's strict antenna reading flags in the level's own layout (the
 # partitions' cells left empty), until the reading is clean. The partition
-# passed it in every run and keeps none.
-ANTENNA_ROUNDS_dec_channel := 0
+# passed it up to run 31; run 34's, one row shorter, had one gate at a ratio
+# of 200.7 (on bist_wen), which the first round cleared.
+ANTENNA_ROUNDS_dec_channel := 2
 ANTENNA_ROUNDS_linnet_dec  := 2
 ANTENNA_ROUNDS ?= $(ANTENNA_ROUNDS_$(DESIGN))
 ANTENNA_LAYOUT := $(RESULTS)/5_2_antenna
+# Cells that the layout for the reading may leave empty: the partitions at
+# the top, and the SRAM's bit-cell kit cells that the platform allows.
+PLATFORM_ALLOW_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' \
+                           $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk)
 antenna-eco:
+	@test -n '$(PLATFORM_ALLOW_EMPTY)' || { echo "antenna-eco: no GDS_ALLOW_EMPTY in the platform's config.mk"; exit 1; }
 	$(ORFS) do-klayout_tech do-klayout
 	for round in $$(seq 1 $$(($(ANTENNA_ROUNDS) + 1))); do \
 	    ODB=$(RESULTS)/5_2_route.odb DEF=$(ANTENNA_LAYOUT).def $(ORFS) run \
 	        RUN_SCRIPT=$(REPO)/flow/antenna_def.tcl RUN_LOG_NAME_STEM=5_2_antenna_def$$round || exit 1; \
-	    GDS_ALLOW_EMPTY=dec_channel klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ANTENNA_LAYOUT).def \
+	    GDS_ALLOW_EMPTY='dec_channel|$(PLATFORM_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ANTENNA_LAYOUT).def \
 	        -rd in_files="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(wildcard $(MEMORY_DIR)/*.gds)" \
 	        -rd seal_file= -rd out_file=$(ANTENNA_LAYOUT).gds -rd layer_map= \
 	        -rd tech_file=$(BUILD)/objects/ihp-sg13g2/$(DESIGN)/base/klayout.lyt \
