@@ -465,25 +465,19 @@ Antenna rounds                   The top flow's diode rounds, driven by the stri
                                  Runs 23 and 24 needed none. A layout still flagged after two rounds goes on to
                                  GDS with a message, and only the project's antenna check then fails on it.
                                  Other cases that the rounds pass over are listed in the run 23 record
-Port clock step                  The step after the tree moves branches earlier only, so an early port
-                                 register stays (the port skew of 0.242 ns in runs 23 and 24 is on an early
-                                 register, where the step read 0.100 ns on placement estimates), and it counts
-                                 32 port registers of clk_dsp where sign-off counts 33. In run 31 its moves,
-                                 judged on placement estimates (0.147 ns after), left ``bist_fail[15]`` 0.567 ns
-                                 before the mean at slow once extracted, and the top failed the sign-off clocks
-                                 check on it (run 31 record)
-Partition utilization            The floorplan check holds the routed partition to 51% to 53% both over the
-                                 rows (52.1%) and over the core less the macros and their halos, as the
-                                 architecture defines it (50.4%), and fails it on the second: the side-column
-                                 stretches beside M1 and M2, kept free for climbing nets, count in that area.
-                                 A core seven rows shorter stopped at global routing in four attempts, and one
-                                 three rows shorter met both readings but failed the sign-off slew limit on
-                                 four macro data pins (run 25 record). Run 26 built that core with the data
-                                 pins' slew repaired and met both readings, but missed setup by 0.063 ns on
-                                 the table readback path, which crosses the span twice (run 26 record). With
-                                 the readback select registered decoded, run 31's signed-off partition reads
-                                 52.6% over the rows and 50.9% over the core less the macros and halos,
-                                 0.06 point under the window (run 31 record)
+Port clock step                  The step after the tree moves branches earlier only, so an early port register
+                                 stays. It judges arrivals with clock wires estimated on Metal3 and Metal4 and
+                                 counts the 33 port registers of clk_dsp that sign-off counts. In run 34 it read
+                                 0.183 ns after its moves and sign-off read 0.384 ns on an early ``bist_fail[4]``,
+                                 inside 0.5 ns (runs 32 to 35 record); in run 31, judged with the platform's clock
+                                 wire values, it left ``bist_fail[15]`` 0.567 ns early
+Partition strict antenna         Run 34's partition had one gate at a ratio of 200.7 under the strict reading,
+                                 which sign-off's antenna check passes. The partition now runs the antenna rounds;
+                                 one diode cleared it on run 34's layout (run 35), not yet in a clean run
+Partition utilization            The floorplan check holds the routed partition to 51% to 53% both over the rows
+                                 and over the core less the macros and their halos. Run 34 reads 52.9% and 51.2%,
+                                 0.1 and 0.2 point inside; the window for both readings is about 2,000 um2 of
+                                 routed cell area wide (runs 25, 26, 31 and 32 to 35 records)
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
                                  its length (section 8). Fed at the strap ends alone, a hand estimate gives
                                  about 1.0% more drop on the straps over the partitions
@@ -493,6 +487,7 @@ Partition scan enable            The partition's flow constraints time ``scan_en
 ================================ ==================================================================================
 
 The partition is signed off (SIGNOFF PASS, also with ``--release``; release
-1.5 on run 24, and run 31 on the decoded readback select). The top, and so
-the design, is not: release 1.5's top is open on the mutant bar alone, and
-run 31's top failed the clk_dsp port skew as well.
+1.5 on run 24, run 31 on the decoded readback select, and run 34). The top,
+and so the design, is not: the tops of release 1.5 and of run 34 are open
+on the mutant bar alone, and run 31's top failed the clk_dsp port skew as
+well.

@@ -54,4 +54,10 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 30    dec_channel  ECO 2, flow       +0.255    0         +0.063    0          0     n/a
 31    dec_channel  GDS, sign-off     +0.181    0         +0.052    0          0     353,739
 31    linnet_dec   GDS, sign-off     +0.472    0         +0.050    0          0     218,203
+32    dec_channel  ECO 1, flow       +0.249    0         +0.032    0          0     353,630
+32    linnet_dec   ECO, stopped      n/a       n/a       n/a       n/a        n/a   n/a
+33    linnet_dec   GDS, timing only  +0.330    0         +0.091    0          n/a   n/a
+34    dec_channel  GDS, sign-off     +0.249    0         +0.032    0          0     353,630
+34    linnet_dec   GDS, sign-off     +0.321    0         +0.055    0          0     217,933
+35    dec_channel  antenna ECO       +0.240    0         +0.044    0          0     353,636
 ===== ============ ================= ========= ========= ========= ========== ===== ============

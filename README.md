@@ -16,7 +16,7 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 31.
+layout of run 34.
 
 ## Release 1.5
 
@@ -50,6 +50,46 @@ project's checks, every one passed on run 24's layouts at 3ffd6eb; the
 floorplan check of this commit fails the partition's utilization over the
 core less the macros and their halos. The open items, with their figures
 and causes, are listed under Status below and in `signoff/pending`.
+
+## Run 34, after release 1.5
+
+Run 34 is one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+of commit da8d318 with an empty build folder, with no step by hand (runs
+32 to 35 record). It builds the port clock step on clock wires estimated
+on Metal3 and Metal4, the top's `scan_mode` net repaired in the routed ECO
+rounds, and a partition core one row shorter. It is not a release: the
+top's release run fails on the mutant bar (`tool:` row), as release 1.5's
+did, and the project's strict antenna check fails the partition.
+
+| Level | Sign-off run (`--record`) | `signoff run --release` |
+|---|---|---|
+| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 34) | **SIGNOFF PASS**, 30 checks (run 34) |
+| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) (run 34) | SIGNOFF FAIL, 30 checks pass, failed: mutants (run 34) |
+
+| Target | Specification | Run 34 (da8d318) |
+|---|---|---|
+| clk_dsp and clk_fab setup | 8.51 ns and 10 ns, slow corner | partition +0.249 ns (`rst_n` to the datapath clock gate), top +0.321 ns (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers), flat +0.161 ns |
+| Hold | no negative slack | partition +0.032 ns, top +0.055 ns, flat +0.002 ns (fast, inside partition 3) |
+| Port registers against the clock's mean arrival | 0.5 ns with macros | partition 0.174 ns; top clk_dsp 0.384 ns (`bist_fail[4]`, early), clk_fab 0.092 ns |
+| Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) |
+| Partition utilization | 52% within 1 point, both readings | 52.9% over the rows, 51.2% over the core less the macros and halos; 47.9% and 46.3% placed |
+| Partition cells | about 16,000, at most 32,000 | 16,336 synthesized, 18,921 routed |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) |
+| Static IR drop | 2.0% partition, 1.0% top, 3% shared | partition 0.180%, top 0.146%, shared 0.319% (VSS) |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) |
+| DRC, LVS, antennas | clean | clean at both levels in sign-off; the strict antenna reading 0 items at the top and **one gate at 200.7 in the partition (6 items)** |
+
+Of the project's checks on run 34's layouts, xprop, scan shift through every
+chain, flat timing in both modes and corners, TopMetal2 spacing, the shared
+IR drop, the clock trees, the floorplan check (both utilization readings,
+for the first time on a partition that sign-off passes), the internal
+checks and the table port proof pass. The strict antenna check fails the
+partition on one gate (`hold2465/A` on `bist_wen`, ratio 200.7 against
+200). The partition build now runs the strict antenna rounds as the top's
+does (commit e4e4486): on run 34's routed partition (run 35) one diode
+cleared the reading and the partition passed sign-off again (setup +0.240
+ns, hold +0.044 ns), but no clean `make signoff` has run with it, and the
+top was not rebuilt on that partition.
 
 ## Run 31, after release 1.5
 
@@ -159,7 +199,11 @@ beside each flagged cell and every net is routed again, with the reading
 in `antenna_check_N.rpt` and the diodes in `antenna_eco_N.rpt`. The top's
 tree also gets a step after it is built that feeds a branch from a higher
 level where port registers arrive more than 0.25 ns after their clock's mean
-(`flow/port_clock.tcl`); it cannot move an early register later.
+(`flow/port_clock.tcl`), judging arrivals with clock wires estimated on
+Metal3 and Metal4, where the router lays the top's clock; it cannot move an
+early register later. The top's ECO rounds free `scan_mode` from its case
+analysis for electrical repair alone (`ECO_FREE_CASE_PORTS`), since
+repair_design passes over a net that case analysis holds constant.
 
 The project's own checks (`checks/`, run by `make project-checks`) cover what
 the sign-off command does not measure: a four-state reset simulation in
@@ -320,35 +364,33 @@ The open items are these.
   on a cell they cannot serve and on routing violations, the slack before
   each reroute, clock buffers that drive a port kept) are built by run 24
   but were not exercised there. Still open: a layout still flagged after
-  two rounds goes on to GDS (only the project's check then fails), and the
-  port clock step can only move registers earlier, judges its moves on the
-  port registers alone and counts 32 port registers of clk_dsp where
-  sign-off counts 33.
-- Partition utilization (a miss of the project's floorplan check): the
-  routed partition fills 52.1% of its rows, within 51% to 53%, but 50.4% of
-  the core less the macros and their halos, as the architecture defines it.
-  The rows leave out the stretches of the side columns beside M1 and M2
-  that are kept free for the nets that climb between the bands. The check
-  holds both readings and fails the partition on the second; the figure of
-  50.9% given for it in release 1.4 was a hand calculation in error. Both
-  readings pass together only from 52.7% to 53.0% over the rows. A core
-  seven rows shorter stopped at global routing in four attempts, and one
-  three rows shorter met both readings (51.0% and 52.7%) but failed the
-  sign-off command's slew limit on four macro data pins (run 25 record).
-  Run 26 built that core in one `make signoff` with a band L1 buffer for
-  each half of the macro width: both readings passed (52.7% and 51.0%) and
-  no slew miss was left, but the partition missed setup by 0.063 ns on the
-  table readback path, which crosses the M1 and M2 span twice in one cycle
-  (run 26 record). The readback select is now registered decoded, and run
-  31 built that outline again: the partition passes sign-off, and reads
-  52.6% over the rows and 50.9% over the core less the macros and halos,
-  0.06 point under the window, since its layout needed no repair and grew
-  by 1.146 over the netlist where the outline rule expects 1.152 (run 31
-  record).
-- Top port skew (run 31): the port clock step's moves, judged on placement
-  estimates, left the memory test fail register `bist_fail[15]` 0.567 ns
-  before the mean of clk_dsp's port registers at slow once extracted,
-  against 0.5 ns; the step cannot make a register later.
+  two rounds goes on to GDS (only the project's check then fails). The
+  partition's rounds (commit e4e4486) ran only on run 34's routed
+  partition (run 35).
+- Port clock step: it judges arrivals with clock wires estimated on Metal3
+  and Metal4 and counts the 33 port registers of clk_dsp that sign-off
+  counts (commit 2166ebc). On run 34 it read 0.183 ns after its moves, and
+  sign-off read 0.384 ns (`bist_fail[4]`, early), inside 0.5 ns but 0.2 ns
+  from the estimate; the step still cannot make a register later. In run
+  31 its moves, judged with the platform's clock wire values, left
+  `bist_fail[15]` 0.567 ns early and failed the top's clocks check.
+- Partition strict antenna (run 34): one gate (`hold2465/A` on `bist_wen`)
+  at a ratio of 200.7 against 200 in the partition one row shorter, which
+  sign-off's antenna check passes and the project's strict reading fails.
+  The partition now runs the antenna rounds (run 35 cleared it with one
+  diode on run 34's layout); not yet in a clean run.
+- Flat hold margin: flat timing reads +0.002 ns of hold at fast inside
+  partition 3 (`u_table_port.address_q[7]` to M0's `A_ADDR[7]`), where the
+  partition's own sign-off reads +0.032 ns or more; the partition's clock
+  pin takes the slew of the top's tree there. It passes, with the thinnest
+  margin of any check in run 34.
+- Partition utilization: run 34 passes the floorplan check with 52.9% over
+  the rows and 51.2% over the core less the macros and halos, 0.1 and 0.2
+  point inside the window of 51% to 53%, from an outline rule that takes the
+  growth of runs 29 and 31 (1.147). The window for both readings is about
+  2,000 um2 of routed cell area wide, so a layout 0.2% larger would reach
+  the upper edge over the rows. Runs 24 to 31 missed the second reading or
+  failed sign-off elsewhere (run 25, 26 and 31 records).
 
 On run 24's layouts the project's checks of commit 3ffd6eb gave: no
 unknown control output after reset on the RTL and the synthesized netlist;
