@@ -207,10 +207,12 @@ table port proof        Pass
 
 ``make signoff`` ended with exit 2 for the strict antenna check. The flat
 hold figure of +0.002 ns is a path inside partition 3 whose hold the
-partition's own sign-off reads at +0.032 ns or more; flat timing reads the
-partition's clock pin with the slew that the top's tree gives it, and the
-two branches from that pin differ there by 30 ps. It passes, with the
-thinnest margin of any check in this run.
+partition's own sign-off reads at +0.032 ns or more. It passes, with the
+thinnest margin of any check in this run. The cause first given here, the
+slew that the top's tree gives the partition's clock pin, was wrong: the
+flat check reads the kit's cell Liberty (revision 0.1.4), and on the flow
+platform's copy (revision 0.1.3), which sign-off reads, the same session
+reads +0.034 ns on this path (run 36 record).
 
 Run 35 (partition antenna rounds on run 34's layout)
 ====================================================

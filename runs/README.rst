@@ -60,4 +60,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 34    dec_channel  GDS, sign-off     +0.249    0         +0.032    0          0     353,630
 34    linnet_dec   GDS, sign-off     +0.321    0         +0.055    0          0     217,933
 35    dec_channel  antenna ECO       +0.240    0         +0.044    0          0     353,636
+36    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
+36    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 ===== ============ ================= ========= ========= ========= ========== ===== ============

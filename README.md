@@ -16,145 +16,78 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 34.
+layout of run 36.
 
-## Release 1.5
+## Release 1.6
 
-This README is release 1.5, and **release 1.5 is not signed off**. It rests
-on run 24: one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit 3ffd6eb with an empty build folder rebuilt both levels to GDS,
-ran the sign-off command at each level (figures in `runs/signoff.csv` at
-tag 1.5; the file now holds run 31's) and the project's checks, with no
-step by hand. `signoff run --release` ran at
-both levels, and `make DESIGN=dec_channel handoff HANDOFF_RUN=24` built the
-hand-off views. Both final netlists are identical to those of release 1.4
-(run 19's partition, run 23's top), so the figures repeat those runs. The
-RTL, constraints and the flow scripts that build the layouts are those of
-3ffd6eb. Since then the floorplan check holds the partition's utilization on the
-architecture's definition as well, and fails run 24's partition on it
-(50.4%, below 51%), which stands as a listed miss (runs 25 and 26). Run
-26's top showed that a scan chain could end on the fab reset synchronizer's
-first stage, which sign-off fails as a reset crossing. The stitcher and the
-floorplan check now exclude that chain end; run 24's chains end elsewhere,
-so its layouts are unchanged by it.
+This README is release 1.6, and **release 1.6 is not signed off**: the
+top's release run fails on the mutant bar alone, under a `tool:` row. It
+rests on run 36: one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 2ca5020 with an empty build folder rebuilt both levels
+to GDS, ran the sign-off command at each level (figures in
+`runs/signoff.csv`) and the project's checks, with no step by hand, and
+ended with exit 0 (run 36 record). `signoff run --release` ran at both
+levels with its own output folder, and `make DESIGN=dec_channel handoff
+HANDOFF_RUN=36` built the hand-off views. The RTL, constraints and flow
+scripts that build the layouts are those of 2ca5020.
 
 | Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
-| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 24) | **SIGNOFF PASS**, 30 checks (run 24) |
-| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) (run 24) | SIGNOFF FAIL, 30 checks pass, failed: mutants (run 24) |
+| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 36) | **SIGNOFF PASS**, 30 checks (run 36) |
+| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) (run 36) | SIGNOFF FAIL, 30 checks pass, failed: mutants (run 36) |
 
 The partition is signed off by the sign-off command. The top passes every
 check of the command but the mutant bar, among them setup and hold,
-electrical, clocks, crossings, macros, levels, LVS and DRC. Of the
-project's checks, every one passed on run 24's layouts at 3ffd6eb; the
-floorplan check of this commit fails the partition's utilization over the
-core less the macros and their halos. The open items, with their figures
-and causes, are listed under Status below and in `signoff/pending`.
+electrical, clocks, crossings, macros, levels, LVS and DRC. Every project
+check passed on run 36's layouts: xprop, scan shift through every chain,
+flat timing in both modes and corners, TopMetal2 spacing, the strict
+antenna reading at both levels, the shared IR drop, the clock trees, the
+floorplan check (both utilization readings), the internal checks and the
+table port proof. The open items, with their figures and causes, are
+listed under Status below and in `signoff/pending`.
 
-## Run 34, after release 1.5
-
-Run 34 is one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit da8d318 with an empty build folder, with no step by hand (runs
-32 to 35 record). It builds the port clock step on clock wires estimated
-on Metal3 and Metal4, the top's `scan_mode` net repaired in the routed ECO
-rounds, and a partition core one row shorter. It is not a release: the
-top's release run fails on the mutant bar (`tool:` row), as release 1.5's
-did, and the project's strict antenna check fails the partition.
-
-| Level | Sign-off run (`--record`) | `signoff run --release` |
-|---|---|---|
-| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 34) | **SIGNOFF PASS**, 30 checks (run 34) |
-| `linnet_dec` | SIGNOFF OPEN, 29 checks pass, open: mutants (`tool:` row) (run 34) | SIGNOFF FAIL, 30 checks pass, failed: mutants (run 34) |
-
-| Target | Specification | Run 34 (da8d318) |
-|---|---|---|
-| clk_dsp and clk_fab setup | 8.51 ns and 10 ns, slow corner | partition +0.249 ns (`rst_n` to the datapath clock gate), top +0.321 ns (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers), flat +0.161 ns |
-| Hold | no negative slack | partition +0.032 ns, top +0.055 ns, flat +0.002 ns (fast, inside partition 3) |
-| Port registers against the clock's mean arrival | 0.5 ns with macros | partition 0.174 ns; top clk_dsp 0.384 ns (`bist_fail[4]`, early), clk_fab 0.092 ns |
-| Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) |
-| Partition utilization | 52% within 1 point, both readings | 52.9% over the rows, 51.2% over the core less the macros and halos; 47.9% and 46.3% placed |
-| Partition cells | about 16,000, at most 32,000 | 16,336 synthesized, 18,921 routed |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) |
-| Static IR drop | 2.0% partition, 1.0% top, 3% shared | partition 0.180%, top 0.146%, shared 0.319% (VSS) |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) |
-| DRC, LVS, antennas | clean | clean at both levels in sign-off; the strict antenna reading 0 items at the top and **one gate at 200.7 in the partition (6 items)** |
-
-Of the project's checks on run 34's layouts, xprop, scan shift through every
-chain, flat timing in both modes and corners, TopMetal2 spacing, the shared
-IR drop, the clock trees, the floorplan check (both utilization readings,
-for the first time on a partition that sign-off passes), the internal
-checks and the table port proof pass. The strict antenna check fails the
-partition on one gate (`hold2465/A` on `bist_wen`, ratio 200.7 against
-200). The partition build now runs the strict antenna rounds as the top's
-does (commit e4e4486): on run 34's routed partition (run 35) one diode
-cleared the reading and the partition passed sign-off again (setup +0.240
-ns, hold +0.044 ns), but no clean `make signoff` has run with it, and the
-top was not rebuilt on that partition.
-
-## Run 31, after release 1.5
-
-Run 31 is one `make signoff SIGNOFF_ARGS=--record` from a clean checkout
-of commit 3502cc5 with an empty build folder, with no step by hand. It
-builds the table port's readback select registered decoded (the cause of
-run 26's setup miss), the readback grouped by macro and band, and the
-partition outline of run 26. It is not a release: the top failed a check
-that run 24's top passed.
-
-| Level | Sign-off run (`--record`) | `signoff run --release` |
-|---|---|---|
-| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 31) | **SIGNOFF PASS**, 30 checks (run 31) |
-| `linnet_dec` | SIGNOFF FAIL, 28 checks pass, failed: clocks, open: mutants (`tool:` row) (run 31) | not run |
-
-| Target | Specification | Run 31 (3502cc5) |
-|---|---|---|
-| clk_dsp and clk_fab setup | 8.51 ns and 10 ns, slow corner | partition +0.181 ns (`rst_n` to the datapath clock gate), top +0.472 ns (clk_fab, `fab_out_ready` to `fab_out_data[0]`) |
-| Hold | no negative slack | partition +0.052 ns, top +0.050 ns |
-| Port registers against the clock's mean arrival | 0.5 ns with macros | partition 0.165 ns; top clk_dsp **0.567 ns (missed)**, an early `bist_fail[15]` left by the port clock step; clk_fab 0.092 ns |
-| Partition die area | at most 1,135,000 um2 | 1,101,985 um2 (870.24 x 1,266.30 um) |
-| Partition utilization | 52% within 1 point, both readings | 52.6% over the rows, **50.9% over the core less the macros and halos (missed by 0.06 point)**; 47.7% and 46.1% placed |
-| Partition cells | about 16,000, at most 32,000 | 16,336 synthesized, 18,909 routed |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.149%, top 0.145% |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) |
-| DRC, LVS, antennas | clean | clean at both levels in sign-off; the strict antenna reading 0 items at both levels |
-
-Of the project's checks on run 31's layouts, xprop, scan shift through every
-chain, TopMetal2 spacing, the shared IR drop, the clock trees, the internal
-checks and the table port proof pass, and the strict antenna reading passes
-at both levels (0 items). Two fail: the floorplan check on the
-partition's utilization over the core less the macros and halos (50.9%),
-and flat timing on hold at fast, -0.018 ns on the output `bist_fail[7]`,
-from the same early memory test fail branch as the top's port skew (run
-31 record).
+Since release 1.5 (run 24, commit 3ffd6eb) the build changed in these
+ways, each recorded with the runs that found it: the readback select of
+the table port registered decoded (run 31), the partition outline from
+the routed growth of the current netlist, one row shorter (runs 29 to 34),
+the port clock step judging clock wires on Metal3 and Metal4 (run 34,
+where the top's clk_dsp port skew fell from run 31's 0.567 ns to 0.384 ns;
+0.062 ns in run 36), the top's `scan_mode` net repaired in the routed ECO
+rounds (run 33), and the partition's strict antenna rounds (runs 35 and
+36). Runs 31 and 34 were clean runs that are not releases: run 31's top
+failed the clocks check, and run 34's partition failed the strict antenna
+reading on one gate at 200.7 (runs 32 to 35 record).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured figure,
 with the run and commit that gave it. Runs are recorded in `runs/`, and the
-sign-off command's recorded figures in `runs/signoff.csv`. Run 24 built both
-levels from commit 3ffd6eb.
+sign-off command's recorded figures in `runs/signoff.csv`. Run 36 built both
+levels from commit 2ca5020. Flat timing reads the kit's cell Liberty
+(revision 0.1.4); sign-off reads the flow platform's copy (0.1.3), on which
+the flat session gives the sign-off figures (run 36 record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.133 ns, top +0.351 ns (FIFO 3 write pointer to its word registers), flat +0.018 ns | run 24, 3ffd6eb |
-| clk_fab setup | 100 MHz | top +0.231 ns (`fab_in_valid` to `u_cfg_cdc.op_data[7]`), the top's worst setup | run 24, 3ffd6eb |
-| Hold, slow and fast corners | no negative slack | partition +0.055 ns, top +0.068 ns, flat +0.019 ns (fast) | run 24, 3ffd6eb |
-| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | clk_dsp 0.242 ns, clk_fab 0.118 ns (slow) | run 24, 3ffd6eb |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 24, 3ffd6eb |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 24, 3ffd6eb |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 24, 3ffd6eb (`make check-macros`) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 24, 3ffd6eb |
-| Partition cells | about 16,000, at most 32,000 | 16,696 synthesized, 19,489 placed | run 24, 3ffd6eb |
-| Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,151 placed | run 24, 3ffd6eb |
-| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 71,002 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 91,107 placed (4 x 19,489 + 13,151), 25% over the estimate with the buffers, hold cells and diodes of layout | run 24, 3ffd6eb |
-| Partition die area | at most 1,135,000 um2 | 1,121,722 um2 (870.24 x 1,288.98 um) | run 24, 3ffd6eb |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 24, 3ffd6eb |
-| Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.1% over the rows and **50.4% over the core less the macros and halos (missed)** routed; 46.9% and 45.4% placed | run 24, 3ffd6eb, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 24.96 um | run 24, 3ffd6eb |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.118%, top 0.144%, 0.262% together (VSS) | run 24, 3ffd6eb |
-| DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 24, 3ffd6eb |
-| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels | run 24, 3ffd6eb |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 24, 3ffd6eb |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.240 ns (`rst_n` to the datapath clock gate), top +0.225 ns (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers), flat +0.054 ns on the kit's Liberty | run 36, 2ca5020 |
+| clk_fab setup | 100 MHz | top +0.408 ns (`fab_out_ready` to `fab_out_data[0]`) | run 36, 2ca5020 |
+| Hold, slow and fast corners | no negative slack | partition +0.044 ns, top +0.125 ns, flat +0.012 ns (fast, inside partition 3, kit's Liberty) | run 36, 2ca5020 |
+| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | partition 0.197 ns; top clk_dsp 0.062 ns, clk_fab 0.104 ns (slow) | run 36, 2ca5020 |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 36, 2ca5020 |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 36, 2ca5020 |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 36, 2ca5020 (`make check-macros`) |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 36, 2ca5020 |
+| Partition cells | about 16,000, at most 32,000 | 16,336 synthesized, 18,922 placed in the routed layout | run 36, 2ca5020 |
+| Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,116 placed in the routed layout | run 36, 2ca5020 |
+| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 69,698 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 88,804 placed (4 x 18,922 + 13,116), 22% over the estimate with the buffers, hold cells and diodes of layout | run 36, 2ca5020 |
+| Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) | run 36, 2ca5020 |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 36, 2ca5020 |
+| Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.9% over the rows and 51.2% over the core less the macros and halos routed; 47.9% and 46.3% placed | run 36, 2ca5020, `make check-floorplan` |
+| Channels between partitions | at most 30 um | 24.96 um | run 36, 2ca5020 |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.180% (VSS), top 0.146% (VDD), 0.319% together (VSS) | run 36, 2ca5020 |
+| DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 36, 2ca5020 |
+| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels (the partition after one diode round) | run 36, 2ca5020 |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 36, 2ca5020 |
 
 ## Use
 
@@ -260,21 +193,23 @@ are combined by macro and then by band. The readback latency is unchanged;
 a proof with sby shows the port's outputs equal to those of its earlier
 form in every cycle after a reset (`checks/table_port_equiv.sh`).
 
-Release 1.5 rests on run 24, one `make signoff` of commit 3ffd6eb from a
-clean checkout. Its partition netlist repeats runs 17 to 19 exactly and its
-top netlist repeats run 23 exactly, so the guards added after release 1.4
-to the antenna rounds and the port clock step changed nothing on this
-layout: the strict antenna reading was clean at the first reading, and the
-port clock step made run 23's one move. `make DESIGN=dec_channel handoff
-HANDOFF_RUN=24` built every hand-off view from run 24's layouts and sign-off
-runs.
+Release 1.6 rests on run 36, one `make signoff` of commit 2ca5020 from a
+clean checkout. Its partition went through one strict antenna round (one
+diode on `bist_wen`, as on run 34's layout in run 35), and its top through
+the port clock step's one move and the first of three ECO rounds, which
+the flow kept as the best. `make DESIGN=dec_channel handoff HANDOFF_RUN=36`
+built every hand-off view from run 36's layouts and sign-off runs. Release
+1.5 rested on run 24 (commit 3ffd6eb), whose partition fails the present
+floorplan check (run 24 and 25 records).
 
 Runs 20 to 23 rebuilt the top on run 19's partition and found the causes
 that the top flow now acts on. Run 25 tried the partition outline again.
 Runs 26 to 31 met both utilization readings twice (runs 26 and 29, each
 with a sign-off miss elsewhere), found the readback path's two span
 crossings and fixed them in the RTL, and ended in run 31's signed-off
-partition. Each run is recorded in `runs/`.
+partition. Runs 32 to 35 found the port clock step's clock wire estimate
+and the top's `scan_mode` slew at their causes, and run 36 is the clean
+build of all of it. Each run is recorded in `runs/`.
 
 - Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
   rule for `scan_en` (section 2.1), the top's flow mode times that rule, and
@@ -308,7 +243,7 @@ partition. Each run is recorded in `runs/`.
   limit on four macro data pins.
 
 The RTL of this commit is the freeze, and its constraints and the flow
-scripts that build the layouts are those that built run 24.
+scripts that build the layouts are those that built run 36.
 
 Two earlier probes of the RTL against the interface found faults that are
 fixed and shown by fault patches (run 18 record), and a third, of the
@@ -331,75 +266,68 @@ The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16 and
-  17, on commit dae6a74, in runs 18 to 24 and in run 31. They change nothing at the
-  ports (lost resets that the settle count hides, the datapath clock gate
-  held open, a read enable high during a write). The command's proof that
-  would replace them ends at its CPU limit on the full top without a result.
-  That limit is 20 s of CPU a proof at both levels, and the top's
-  `patience` does not raise it. The command's bench refuses checks inside
-  the design. `make check-internal-rtl` stands in and catches each of these
-  faults as a patch. The top's release run fails on this item alone.
+  17, on commit dae6a74, in runs 18 to 24, 31, 34 and 36. They change
+  nothing at the ports (lost resets that the settle count hides, the
+  datapath clock gate held open, a read enable high during a write). The
+  command's proof that would replace them ends at its CPU limit on the full
+  top without a result. That limit is 20 s of CPU a proof at both levels,
+  and the top's `patience` does not raise it. The command's bench refuses
+  checks inside the design. `make check-internal-rtl` stands in and
+  catches each of these faults as a patch. The top's release run fails on
+  this item alone.
 - Supply feed: the top's IR figures hold only if the chip feeds each
   TopMetal2 strap along its length. Fed at the ends alone, a hand estimate
   gives about 1% more drop on the straps over the partitions (integration
   notes, section 8).
+- Density and metal fill: neither level carries metal fill, and the
+  sign-off runs did not check the kit's density rules (the DRC check's
+  note: density was not checked). Fill and its density check are left to
+  chip integration.
 - Partition scan enable: the partition's flow constraints time `scan_en` in
   one clk_dsp period, stricter than the rule that the top now times. The
   signed-off partition was not rebuilt for it.
 - Liberty revision: the flow, the partition's views and the sign-off command
   time with the flow platform's copy of the cell Liberty (revision 0.1.3);
   the kit at `$PDK_ROOT` carries revision 0.1.4, which the project's flat
-  timing check reads. On it the design passes with setup +0.018 ns (the
-  readback select inside partition 3, `u_table_port.read_field` to
-  `tbl_rdata`) and hold +0.018 ns, against +0.133 ns and +0.056 ns on the
-  platform's copy (run 16 record; the flat check of runs 17 to 21 reads
-  the same +0.018 ns and +0.018 ns, and of runs 23 and 24 +0.018 ns and
-  +0.019 ns).
-  Neither level was built or signed off on the newer revision.
-- Antenna rounds and the port clock step: the top flow's diode rounds were
-  exercised on run 20's routed top, where they cleared all three gates at
-  the second reading, and on no other layout with a flagged gate (runs 23
-  and 24 were clean at the first reading). The guards that a probe of both
-  steps asked for (a diode on every routed input of a flagged cell, a stop
-  on a cell they cannot serve and on routing violations, the slack before
-  each reroute, clock buffers that drive a port kept) are built by run 24
-  but were not exercised there. Still open: a layout still flagged after
-  two rounds goes on to GDS (only the project's check then fails). The
-  partition's rounds (commit e4e4486) ran only on run 34's routed
-  partition (run 35).
+  timing check reads. On run 36 the flat check passes with setup +0.054 ns
+  (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers) and hold +0.012 ns
+  (fast, inside partition 3); on the platform's copy the same session reads
+  +0.225 ns and +0.053 ns, the top's sign-off setup to the picosecond. The
+  whole gap between the flat check and sign-off is the revision (run 36
+  record). Neither level was built or signed off on the newer revision,
+  and its 12 ps of flat hold is the thinnest margin of any check.
+- Antenna rounds: the top flow's diode rounds cleared all three gates of
+  run 20's routed top at the second reading; the partition's rounds
+  cleared its one gate (`bist_wen`, ratio 200.7) at the second reading in
+  runs 35 and 36. Their stops on a cell they cannot serve and on routing
+  violations, and the guard that keeps clock buffers that drive a port,
+  have not been exercised by any run. Still open: a layout still flagged
+  after two rounds goes on to GDS (only the project's check then fails).
+- ECO rounds: each round routes every net again, and on run 36's top round
+  2 lost 0.24 ns of setup in that reroute (+0.225 to -0.019 ns); the flow
+  keeps the best round, so the layout is round 1's, but the later rounds
+  did not help.
 - Port clock step: it judges arrivals with clock wires estimated on Metal3
   and Metal4 and counts the 33 port registers of clk_dsp that sign-off
-  counts (commit 2166ebc). On run 34 it read 0.183 ns after its moves, and
-  sign-off read 0.384 ns (`bist_fail[4]`, early), inside 0.5 ns but 0.2 ns
-  from the estimate; the step still cannot make a register later. In run
-  31 its moves, judged with the platform's clock wire values, left
-  `bist_fail[15]` 0.567 ns early and failed the top's clocks check.
-- Partition strict antenna (run 34): one gate (`hold2465/A` on `bist_wen`)
-  at a ratio of 200.7 against 200 in the partition one row shorter, which
-  sign-off's antenna check passes and the project's strict reading fails.
-  The partition now runs the antenna rounds (run 35 cleared it with one
-  diode on run 34's layout); not yet in a clean run.
-- Flat hold margin: flat timing reads +0.002 ns of hold at fast inside
-  partition 3 (`u_table_port.address_q[7]` to M0's `A_ADDR[7]`), where the
-  partition's own sign-off reads +0.032 ns or more; the partition's clock
-  pin takes the slew of the top's tree there. It passes, with the thinnest
-  margin of any check in run 34.
-- Partition utilization: run 34 passes the floorplan check with 52.9% over
+  counts (commit 2166ebc). On run 36 it read 0.081 ns after its one move,
+  and sign-off read 0.062 ns; on run 34 it read 0.183 ns against
+  sign-off's 0.384 ns (`bist_fail[4]`, early). The step cannot make a
+  register later.
+- Partition utilization: run 36 passes the floorplan check with 52.9% over
   the rows and 51.2% over the core less the macros and halos, 0.1 and 0.2
   point inside the window of 51% to 53%, from an outline rule that takes the
   growth of runs 29 and 31 (1.147). The window for both readings is about
   2,000 um2 of routed cell area wide, so a layout 0.2% larger would reach
-  the upper edge over the rows. Runs 24 to 31 missed the second reading or
-  failed sign-off elsewhere (run 25, 26 and 31 records).
+  the upper edge over the rows.
 
-On run 24's layouts the project's checks of commit 3ffd6eb gave: no
-unknown control output after reset on the RTL and the synthesized netlist;
-all ten scan chains shifting (13,342 flip-flops); no TopMetal2 spacing
-fault; no antenna item at either level under the strict reading; 0.262% of
-static drop on VSS over both levels; clock skew of at most 0.79 ns in the
-partition and 2.40 ns at the top (the top's registers against the partition
-pins); the partition's utilization at 52.1% over its rows; the internal
-checks passing in all twelve runs; and flat timing passing in both modes
-and corners (setup +0.018 ns, hold +0.019 ns). The floorplan check of this
-commit reads the same partition at 50.4% over the core less the macros and
-their halos, and fails it.
+On run 36's layouts the project's checks of commit 2ca5020 gave: no
+unknown control output after reset on the RTL and the synthesized netlists
+(653 samples); every scan chain shifting (2,958 flip-flops in the
+partition's two, 13,390 in the top's ten); no TopMetal2 spacing fault; no
+antenna item at either level under the strict reading; 0.319% of static
+drop on VSS over both levels; clock skew of at most 0.768 ns in the
+partition and 2.313 ns at the top (the top's registers against the
+partition pins); the partition's utilization at 52.9% over its rows and
+51.2% over the core less the macros and halos; the internal checks
+passing in all twelve runs; the table port proof; and flat timing passing
+in both modes and corners (setup +0.054 ns, hold +0.012 ns).
