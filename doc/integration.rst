@@ -61,18 +61,16 @@ u_chan3   3 (antenna 1, Q)  2,725.92, 40.00    R0
 The origins follow from the partition width of 870.24 um, which is one macro
 (784.48 um) and two 40 um side columns, and does not change with the
 partition's height. They are snapped to the 0.48 um placement grid. The
-partition of runs 19 and 24 is 870.24 x 1,288.98 um, so partition 3 ends at y =
-1,328.98 um, 125.56 um below the keep-out (at least 60 um are required). Rows
+partition of run 36 is 870.24 x 1,262.52 um, so partition 3 ends at y =
+1,302.52 um, 152.02 um below the keep-out (at least 60 um are required). Rows
 keep a halo of 15 um beside and 10 um above and below each partition. The
 register that drives each partition's ``rst_n`` is placed just north of that
 pin, and the gate behind it that passes ``rst_dsp_n`` in scan mode just east of
 the register. The drivers of the gates' shared inputs, which span the top, are
-sized to 8. In run 23, whose top netlist run 24 repeats exactly, the
-partition resets read +1.73, +2.19, +2.19 and +2.22 ns into ``u_chan0`` to
-``u_chan3`` at slow, in a session that times the
-final layout as the flow's final report does (the flow's extraction, the
-func mode file read ahead of the flow's constraints); run 19, with the gates
-left to the placer, read +0.63 ns into ``u_chan0``.
+sized to 8. In run 36 the top's sign-off reads the partition resets at
++1.76, +2.18, +2.14 and +2.19 ns into ``u_chan0`` to ``u_chan3`` at slow,
+through the partition views; run 19, with the gates left to the placer,
+read +0.63 ns into ``u_chan0``.
 
 3 Pins and layers
 =================
@@ -208,27 +206,27 @@ views.
 
 The clock insertion delays that the trees must balance are listed below, from
 the port to the registers' clock pins, at slow_1p08V_125C and
-fast_1p32V_m40C. The top's insertion delays come from the final layout of
-run 23 (repeated exactly by run 24), timed with the flow's extraction, which agrees with the sign-off
-command's (mean clk_dsp insertion 3.034 ns at slow, skew 0.366 ns). The skew
-of the top's registers against the partition pins is the project's clock
-tree check on the sign-off parasitics (2.18 ns with the flow's extraction).
-The partition's figures come from its sign-off run and its Liberty views
-(runs 19 and 24).
+fast_1p32V_m40C. The figures of run 36 come from the project's clock tree
+check on the sign-off parasitics of each level, and the views' figures from
+the hand-off Liberty of run 36. The sign-off command reads the mean
+clk_dsp arrival at the top's port registers at 2.890 ns (slow), with 0.062
+ns of port skew, and at the partition's at 2.313 ns, with 0.197 ns.
 
 ================================================ ======================= ======================= ======= ===========
 Delay                                            Slow                    Fast                    Run     Kind
 ================================================ ======================= ======================= ======= ===========
-dec_channel, clk_dsp pin to its registers        2.35 ns, skew 0.28 ns                           19      Measured
-dec_channel views, clock insertion               1.79 to 2.18 ns         0.82 to 1.02 ns         19      Measured
-linnet_dec, clk_dsp pins to its registers        2.65 to 3.32 ns         1.20 to 1.52 ns         23      Estimate
-linnet_dec, clk_fab pins to its registers        1.07 to 1.34 ns         0.44 to 0.57 ns         23      Estimate
-linnet_dec registers against partition pins      up to 2.40 ns of skew                           23      Estimate
+dec_channel, clk_dsp pin to its clock pins       2.36 to 2.66 ns         1.01 to 1.22 ns         36      Measured
+dec_channel views, clock insertion               1.72 to 2.17 ns         0.79 to 1.02 ns         36      Measured
+linnet_dec, clk_dsp pin to its registers         mean 3.06, at most      mean 1.38, at most      36      Estimate
+                                                 3.17 ns                 1.45 ns
+linnet_dec, clk_dsp pin to the partition pins    1.21 ns                 0.51 ns                 36      Estimate
+linnet_dec, clk_fab pin to its registers         1.23 to 1.36 ns         0.51 to 0.59 ns         36      Estimate
+linnet_dec registers against partition pins      up to 2.31 ns of skew   up to 1.25 ns           36      Estimate
 ================================================ ======================= ======================= ======= ===========
 
 The partition's Liberty view carries its insertion delay, so the top's tree
 reaches the partition clock pins earlier than its own registers, by about
-1.7 ns at slow. The chip balances its own registers against the top's clock
+1.85 ns at slow. The chip balances its own registers against the top's clock
 pins with the top's insertion delay of each clock at each corner, and each
 clock's tree is balanced on its own.
 
@@ -241,15 +239,15 @@ stitched by location once the cells are placed.
 ========== ================== ========= ============================ ===================
 Chain      Ports              Clock     Content                      Flip-flops
 ========== ================== ========= ============================ ===================
-2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,473 each (run 24)
+2c, 2c+1   scan_in[2c+1:2c],  clk_dsp   Partition c, two chains      1,479 each (run 36)
            scan_out[2c+1:2c]
-8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 24)
+8          scan_in[8],        clk_dsp   Top clk_dsp registers        1,252 (run 36)
            scan_out[8]
-9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 24)
+9          scan_in[9],        clk_fab   Top clk_fab registers        306 (run 36)
            scan_out[9]
 ========== ================== ========= ============================ ===================
 
-The lengths are those of run 24 (13,342 flip-flops over ten chains),
+The lengths are those of run 36 (13,390 flip-flops over ten chains),
 which the project's scan shift check measured on the signed-off netlists. The modes
 are listed below.
 
@@ -341,8 +339,8 @@ The top's drop figures take every TopMetal2 strap as held at the supply
 along its whole length, as the sign-off command feeds its pin shapes. A
 strap is 5 um wide and 3,617 um long, about 10.5 ohm at the kit's 0.0145
 ohm per square, and each of the 22 or so VDD straps over the partitions
-carries about 9 mA (246.8 mW for the four partitions at typical, runs 19
-and 24).
+carries about 9 mA (245.1 mW for the four partitions at typical, run
+36).
 By hand estimate, such a strap fed only at its two ends adds about 12 mV
 (1.0%) at its middle, and one fed at one end about 47 mV (3.9%), which the
 budget below does not hold. Fed at points at most 1,000 um apart, it adds
@@ -358,9 +356,9 @@ because their drops add. The shares and the latest figures are listed below.
 =========== ========== ========================== =========== ============
 Level       Share      Worst static drop          Run         Kind
 =========== ========== ========================== =========== ============
-dec_channel 2.0%       1.41 mV (0.118%) on VSS    24          Measured
-linnet_dec  1.0%       1.73 mV (0.144%) on VSS    24          Estimate
-Both        3.0%       0.262% on VSS              24          Estimate
+dec_channel 2.0%       2.16 mV (0.180%) on VSS    36          Measured
+linnet_dec  1.0%       1.76 mV (0.146%) on VDD    36          Estimate
+Both        3.0%       0.319% on VSS              36          Estimate
 =========== ========== ========================== =========== ============
 
 The partition's drop was taken with its supplies fed at the 12 TopMetal1 pin
@@ -373,9 +371,10 @@ sign-off command reports the drop.
 ``make handoff`` collects the views of both levels into ``build/handoff``
 from the signed-off layouts and the sign-off runs. It writes the netlists, the
 abstracts and the partition's Liberty from the signed-off databases, checks
-every file against its source and fails if any check fails. Run 24's
+every file against its source and fails if any check fails. Run 36's
 layouts with their own sign-off runs gave a hand-off with every check passed
-(``make DESIGN=dec_channel handoff HANDOFF_RUN=24``). The files are listed below, with LEVEL
+(``make DESIGN=dec_channel handoff HANDOFF_RUN=36``); the views read the
+layout's boundary slacks within 1.6 ps at each corner. The files are listed below, with LEVEL
 standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
 ====================== ============ ========================================== ======================================
@@ -424,58 +423,57 @@ the cell Liberty is in pF. A tool must read them after ``set_units
 The timing figures of the top's own sign-off run (slack, clock latency and
 skew, port figures) time the four partitions by their Liberty views, so they
 are estimates. Its power and IR drop figures take each partition as a block
-that draws the partition's own sign-off power (61.70 mW in runs 19, 20 and 24,
-246.81 mW for the four) at its place, not as its own cells and grid, so they
+that draws the partition's own sign-off power (61.28 mW in run 36,
+245.1 mW for the four) at its place, not as its own cells and grid, so they
 are estimates too. The project's flat timing check reads both netlists and their
 parasitics and does not rest on the views. Before the views folded in the derates
 it read 0.3 ns less slack than the views on the dsp reset into the
 partitions (run 11). It reads the kit's cell and macro Liberty at
 ``$PDK_ROOT`` (cells revision 0.1.4), where the views, the flow and the
 sign-off runs read the flow platform's copies (cells revision 0.1.3). On
-run 16 it passes with setup +0.018 ns and hold +0.018 ns on the kit's
-revision, and with the sign-off runs' figures (+0.133 ns and +0.056 ns) on
-the platform's copy. A top that times the partition views against the
-newer cell Liberty should allow for that difference (run 16 record). The fast views use the
+run 36 it passes with setup +0.054 ns and hold +0.012 ns on the kit's
+revision; on the platform's copy the same session reads +0.225 ns, the
+top's sign-off setup, and +0.053 ns of hold. The difference is the
+revision alone (run 36 record). A top that times the partition views
+against the newer cell Liberty should allow for it. The fast views use the
 macro's fast Liberty at 1.32 V and -55 C, the kit's nearest to the
 fast_1p32V_m40C corner of the cells.
 
 10 Open items
 =============
 
-The items below are open on release 1.5, both levels of run 24 from one
-``make signoff`` of a clean checkout. Runs 20 to 22 rebuilt the top on run
-19's partition and are not released. The top flow that built runs 23 and 24
-acts on the causes that they found: top gates over the antenna limit under
-the strict reading, the partition reset route and the port skew of clk_dsp
-(run 23 record).
+The items below are open on release 1.6, both levels of run 36 from one
+``make signoff`` of a clean checkout, on which every project check passed.
 
 ================================ ==================================================================================
 Item                             State
 ================================ ==================================================================================
-Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row). The seven
-                                 survivors are unseen at the ports and caught by the project's internal checks,
-                                 which stand in. The top's release run fails on this item alone
+Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row, tried again
+                                 in run 36). The seven survivors are unseen at the ports and caught by the
+                                 project's internal checks, which stand in. The top's release run fails on this
+                                 item alone
 Liberty revision                 Flow, views and sign-off time with the flow platform's copy of the cell Liberty
                                  (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
-                                 +0.018 ns and hold +0.019 ns (runs 23 and 24), against +0.133 ns and +0.056 ns
-                                 on the platform's copy (run 16). Neither level was built or signed off on the
-                                 newer revision
-Antenna rounds                   The top flow's diode rounds, driven by the strict antenna reading, were
-                                 exercised on run 20's routed top (three gates, clean at the second reading).
-                                 Runs 23 and 24 needed none. A layout still flagged after two rounds goes on to
-                                 GDS with a message, and only the project's antenna check then fails on it.
-                                 Other cases that the rounds pass over are listed in the run 23 record
+                                 +0.054 ns and hold +0.012 ns (run 36), against +0.225 ns and +0.053 ns on the
+                                 platform's copy in the same session. Neither level was built or signed off on
+                                 the newer revision
+Density and metal fill           Neither level carries metal fill, and no run checked the kit's density rules
+                                 (the sign-off DRC check notes that density was not checked). Fill and its
+                                 density check are left to the chip
+Antenna rounds                   The diode rounds, driven by the strict antenna reading, cleared three gates of
+                                 run 20's routed top and the partition's one gate in runs 35 and 36, each at the
+                                 second reading. A layout still flagged after two rounds goes on to GDS with a
+                                 message, and only the project's antenna check then fails on it. Other cases
+                                 that the rounds pass over are listed in the run 23 record
+ECO rounds                       Each round routes every net again. In run 36 the top's round 2 lost 0.24 ns of
+                                 setup in that reroute; the flow kept round 1, the best
 Port clock step                  The step after the tree moves branches earlier only, so an early port register
                                  stays. It judges arrivals with clock wires estimated on Metal3 and Metal4 and
-                                 counts the 33 port registers of clk_dsp that sign-off counts. In run 34 it read
-                                 0.183 ns after its moves and sign-off read 0.384 ns on an early ``bist_fail[4]``,
-                                 inside 0.5 ns (runs 32 to 35 record); in run 31, judged with the platform's clock
-                                 wire values, it left ``bist_fail[15]`` 0.567 ns early
-Partition strict antenna         Run 34's partition had one gate at a ratio of 200.7 under the strict reading,
-                                 which sign-off's antenna check passes. The partition now runs the antenna rounds;
-                                 one diode cleared it on run 34's layout (run 35), not yet in a clean run
+                                 counts the 33 port registers of clk_dsp that sign-off counts. In run 36 it read
+                                 0.081 ns after its one move and sign-off read 0.062 ns; in run 34 it read 0.183
+                                 ns and sign-off 0.384 ns on an early ``bist_fail[4]`` (runs 32 to 35 record)
 Partition utilization            The floorplan check holds the routed partition to 51% to 53% both over the rows
-                                 and over the core less the macros and their halos. Run 34 reads 52.9% and 51.2%,
+                                 and over the core less the macros and their halos. Run 36 reads 52.9% and 51.2%,
                                  0.1 and 0.2 point inside; the window for both readings is about 2,000 um2 of
                                  routed cell area wide (runs 25, 26, 31 and 32 to 35 records)
 Supply feed                      The top's drop figures hold only if the chip feeds each TopMetal2 strap along
@@ -487,7 +485,7 @@ Partition scan enable            The partition's flow constraints time ``scan_en
 ================================ ==================================================================================
 
 The partition is signed off (SIGNOFF PASS, also with ``--release``; release
-1.5 on run 24, run 31 on the decoded readback select, and run 34). The top,
-and so the design, is not: the tops of release 1.5 and of run 34 are open
-on the mutant bar alone, and run 31's top failed the clk_dsp port skew as
+1.6 on run 36, and runs 24, 31 and 34 before it). The top, and so the
+design, is not: the tops of releases 1.5 and 1.6 and of run 34 are open on
+the mutant bar alone, and run 31's top failed the clk_dsp port skew as
 well.
