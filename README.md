@@ -124,10 +124,11 @@ The routed database goes through `ECO_ROUNDS` rounds (3 by default) of
 extraction at the sign-off corners, slew, setup and hold repair, the move of
 any register left on a clock branch net onto a leaf buffer, and a full
 reroute. Each round writes its figures to `eco_N.rpt`, a round whose input is
-clean copies it, and the best result goes on to fill and GDS. At the top,
-the best result first goes through up to two antenna rounds (`make
-DESIGN=linnet_dec antenna-eco`): the top's own routed layout, with the
-partitions' cells left empty, is read by `checks/antenna.py`, a diode goes
+clean copies it, and the best result goes on to fill and GDS. At both
+levels the best result first goes through up to two antenna rounds (`make
+DESIGN=linnet_dec antenna-eco`, likewise for `dec_channel`): the level's own
+routed layout, with the partitions' cells left empty at the top, is read by
+`checks/antenna.py`, a diode goes
 beside each flagged cell and every net is routed again, with the reading
 in `antenna_check_N.rpt` and the diodes in `antenna_eco_N.rpt`. The top's
 tree also gets a step after it is built that feeds a branch from a higher
