@@ -88,9 +88,16 @@ from a higher level, 0.081 ns after. The ECO rounds:
    eco_pick: round 3 setup -0.010 hold 0.124 slew 4 capacitance 0 branch 0
    eco_pick: round 1 kept
 
-Round 2 added 10 buffers for 27 slew misses, found no setup miss at its
-margin, and read -0.019 ns once every net was routed again; round 3 did
-not recover it, and round 1 was kept. A round that reroutes every net can
+Round 2 resized 18 cells and added 10 buffers for 27 slew misses, found
+no setup miss at its margin, and read -0.019 ns once every net was routed
+again; round 3 did not recover it, and round 1 was kept. A session on the
+databases before and after round 2 (the flow's extraction, slow corner)
+shows the cause: after the reroute the worst path runs from FIFO write
+pointer ``u_fifo_ctrl.wr_gray_q[1]`` through its decode (``_06864_``, a
+nand2_2 driving 172 fF at 0.84 ns of slew) and eight fanout buffers (one
+buf_2, seven buf_1) to FIFO 2's word register ``word_q[1][6]``, 4.0 ns of
+the 7.8 ns data path in those buffers, where round 1's worst path, from
+``u_dsp_ctrl.dec_phase`` to the same register, read +0.225 ns. A round that reroutes every net can
 lose 0.24 ns of setup on this top; this is listed as a weakness of the ECO
 rounds. The strict antenna reading of the top was clean at the first
 reading.

@@ -305,9 +305,10 @@ The open items are these.
   have not been exercised by any run. Still open: a layout still flagged
   after two rounds goes on to GDS (only the project's check then fails).
 - ECO rounds: each round routes every net again, and on run 36's top round
-  2 lost 0.24 ns of setup in that reroute (+0.225 to -0.019 ns); the flow
-  keeps the best round, so the layout is round 1's, but the later rounds
-  did not help.
+  2 lost 0.24 ns of setup in that reroute (+0.225 to -0.019 ns), on the
+  FIFO write pointer's decode into FIFO 2 through eight buf_1 and buf_2
+  fanout buffers (run 36 record); the flow keeps the best round, so the
+  layout is round 1's, but the later rounds did not help.
 - Port clock step: it judges arrivals with clock wires estimated on Metal3
   and Metal4 and counts the 33 port registers of clk_dsp that sign-off
   counts (commit 2166ebc). On run 36 it read 0.081 ns after its one move,
