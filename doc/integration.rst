@@ -369,9 +369,11 @@ sign-off command reports the drop.
 ================
 
 ``make handoff`` collects the views of both levels into ``build/handoff``
-from the signed-off layouts and the sign-off runs. It writes the netlists, the
-abstracts and the partition's Liberty from the signed-off databases, checks
-every file against its source and fails if any check fails. Run 36's
+from the final layouts and their sign-off runs (the partition's signed
+off, the top's open on the mutant bar). It writes the netlists, the
+abstracts and the partition's Liberty from those databases, checks each
+file against its source as the table below gives, and fails if any check
+fails. Run 36's
 layouts with their own sign-off runs gave a hand-off with every check passed
 (``make DESIGN=dec_channel handoff HANDOFF_RUN=36``); the views read the
 layout's boundary slacks within 1.6 ps at each corner. The files are listed below, with LEVEL

@@ -11,8 +11,10 @@ Run 36 (commit 2ca5020)
 
 ``make signoff SIGNOFF_ARGS=--record`` ran at 8 threads in a clean clone of
 commit 2ca5020 with an empty build folder, as one command with no step by
-hand, and no file of the clone's checkout was changed while it ran. It
-started at 14:29 and ended at 16:33 with exit 0 (partition GDS at 15:03,
+hand, and no source file of the clone was changed while it ran (the run
+itself rewrote ``runs/signoff.csv`` and the two layout pictures). It
+started at 14:29 and ended at 16:33 with exit 0 (the log shows every
+check's verdict and no make error; it holds no exit status line) (partition GDS at 15:03,
 top GDS at 15:36, both sign-off runs by 16:03, then the project checks).
 The clone had the locked limits beside it, so the sign-off command's lock
 check ran at both levels and passed. ``signoff run --release`` ran at both
@@ -110,7 +112,12 @@ reading.
    SIGNOFF FAIL linnet_dec (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
 The mutant check was tried again with sign-off 1.6d and gave the same
-seven survivors. Every other check of the command passed:
+seven survivors. Their proofs ended three ways: those of survivors 19 and
+28 (lost resets of ``read_data_q`` and ``product_sum``) at the 20 s CPU
+limit with empty logs, those of 4, 22 and 29 at the 8-frame bound with no
+difference found, and those of 21 and 23 (the datapath clock gate held
+open) with the networks not equivalent, so the command does not set them
+aside. Every other check of the command passed:
 
 ============= ===========================================================================
 Check         Result
@@ -167,9 +174,12 @@ internal checks         Pass in all 12 bench runs
 table port proof        Pass
 ======================= ===================================================================
 
-``make signoff`` ended with exit 0: for the first time one clean run
-passes every project check and gives SIGNOFF PASS at the partition, with
-the top open on the mutant bar alone.
+``make signoff`` ended with exit 0. Every project check of this commit
+passed, among them the floorplan check's second reading and the strict
+antenna reading at the partition, which runs 24 to 34 did not all pass,
+and the partition gave SIGNOFF PASS, with the top open on the mutant bar
+alone. The xprop run, the internal checks and the table port proof read
+the RTL or the synthesized netlists, not the layouts.
 
 Flat timing and the Liberty revision
 ------------------------------------
@@ -199,9 +209,12 @@ slow-corner figures) and reads run 34's partition path within 2 ps of the
 partition's sign-off; its worst hold of run 36 (+0.053 ns) lies above the
 partition's sign-off figure (+0.044 ns, an input path that the top drives
 through its own logic in the flat netlist). The whole gap between the flat
-check and sign-off is the Liberty revision: on this path the kit's
-revision gives the launching clock branch about 1% less delay and the
-capturing branch about 1% more, with different pin capacitances. The
+check and sign-off is the Liberty revision. On run 34's hold path the
+kit's revision gives the launching clock branch about 1% less delay and
+the capturing branch about 1% more, with different pin capacitances. On
+run 36's worst setup path it gives the launching branch about 1% more and
+the capturing branch about 1.2% less, and most of the 0.171 ns (about
+0.137 ns) lies in the data path's cells. The
 cause that run 34's record first gave (the slew of the top's tree at the
 partition's clock pin) was wrong, and that record now says so. The design
 passes on both revisions, with 12 ps of hold and 54 ps of setup left on

@@ -39,7 +39,8 @@ scripts that build the layouts are those of 2ca5020.
 The partition is signed off by the sign-off command. The top passes every
 check of the command but the mutant bar, among them setup and hold,
 electrical, clocks, crossings, macros, levels, LVS and DRC. Every project
-check passed on run 36's layouts: xprop, scan shift through every chain,
+check passed on run 36 (on its layouts, or on its RTL and netlists where
+a check reads those): xprop, scan shift through every chain,
 flat timing in both modes and corners, TopMetal2 spacing, the strict
 antenna reading at both levels, the shared IR drop, the clock trees, the
 floorplan check (both utilization readings), the internal checks and the
@@ -75,8 +76,8 @@ the flat session gives the sign-off figures (run 36 record).
 | Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | partition 0.197 ns; top clk_dsp 0.062 ns, clk_fab 0.104 ns (slow) | run 36, 2ca5020 |
 | Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 36, 2ca5020 |
 | Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 36, 2ca5020 |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 36, 2ca5020 (`make check-macros`) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros, march and fault runs pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 36, 2ca5020 |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 36, 2ca5020 (floorplan check); `make check-macros` in CI of 2ca5020 |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros; the march and the single-word fault of bench run `memory` pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 36, 2ca5020 |
 | Partition cells | about 16,000, at most 32,000 | 16,336 synthesized, 18,922 placed in the routed layout | run 36, 2ca5020 |
 | Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,116 placed in the routed layout | run 36, 2ca5020 |
 | Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 69,698 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 88,804 placed (4 x 18,922 + 13,116), 22% over the estimate with the buffers, hold cells and diodes of layout | run 36, 2ca5020 |
@@ -270,9 +271,11 @@ The open items are these.
   17, on commit dae6a74, in runs 18 to 24, 31, 34 and 36. They change
   nothing at the ports (lost resets that the settle count hides, the
   datapath clock gate held open, a read enable high during a write). The
-  command's proof that would replace them ends at its CPU limit on the full
-  top without a result. That limit is 20 s of CPU a proof at both levels,
-  and the top's `patience` does not raise it. The command's bench refuses
+  command's proofs do not set them aside. In run 36 two ended at the CPU
+  limit of 20 s a proof with empty logs, three at the 8-frame bound with
+  no difference found, and the two clock gate survivors with the
+  networks not equivalent (run 36 record). The top's `patience` does not
+  raise the CPU limit. The command's bench refuses
   checks inside the design. `make check-internal-rtl` stands in and
   catches each of these faults as a patch. The top's release run fails on
   this item alone.
@@ -296,7 +299,7 @@ The open items are these.
   +0.225 ns and +0.053 ns, the top's sign-off setup to the picosecond. The
   whole gap between the flat check and sign-off is the revision (run 36
   record). Neither level was built or signed off on the newer revision,
-  and its 12 ps of flat hold is the thinnest margin of any check.
+  and its 12 ps of flat hold is the thinnest timing margin of any check.
 - Antenna rounds: the top flow's diode rounds cleared all three gates of
   run 20's routed top at the second reading; the partition's rounds
   cleared its one gate (`bist_wen`, ratio 200.7) at the second reading in
@@ -322,7 +325,7 @@ The open items are these.
   2,000 um2 of routed cell area wide, so a layout 0.2% larger would reach
   the upper edge over the rows.
 
-On run 36's layouts the project's checks of commit 2ca5020 gave: no
+On run 36 the project's checks of commit 2ca5020 gave: no
 unknown control output after reset on the RTL and the synthesized netlists
 (653 samples); every scan chain shifting (2,958 flip-flops in the
 partition's two, 13,390 in the top's ten); no TopMetal2 spacing fault; no
