@@ -473,6 +473,20 @@ table-port-equiv-case:
 	    echo "table_port_case: the proof passed a bad input"; exit 1; fi
 	echo "table_port_case: failed as expected"
 
+# The kit's density rules on a level's GDS as built, for chip integration.
+# Neither level carries fill, so the sign-off command's DRC check fails on
+# the minimum densities and the target fails with it. The table of
+# densities is printed from the rule deck's log.
+DENSITY_OUT := $(WORK)/density/$(DESIGN)
+.PHONY: density-report
+density-report:
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_density.toml --only drc --out $(DENSITY_OUT) || status=$$?; \
+	if ! grep -q 'Density % =' $(DENSITY_OUT)/drc/density.log 2>/dev/null; then \
+	    echo "density-report: no density table in $(DENSITY_OUT)/drc/density.log"; exit 1; fi; \
+	grep -h 'Density % =' $(DENSITY_OUT)/drc/density.log | sed 's/.*: //'; \
+	exit $$status
+
 # ----------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------
