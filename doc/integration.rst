@@ -62,15 +62,16 @@ The origins follow from the partition width of 870.24 um, which is one macro
 (784.48 um) and two 40 um side columns, and does not change with the
 partition's height. They are snapped to the 0.48 um placement grid. The
 partition of run 36 is 870.24 x 1,262.52 um, so partition 3 ends at y =
-1,302.52 um, 152.02 um below the keep-out (at least 60 um are required). Rows
-keep a halo of 15 um beside and 10 um above and below each partition. The
-register that drives each partition's ``rst_n`` is placed just north of that
-pin, and the gate behind it that passes ``rst_dsp_n`` in scan mode just east of
-the register. The drivers of the gates' shared inputs, which span the top, are
-sized to 8. In run 36 the top's sign-off reads the partition resets at
-+1.76, +2.18, +2.14 and +2.19 ns into ``u_chan0`` to ``u_chan3`` at slow,
-through the partition views; run 19, with the gates left to the placer,
-read +0.63 ns into ``u_chan0``.
+1,302.52 um, 152.02 um below the keep-out (at least 60 um are required). The
+top's floorplan check, which holds the channels, the keep-out and its
+clearance, passed on run 36's top in run 37. Rows keep a halo of 15 um beside and
+10 um above and below each partition. The register that drives each
+partition's ``rst_n`` is placed just north of that pin, and the gate behind it
+that passes ``rst_dsp_n`` in scan mode just east of the register. The drivers
+of the gates' shared inputs, which span the top, are sized to 8. In run 36 the
+top's sign-off reads the partition resets at +1.76, +2.18, +2.14 and +2.19 ns
+into ``u_chan0`` to ``u_chan3`` at slow, through the partition views; run 19,
+with the gates left to the placer, read +0.63 ns into ``u_chan0``.
 
 3 Pins and layers
 =================
@@ -247,9 +248,9 @@ Chain      Ports              Clock     Content                      Flip-flops
            scan_out[9]
 ========== ================== ========= ============================ ===================
 
-The lengths are those of run 36 (13,390 flip-flops over ten chains),
-which the project's scan shift check measured on the signed-off netlists. The modes
-are listed below.
+The lengths are those of run 36 (13,390 flip-flops over ten chains), which the
+project's scan shift check measured on the netlists of the sign-off runs. The
+modes are listed below.
 
 ====== ========== ======== ============================== ==========================================
 Mode   scan_mode  scan_en  Clocks                         Other pins
@@ -382,8 +383,9 @@ standing for ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 ====================== ============ ========================================== ======================================
 File                   Level        Source                                     Checked against
 ====================== ============ ========================================== ======================================
-LEVEL.gds              both         The signed-off layout                      The GDS that the sign-off run read
-LEVEL.lef              both         Abstract of the signed-off layout, every   Every port of the layout in name,
+LEVEL.gds              both         The final layout (signed off at the        The GDS that the sign-off run read
+                                    partition only)
+LEVEL.lef              both         Abstract of the final layout, every        Every port of the layout in name,
                                     occupied layer blocked, each input with    direction, use, layer and shape, and
                                     the gate area that it drives inside        the die size
                                     (ANTENNAGATEAREA)
@@ -425,21 +427,22 @@ the cell Liberty is in pF. A tool must read them after ``set_units
 The timing figures of the top's own sign-off run (slack, clock latency and
 skew, port figures) time the four partitions by their Liberty views, so they
 are estimates. Its power and IR drop figures take each partition as a block
-that draws the partition's own sign-off power (61.28 mW in run 36,
-245.1 mW for the four) at its place, not as its own cells and grid, so they
-are estimates too. The project's flat timing check reads both netlists and their
-parasitics and does not rest on the views. Before the views folded in the derates
-it read 0.3 ns less slack than the views on the dsp reset into the
+that draws the partition's own sign-off power (61.28 mW in run 36, 245.1 mW
+for the four) at its place, not as its own cells and grid, so they are
+estimates too. The project's flat timing check reads both netlists and their
+parasitics and does not rest on the views. Before the views folded in the
+derates it read 0.3 ns less slack than the views on the dsp reset into the
 partitions (run 11). It reads the kit's cell and macro Liberty at
 ``$PDK_ROOT`` (cells revision 0.1.4), where the views, the flow and the
-sign-off runs read the flow platform's copies (cells revision 0.1.3). On
-run 36 it passes with setup +0.054 ns and hold +0.012 ns on the kit's
-revision; on the platform's copy the same session reads +0.225 ns, the
-top's sign-off setup, and +0.053 ns of hold. The difference is the
-revision alone (run 36 record). A top that times the partition views
-against the newer cell Liberty should allow for it. The fast views use the
-macro's fast Liberty at 1.32 V and -55 C, the kit's nearest to the
-fast_1p32V_m40C corner of the cells.
+sign-off runs read the flow platform's copies (cells revision 0.1.3). On run
+36 it passes with setup +0.054 ns and hold +0.012 ns on the kit's revision. A
+diagnostic re-run of the flat session on run 36's layouts with the platform's
+copy reads +0.225 ns, the top's sign-off setup, so the setup difference is the
+revision alone. Its hold of +0.053 ns is on a path that neither level's
+sign-off reports (run 36 record). A top that times the partition views against
+the newer cell Liberty should allow for it. The fast views use the macro's
+fast Liberty at 1.32 V and -55 C, the kit's nearest to the fast_1p32V_m40C
+corner of the cells.
 
 10 Open items
 =============
@@ -451,17 +454,19 @@ The items below are open on release 1.6, both levels of run 36 from one
 Item                             State
 ================================ ==================================================================================
 Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row, tried again
-                                 in run 36). The seven survivors are unseen at the ports and caught by the
-                                 project's internal checks, which stand in. The top's release run fails on this
-                                 item alone
+                                 in runs 36 and 37). No bench run sees the seven survivors at the ports. The
+                                 project's internal checks stand in, and each of the seven faults, applied to its
+                                 module as a patch, fails one of them (``make check-faults``, run 37). The top's
+                                 release run fails on this item alone
 Liberty revision                 Flow, views and sign-off time with the flow platform's copy of the cell Liberty
                                  (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
-                                 +0.054 ns and hold +0.012 ns (run 36), against +0.225 ns and +0.053 ns on the
-                                 platform's copy in the same session. Neither level was built or signed off on
-                                 the newer revision
-Density and metal fill           Neither level carries metal fill, and no run checked the kit's density rules
-                                 (the sign-off DRC check notes that density was not checked). Fill and its
-                                 density check are left to the chip
+                                 +0.054 ns and hold +0.012 ns (run 36), against +0.225 ns and +0.053 ns in a
+                                 diagnostic re-run of the flat session on run 36's layouts with the platform's
+                                 copy (run 36 record). Neither level was built or signed off on the newer
+                                 revision
+Density and fill                 Neither level carries fill, and the sign-off runs do not read the kit's density
+                                 rules. The kit's fill scripts fill only inside the seal ring, so fill and its
+                                 density check are left to the chip. Section 10.1 gives the densities as built
 Antenna rounds                   The diode rounds, driven by the strict antenna reading, cleared three gates of
                                  run 20's routed top and the partition's one gate in runs 35 and 36, each at the
                                  second reading. A layout still flagged after two rounds goes on to GDS with a
@@ -486,8 +491,31 @@ Partition scan enable            The partition's flow constraints time ``scan_en
                                  now times. The partition was not rebuilt for it
 ================================ ==================================================================================
 
-The partition is signed off (SIGNOFF PASS, also with ``--release``; release
-1.6 on run 36, and runs 24, 31 and 34 before it). The top, and so the
-design, is not: the tops of releases 1.5 and 1.6 and of run 34 are open on
-the mutant bar alone, and run 31's top failed the clk_dsp port skew as
-well.
+The partition gave SIGNOFF PASS, also with ``--release``, in run 36, and in
+runs 24, 31 and 34 before it. The top, and so the design, is not signed off:
+the tops of releases 1.5 and 1.6 and of run 34 are open on the mutant bar
+alone, and run 31's top failed the clk_dsp port skew as well.
+
+10.1 Densities as built
+-----------------------
+
+The chip's fill must bring each layer over the kit's minimum density. The
+table gives the global densities of both levels without fill, from ``make
+density-report`` on run 36's layouts (run 37 record). The top's figures
+include its four partitions. The report also finds the 800 um window
+minimum missed on Activ, Metal1 and Metal2 to Metal5 at the top (Metal2 to
+Metal5 in the partition), and no maximum exceeded.
+
+========== ============ ============ ============
+Layer      dec_channel  linnet_dec   Minimum
+========== ============ ============ ============
+Activ      32.52%       27.51%       35%
+GatPoly    18.54%       17.66%       15%
+Metal1     29.97%       23.72%       35%
+Metal2     19.37%       14.00%       35%
+Metal3     20.82%       16.19%       35%
+Metal4     19.44%       13.48%       35%
+Metal5     11.75%       9.36%        35%
+TopMetal1  6.03%        5.64%        25%
+TopMetal2  0.00%        16.41%       25%
+========== ============ ============ ============

@@ -470,16 +470,16 @@ The outlines as last built are listed below, with the run that built them.
 =========== ======================= ================ ============================ ==========
 Level       Die (um)                Die area (um2)   Utilization                  Run
 =========== ======================= ================ ============================ ==========
-dec_channel 870.24 x 1,288.98       1,121,722        Over the rows 52.1% routed,  24
-                                                     46.9% placed; over the core
+dec_channel 870.24 x 1,262.52       1,098,695        Over the rows 52.9% routed,  36
+                                                     47.9% placed; over the core
                                                      less the macros and halos
-                                                     50.4% routed, 45.4% placed
-linnet_dec  3,636 x 1,818.18        6,610,902        Reported only                24
+                                                     51.2% routed, 46.3% placed
+linnet_dec  3,636 x 1,818.18        6,610,902        Reported only                36
 =========== ======================= ================ ============================ ==========
 
 The partition's figures are measured on the final routed layout by the
-floorplan check (standard cells without fill over 691,504 um2 of rows, and
-over 714,040 um2 of core less the macros and their halos), with the figures
+floorplan check (standard cells without fill over 668,605 um2 of rows, and
+over 691,141 um2 of core less the macros and their halos), with the figures
 after placement beside them.
 
 7 Power grid

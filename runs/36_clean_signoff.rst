@@ -13,9 +13,9 @@ Run 36 (commit 2ca5020)
 commit 2ca5020 with an empty build folder, as one command with no step by
 hand, and no source file of the clone was changed while it ran (the run
 itself rewrote ``runs/signoff.csv`` and the two layout pictures). It
-started at 14:29 and ended at 16:33 with exit 0 (the log shows every
-check's verdict and no make error; it holds no exit status line) (partition GDS at 15:03,
-top GDS at 15:36, both sign-off runs by 16:03, then the project checks).
+started at 14:29 and ended at 16:33 with no make error (partition GDS at
+15:03, top GDS at 15:36, both sign-off runs by 16:03, then the project
+checks). The log records no exit status.
 The clone had the locked limits beside it, so the sign-off command's lock
 check ran at both levels and passed. ``signoff run --release`` ran at both
 levels after the recorded runs, each with its own output folder, and
@@ -112,12 +112,18 @@ reading.
    SIGNOFF FAIL linnet_dec (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
 The mutant check was tried again with sign-off 1.6d and gave the same
-seven survivors. Their proofs ended three ways: those of survivors 19 and
-28 (lost resets of ``read_data_q`` and ``product_sum``) at the 20 s CPU
-limit with empty logs, those of 4, 22 and 29 at the 8-frame bound with no
-difference found, and those of 21 and 23 (the datapath clock gate held
-open) with the networks not equivalent, so the command does not set them
-aside. Every other check of the command passed:
+seven survivors. No proof showed them equivalent. In the recorded run the
+proofs of survivors 19 and 28 (lost resets of ``read_data_q`` and
+``product_sum``) left empty logs, those of 4, 22 and 29 stopped after the
+8-frame bound, and those of 21 and 23 (the datapath clock gate held open)
+found the networks not equivalent. In the release run those of 4, 19, 28
+and 29 stopped after the bound, and those of 21, 22 and 23 found the
+networks not equivalent. The command's set-aside analysis found a change
+beyond the classes that it sets aside for 19, 21, 22, 23 and 29, and did
+not finish for survivors 4 and 28. Run 37 repeated the top's mutant check
+on this run's clone and gave the same seven survivors and set-aside
+results, with the proofs of 21 and 23 alone finding the networks not
+equivalent (run 37 record). Every other check of the command passed:
 
 ============= ===========================================================================
 Check         Result
@@ -164,7 +170,8 @@ scan shift              Pass: both partition chains (2,958 flip-flops) and all t
                         the top (13,390)
 flat timing             Pass in func and shift at slow and fast: setup +0.054 ns, hold +0.012
                         ns (kit Liberty, see below)
-TopMetal2 spacing       Pass, 0 TM2.bR faults
+TopMetal2 spacing       Pass. TM2.bR does not apply, because none of the 60 TopMetal2 shapes
+                        is wider than 5 um
 strict antenna          Pass, 0 items at both levels
 shared IR               Pass, 0.319% on VSS (3% allowed)
 clock trees             Pass; largest skew 0.768 ns in the partition and 2.313 ns at the top
@@ -174,12 +181,14 @@ internal checks         Pass in all 12 bench runs
 table port proof        Pass
 ======================= ===================================================================
 
-``make signoff`` ended with exit 0. Every project check of this commit
+``make signoff`` ended with no make error. Every project check of this commit
 passed, among them the floorplan check's second reading and the strict
 antenna reading at the partition, which runs 24 to 34 did not all pass,
 and the partition gave SIGNOFF PASS, with the top open on the mutant bar
 alone. The xprop run, the internal checks and the table port proof read
-the RTL or the synthesized netlists, not the layouts.
+the RTL or the synthesized netlists, not the layouts. The floorplan check
+ran on the partition only. The top's channel width and keep-out clearance
+are read from the top's DEF.
 
 Flat timing and the Liberty revision
 ------------------------------------
@@ -208,17 +217,18 @@ On the same Liberty, flat timing equals the top's sign-off on setup (both
 slow-corner figures) and reads run 34's partition path within 2 ps of the
 partition's sign-off; its worst hold of run 36 (+0.053 ns) lies above the
 partition's sign-off figure (+0.044 ns, an input path that the top drives
-through its own logic in the flat netlist). The whole gap between the flat
-check and sign-off is the Liberty revision. On run 34's hold path the
-kit's revision gives the launching clock branch about 1% less delay and
-the capturing branch about 1% more, with different pin capacitances. On
-run 36's worst setup path it gives the launching branch about 1% more and
-the capturing branch about 1.2% less, and most of the 0.171 ns (about
-0.137 ns) lies in the data path's cells. The
-cause that run 34's record first gave (the slew of the top's tree at the
-partition's clock pin) was wrong, and that record now says so. The design
-passes on both revisions, with 12 ps of hold and 54 ps of setup left on
-the kit's.
+through its own logic in the flat netlist). The setup gap between the flat
+check and sign-off is therefore the Liberty revision alone. The worst hold
+path on the platform's copy is not a path that either level's sign-off
+reports. On run 34's hold path the kit's revision gives the launching
+clock branch about 1% less delay and the capturing branch about 1% more,
+with different pin capacitances. On run 36's worst setup path it gives the
+launching branch about 1% more and the capturing branch about 1.2% less,
+and most of the 0.171 ns (about 0.137 ns) lies in the data path's cells.
+The cause that run 34's record first gave (the slew of the top's tree at
+the partition's clock pin) was wrong, and that record now says so. The
+design passes on both revisions, with 12 ps of hold and 54 ps of setup
+left on the kit's.
 
 Release runs and hand-off
 =========================

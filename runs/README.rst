@@ -2,10 +2,11 @@
 Runs
 ==========
 
-Each run that decided something has a record beside this table. Slack is
-at slow_1p08V_125C with 5% OCV and the specification's uncertainty, hold
-before the clock tree where the stage is placement. Area is standard-cell
-area without the macros.
+Each run that decided something has a record beside this table. Setup
+slack is at slow_1p08V_125C with 5% OCV and the specification's
+uncertainty. Hold is the worst over the corners, which is fast, and is
+taken before the clock tree where the stage is placement. Area is
+standard-cell area without the macros.
 
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DRC   Area (um2)
@@ -62,4 +63,5 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 35    dec_channel  antenna ECO       +0.240    0         +0.044    0          0     353,636
 36    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
 36    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
+37    both         run 36's layouts  n/a       n/a       n/a       n/a        n/a   n/a
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -26,10 +26,11 @@ rests on run 36: one `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of commit 2ca5020 with an empty build folder rebuilt both levels
 to GDS, ran the sign-off command at each level (figures in
 `runs/signoff.csv`) and the project's checks, with no step by hand, and
-ended with exit 0 (run 36 record). `signoff run --release` ran at both
-levels with its own output folder, and `make DESIGN=dec_channel handoff
-HANDOFF_RUN=36` built the hand-off views. The RTL, constraints and flow
-scripts that build the layouts are those of 2ca5020.
+ended with no make error (run 36 record). The log records no exit status.
+`signoff run --release` ran at both levels with its own output folder, and
+`make DESIGN=dec_channel handoff HANDOFF_RUN=36` built the hand-off views.
+The RTL, constraints and flow scripts that build the layouts are those of
+2ca5020.
 
 | Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
@@ -41,10 +42,13 @@ check of the command but the mutant bar, among them setup and hold,
 electrical, clocks, crossings, macros, levels, LVS and DRC. Every project
 check passed on run 36 (on its layouts, or on its RTL and netlists where
 a check reads those): xprop, scan shift through every chain,
-flat timing in both modes and corners, TopMetal2 spacing, the strict
-antenna reading at both levels, the shared IR drop, the clock trees, the
-floorplan check (both utilization readings), the internal checks and the
-table port proof. The open items, with their figures and causes, are
+flat timing in both modes and corners, TopMetal2 spacing (TM2.bR does not
+apply, because none of the top's 60 TopMetal2 shapes is wider than 5 um),
+the strict antenna reading at both levels, the shared IR drop, the clock
+trees, the partition's floorplan check (both utilization readings), the
+internal checks and the table port proof. The top's floorplan check did
+not run on run 36; run 37 ran it on run 36's top, and it passed. The
+open items, with their figures and causes, are
 listed under Status below and in `signoff/pending`.
 
 Since release 1.5 (run 24, commit 3ffd6eb) the build changed in these
@@ -65,8 +69,10 @@ The table gives each target of the specification against its measured figure,
 with the run and commit that gave it. Runs are recorded in `runs/`, and the
 sign-off command's recorded figures in `runs/signoff.csv`. Run 36 built both
 levels from commit 2ca5020. Flat timing reads the kit's cell Liberty
-(revision 0.1.4); sign-off reads the flow platform's copy (0.1.3), on which
-the flat session gives the sign-off figures (run 36 record).
+(revision 0.1.4), and sign-off reads the flow platform's copy (0.1.3). On
+the platform's copy a diagnostic re-run of the flat session gives the top's
+sign-off setup, so the setup gap is the revision alone. Its worst hold path
+is not a path that either level's sign-off reports (run 36 record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -76,15 +82,15 @@ the flat session gives the sign-off figures (run 36 record).
 | Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | partition 0.197 ns; top clk_dsp 0.062 ns, clk_fab 0.104 ns (slow) | run 36, 2ca5020 |
 | Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 36, 2ca5020 |
 | Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 36, 2ca5020 |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist | run 36, 2ca5020 (floorplan check); `make check-macros` in CI of 2ca5020 |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist (4 per partition) | run 36, 2ca5020 (memory set-up and sign-off macros check); `make check-macros` on the top's and the partition's netlists of run 36, 16 (limit 20), in run 37 |
 | Memory test access | every macro reachable by the chip's BIST controller | 16 macros; the march and the single-word fault of bench run `memory` pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 36, 2ca5020 |
-| Partition cells | about 16,000, at most 32,000 | 16,336 synthesized, 18,922 placed in the routed layout | run 36, 2ca5020 |
-| Top cells of its own | about 9,000, at most 18,000 | 8,217 synthesized, 13,116 placed in the routed layout | run 36, 2ca5020 |
+| Partition cells | about 16,000 (32,000 planned in the sign-off limits, which the command holds to at most 48,000) | 16,336 synthesized, 18,922 placed in the routed layout | run 36, 2ca5020 |
+| Top cells of its own | about 9,000 (18,000 planned in the sign-off limits, which the command holds to at most 27,000) | 8,217 synthesized, 13,116 placed in the routed layout | run 36, 2ca5020 |
 | Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 69,698 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 88,804 placed (4 x 18,922 + 13,116), 22% over the estimate with the buffers, hold cells and diodes of layout | run 36, 2ca5020 |
 | Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) | run 36, 2ca5020 |
 | Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 36, 2ca5020 |
 | Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.9% over the rows and 51.2% over the core less the macros and halos routed; 47.9% and 46.3% placed | run 36, 2ca5020, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 24.96 um | run 36, 2ca5020 |
+| Channels between partitions | at most 30 um | 24.96 um | run 36, 2ca5020; the top's floorplan check on run 36's top in run 37 |
 | Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.180% (VSS), top 0.146% (VDD), 0.319% together (VSS) | run 36, 2ca5020 |
 | DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 36, 2ca5020 |
 | Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels (the partition after one diode round) | run 36, 2ca5020 |
@@ -181,11 +187,11 @@ Build outputs go to `build/`, which is best made a link to a folder under
 ## Status
 
 The RTL freeze is at commit b95d125. It follows the freeze of b182afd (the
-memory test access) by three fixes in the top's RTL, each for a fault that a
-report or a probe had found and each shown by a fault patch that the bench
-catches: the dsp reset synchronizer's five output copies take one common
-second stage, a CTRL write accepted as a memory test ends sends the mute
-bits that CTRL stores, and cfg_parser keeps the table load mask of the
+memory test access) by three fixes in the top's RTL (commits 650f956 and
+b95d125), each shown by a fault patch that the bench catches: the dsp
+reset synchronizer's five output copies take one common second stage, a
+CTRL write accepted as a memory test ends sends the mute bits that CTRL
+stores, and cfg_parser keeps the table load mask of the
 packet's header when a memory test starts inside the packet. Later RTL
 changes need a reason from a report, a review or a failing test. One such
 change followed, in the partition's table port (commits 7f65c36 and
@@ -244,49 +250,63 @@ build of all of it. Each run is recorded in `runs/`.
   met both readings of the floorplan check but failed the sign-off slew
   limit on four macro data pins.
 
-The RTL of this commit is the freeze, and its constraints and the flow
-scripts that build the layouts are those that built run 36.
+The RTL of this commit is the freeze with the table port change above,
+and its constraints and the flow scripts that build the layouts are those
+that built run 36.
 
-Two earlier probes of the RTL against the interface found faults that are
-fixed and shown by fault patches (run 18 record), and a third, of the
-datapath arithmetic, found the RTL and the model exact and corrected the
-specification (commit b02a762). A fourth directed probe, of the
-integration notes and the constraints against the requirements and the
-built layouts, found stale figures and statements, which the notes now
-correct: the partition origins, the clock latency and IR tables, the scan
-chain lengths, the top's power and IR figures (which include the four
-partitions as blocks that draw the partition's power), the SPEF corners
-(capacitance scaled, resistance nominal), the constraints that the views
-are written from, the units of the resolved constraint files (fF without a
-`set_units` line), the hold budgets (0 ns), the interleave of
-`bist_fail[15:8]` with `mod3_data[7:0]`, and the utilization definition. It
-also raised the route of the partition resets and the supply feed of the
-top's straps, which stay open below, and the scan capture rule that the
-integration notes now state.
+Faults found in the RTL against *Linnet-DEC interface* are fixed and
+shown by fault patches (run 18 record). A check of the datapath
+arithmetic found the RTL and the model exact and corrected the
+specification (commit b02a762). A check of the integration notes and the
+constraints against the built layouts found stale figures and statements,
+which commit 5a8e035 corrected in the notes: the partition origins, the
+clock latency and IR tables, the scan chain lengths, the top's power and
+IR figures (which include the four partitions as blocks that draw the
+partition's power), the SPEF corners (capacitance scaled, resistance
+nominal), the constraints that the views are written from, the units of
+the resolved constraint files (fF without a `set_units` line), the hold
+budgets (0 ns), the interleave of `bist_fail[15:8]` with `mod3_data[7:0]`,
+and the utilization definition.
+The same check raised the route of the partition resets, the supply feed
+of the top's straps, which stays open below, and the scan capture rule
+that the integration notes now state.
 
 The open items are these.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16 and
-  17, on commit dae6a74, in runs 18 to 24, 31, 34 and 36. They change
-  nothing at the ports (lost resets that the settle count hides, the
-  datapath clock gate held open, a read enable high during a write). The
-  command's proofs do not set them aside. In run 36 two ended at the CPU
-  limit of 20 s a proof with empty logs, three at the 8-frame bound with
-  no difference found, and the two clock gate survivors with the
-  networks not equivalent (run 36 record). The top's `patience` does not
-  raise the CPU limit. The command's bench refuses
-  checks inside the design. `make check-internal-rtl` stands in and
-  catches each of these faults as a patch. The top's release run fails on
-  this item alone.
+  17, on commit dae6a74, in runs 18 to 24, 31, 34 and 36. No bench run sees
+  them at the ports (lost resets that the settle count hides, the datapath
+  clock gate held open, a read enable high during a write). No proof showed
+  them equivalent. In run 36's recorded sign-off run the proofs of 19 and
+  28 left empty logs, those of 4, 22 and 29 stopped after the 8-frame
+  bound, and those of 21 and 23 found the networks not equivalent. In its
+  release run those of 4, 19, 28 and 29 stopped after the bound, and those
+  of 21, 22 and 23 found the networks not equivalent. The command's
+  set-aside analysis found a change beyond the classes that it sets aside
+  for 19, 21, 22, 23 and 29, and did not finish for 4 and 28 (run 36
+  record). Run 37 repeated the top's mutant check on run 36's clone of
+  2ca5020 and gave the same seven survivors and set-aside results, with
+  the proofs of 21 and 23 alone finding the networks not equivalent (run
+  37 record). The proof's CPU limit of 20 s is the same at both levels,
+  and the top's `patience` does not raise it. The command's bench refuses
+  checks inside the design. `make check-internal-rtl` stands in, and
+  `make check-faults` showed in run 37 that each of the seven faults,
+  applied to its module as a patch, fails an internal check (`reset_value`,
+  `clock_gate_closed` or `read_during_write`). The top's release run fails
+  on this item alone.
 - Supply feed: the top's IR figures hold only if the chip feeds each
   TopMetal2 strap along its length. Fed at the ends alone, a hand estimate
   gives about 1% more drop on the straps over the partitions (integration
   notes, section 8).
-- Density and metal fill: neither level carries metal fill, and the
-  sign-off runs did not check the kit's density rules (the DRC check's
-  note: density was not checked). Fill and its density check are left to
-  chip integration.
+- Density and fill: neither level carries fill, and the sign-off runs do
+  not read the kit's density rules. The kit's fill scripts fill only
+  inside the seal ring, so fill is a step of the chip. `make
+  density-report` gives each level's densities as built. On run 36's
+  top, partitions included, Activ reads 27.5% (minimum 35%), Metal1 to
+  Metal5 23.7% to 9.4% (minimum 35%), TopMetal1 5.6% and TopMetal2 16.4%
+  (minimum 25%), with no maximum exceeded; the partition's figures are in
+  the integration notes, section 10.1 (run 37 record).
 - Partition scan enable: the partition's flow constraints time `scan_en` in
   one clk_dsp period, stricter than the rule that the top now times. The
   signed-off partition was not rebuilt for it.
@@ -295,11 +315,12 @@ The open items are these.
   the kit at `$PDK_ROOT` carries revision 0.1.4, which the project's flat
   timing check reads. On run 36 the flat check passes with setup +0.054 ns
   (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers) and hold +0.012 ns
-  (fast, inside partition 3); on the platform's copy the same session reads
-  +0.225 ns and +0.053 ns, the top's sign-off setup to the picosecond. The
-  whole gap between the flat check and sign-off is the revision (run 36
-  record). Neither level was built or signed off on the newer revision,
-  and its 12 ps of flat hold is the thinnest timing margin of any check.
+  (fast, inside partition 3). A diagnostic re-run of the flat session on
+  run 36's layouts with the platform's copy reads +0.225 ns, the top's
+  sign-off setup to the picosecond, so the setup gap is the revision alone.
+  Its hold of +0.053 ns is on a path that neither level's sign-off reports
+  (run 36 record). Neither level was built or signed off on the newer
+  revision, and its 12 ps of flat hold is the thinnest timing margin of any check.
 - Antenna rounds: the top flow's diode rounds cleared all three gates of
   run 20's routed top at the second reading; the partition's rounds
   cleared its one gate (`bist_wen`, ratio 200.7) at the second reading in
@@ -328,10 +349,10 @@ The open items are these.
 On run 36 the project's checks of commit 2ca5020 gave: no
 unknown control output after reset on the RTL and the synthesized netlists
 (653 samples); every scan chain shifting (2,958 flip-flops in the
-partition's two, 13,390 in the top's ten); no TopMetal2 spacing fault; no
-antenna item at either level under the strict reading; 0.319% of static
-drop on VSS over both levels; clock skew of at most 0.768 ns in the
-partition and 2.313 ns at the top (the top's registers against the
+partition's two, 13,390 in the top's ten); no TopMetal2 shape wider than
+5 um (TM2.bR does not apply); no antenna item at either level under the
+strict reading; 0.319% of static drop on VSS over both levels; clock
+skew of at most 0.768 ns in the partition and 2.313 ns at the top (the top's registers against the
 partition pins); the partition's utilization at 52.9% over its rows and
 51.2% over the core less the macros and halos; the internal checks
 passing in all twelve runs; the table port proof; and flat timing passing
