@@ -384,7 +384,7 @@ cases:
 # Function at both levels and the internal checks on RTL, the partition
 # through global placement with its checks, then the early sign-off runs on
 # the placed partition and on the synthesized top.
-ci: model-test check-internal-rtl check-faults check-table-port-equiv ci-signoff ci-flow ci-early
+ci: model-test check-internal-rtl check-table-port-equiv ci-signoff ci-flow ci-early
 
 # The goals are left to the full runs, since the die area goal needs a layout
 ci-signoff:
@@ -410,7 +410,7 @@ SIGNOFF_OUT      := $(WORK)/signoff
 PROJECT_CHECKS   := xprop-rtl xprop-synth scan-dec_channel scan-linnet_dec flat-timing \
                     tm2-spacing antenna-dec_channel antenna-linnet_dec ir-shared clock-dec_channel \
                     clock-linnet_dec floorplan-dec_channel floorplan-linnet_dec macros-linnet_dec \
-                    internal-rtl faults table-port-equiv
+                    internal-rtl table-port-equiv
 
 .PHONY: project-checks $(addprefix check-,$(PROJECT_CHECKS))
 project-checks: $(addprefix check-,$(PROJECT_CHECKS))
@@ -447,16 +447,6 @@ check-macros-linnet_dec:
 	$(MAKE) --no-print-directory DESIGN=linnet_dec check-macros
 check-internal-rtl:
 	checks/internal.sh
-check-faults:
-	checks/faults.sh
-
-# The bad input of the fault patch check: a patch that changes a comment
-# only. The target fails if the check counts it as caught.
-.PHONY: faults-case
-faults-case:
-	if CHECK_DIR=$(CHECK_DIR)/faults_case FAULT_DIR=tests/cases/faults_bad checks/faults.sh; then \
-	    echo "faults_case: the check passed a bad input"; exit 1; fi
-	echo "faults_case: failed as expected"
 check-table-port-equiv:
 	checks/table_port_equiv.sh
 

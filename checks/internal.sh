@@ -113,6 +113,10 @@ run_all() {
     fi
   done < "$WORK/$name/runs.list"
 
+  # One line for each check that failed in any run
+  cat "$WORK/$name/logs"/*.log 2>/dev/null | grep -o 'INTERNAL FAIL [a-z_]*' | sort -u |
+    sed "s/INTERNAL FAIL \(.*\)/internal $name: check \1 failed/"
+
   if [ $status = 0 ]; then
     echo "internal $name: PASS, $count runs"
   else

@@ -94,6 +94,193 @@ stage  = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the top's two chains and the partitions' eight after synthesis"
 
 # ----------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------
+# The patches of tests/cases/faults, each planted in a copy. A bench run
+# named for a patch must fail; a patch for the internal checks must make
+# checks/internal.sh fail with the named check.
+
+[[fault]]
+patch   = "tests/cases/faults/bist_data_bit.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/bist_flag_order.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/bist_gated_port.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/flag_late.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/guard_first_command.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/refuse_none.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/test_mute_kept.patch"
+fails   = "bench:test=enable"
+
+[[fault]]
+patch   = "tests/cases/faults/flags_kept_in_reset.patch"
+fails   = "bench:test=reset_dsp"
+
+[[fault]]
+patch   = "tests/cases/faults/flags_fab_reset.patch"
+fails   = "bench:test=reset_fab"
+
+[[fault]]
+patch   = "tests/cases/faults/ctrl_written_mute.patch"
+fails   = "bench:test=enable"
+
+[[fault]]
+patch   = "tests/cases/faults/reset_copies_first_stage.patch"
+fails   = "bench:test=reset_dsp"
+
+[[fault]]
+patch   = "tests/cases/faults/bist_both_read.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/clear_needs_en.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/clear_after_read.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/load_mask_per_word.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_bist_en_tied.patch"
+command = "checks/internal.sh"
+says    = "check bist_select_outside failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_bist_select_steady.patch"
+command = "checks/internal.sh"
+says    = "check bist_select_outside failed"
+
+[[fault]]
+name    = "internal_bist_select_ungated_memory"
+patch   = "tests/cases/faults/internal_bist_select_ungated.patch"
+fails   = "bench:test=memory"
+
+[[fault]]
+name    = "internal_bist_select_ungated_bist_select_outside"
+patch   = "tests/cases/faults/internal_bist_select_ungated.patch"
+command = "checks/internal.sh"
+says    = "check bist_select_outside failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_guard_lookahead.patch"
+command = "checks/internal.sh"
+says    = "check bist_en_guard failed"
+
+[[fault]]
+name    = "internal_select_in_test_bist_en_guard"
+patch   = "tests/cases/faults/internal_select_in_test.patch"
+command = "checks/internal.sh"
+says    = "check bist_en_guard failed"
+
+[[fault]]
+name    = "internal_select_in_test_test_mode_select"
+patch   = "tests/cases/faults/internal_select_in_test.patch"
+command = "checks/internal.sh"
+says    = "check test_mode_select failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_read_during_write.patch"
+command = "checks/internal.sh"
+says    = "check read_during_write failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_select_disabled.patch"
+command = "checks/internal.sh"
+says    = "check idle_deselect failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_gate_always_open.patch"
+command = "checks/internal.sh"
+says    = "check clock_gate_closed failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_gate_closed_in_reset.patch"
+command = "checks/internal.sh"
+says    = "check clock_gate_open failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_capture_reset_lost.patch"
+command = "checks/internal.sh"
+says    = "check reset_value failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_centre_reset_lost.patch"
+command = "checks/internal.sh"
+says    = "check reset_value failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_readback_pick_late.patch"
+command = "checks/internal.sh"
+says    = "check readback_pick failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_readback_not_held.patch"
+command = "checks/internal.sh"
+says    = "check readback_hold failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_sat_event_muted.patch"
+command = "checks/internal.sh"
+says    = "check sat_event_muted failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_history_reset_lost.patch"
+command = "checks/internal.sh"
+says    = "check reset_value failed"
+
+[[fault]]
+name    = "internal_select_reset_value_idle_deselect"
+patch   = "tests/cases/faults/internal_select_reset_value.patch"
+command = "checks/internal.sh"
+says    = "check idle_deselect failed"
+
+[[fault]]
+name    = "internal_select_reset_value_reset_value"
+patch   = "tests/cases/faults/internal_select_reset_value.patch"
+command = "checks/internal.sh"
+says    = "check reset_value failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_read_data_reset_lost.patch"
+command = "checks/internal.sh"
+says    = "check reset_value failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_product_sum_reset_lost.patch"
+command = "checks/internal.sh"
+says    = "check reset_value failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_gate_test_pin_high.patch"
+command = "checks/internal.sh"
+says    = "check clock_gate_closed failed"
+
+[[fault]]
+patch   = "tests/cases/faults/internal_scan_en_at_speed.patch"
+command = "checks/internal.sh"
+says    = "check scan_en_settle failed"
+
+# ----------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------
 [power]
