@@ -390,7 +390,7 @@ ci: model-test check-internal-rtl check-table-port-equiv ci-signoff ci-flow ci-e
 ci-signoff:
 	$(SIGNOFF) run signoff/dec_channel.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/signoff-dec_channel
-	$(SIGNOFF) run signoff/linnet_dec.toml --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/linnet_dec.toml --only lock,design,bench,coverage,mutants,faults \
 	    --out $(CI_DIR)/signoff-linnet_dec
 
 ci-early:

@@ -102,63 +102,63 @@ reason = "the flow swaps in scan flip-flops and stitches the top's two chains an
 
 [[fault]]
 patch   = "tests/cases/faults/bist_data_bit.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/bist_flag_order.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/bist_gated_port.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/flag_late.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/guard_first_command.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/refuse_none.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/test_mute_kept.patch"
-fails   = "bench:test=enable"
+fails   = "bench:run/test=enable"
 
 [[fault]]
 patch   = "tests/cases/faults/flags_kept_in_reset.patch"
-fails   = "bench:test=reset_dsp"
+fails   = "bench:run/test=reset_dsp"
 
 [[fault]]
 patch   = "tests/cases/faults/flags_fab_reset.patch"
-fails   = "bench:test=reset_fab"
+fails   = "bench:run/test=reset_fab"
 
 [[fault]]
 patch   = "tests/cases/faults/ctrl_written_mute.patch"
-fails   = "bench:test=enable"
+fails   = "bench:run/test=enable"
 
 [[fault]]
 patch   = "tests/cases/faults/reset_copies_first_stage.patch"
-fails   = "bench:test=reset_dsp"
+fails   = "bench:run/test=reset_dsp"
 
 [[fault]]
 patch   = "tests/cases/faults/bist_both_read.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/clear_needs_en.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/clear_after_read.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/load_mask_per_word.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_bist_en_tied.patch"
@@ -173,7 +173,7 @@ says    = "check bist_select_outside failed"
 [[fault]]
 name    = "internal_bist_select_ungated_memory"
 patch   = "tests/cases/faults/internal_bist_select_ungated.patch"
-fails   = "bench:test=memory"
+fails   = "bench:run/test=memory"
 
 [[fault]]
 name    = "internal_bist_select_ungated_bist_select_outside"
