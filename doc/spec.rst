@@ -443,7 +443,7 @@ reads 52.6% and 50.9%, 0.06 point under the window, since its clean layout
 grew by 1.146 over the netlist where the outline rule expects 1.152 (run 31
 record). Run 34, with the rule's growth at 1.147 and a core one row shorter,
 reads 52.9% and 51.2% and passes the floorplan check (runs 32 to 35 record),
-as does run 36, the layout of release 1.6, with one antenna diode more
+as does run 36, the layout of releases 1.6 and 1.7, with one antenna diode more
 (run 36 record).
 
 The partition outline is sized from the synthesized netlist as it is placed
@@ -470,11 +470,11 @@ The outlines as last built are listed below, with the run that built them.
 =========== ======================= ================ ============================ ==========
 Level       Die (um)                Die area (um2)   Utilization                  Run
 =========== ======================= ================ ============================ ==========
-dec_channel 870.24 x 1,262.52       1,098,695        Over the rows 52.9% routed,  36
+dec_channel 870.24 x 1,262.52       1,098,695        Over the rows 52.9% routed,  36, 38
                                                      47.9% placed; over the core
                                                      less the macros and halos
                                                      51.2% routed, 46.3% placed
-linnet_dec  3,636 x 1,818.18        6,610,902        Reported only                36
+linnet_dec  3,636 x 1,818.18        6,610,902        Reported only                36, 38
 =========== ======================= ================ ============================ ==========
 
 The partition's figures are measured on the final routed layout by the

@@ -7,7 +7,8 @@ clean clones with run 36's build folder linked as ``build``: the top's
 mutant check again with sign-off 1.6d (clone of 2ca5020), the new fault
 patch check, the top's floorplan check and the top's macro count (clone
 of 424c74a), and the sign-off command's DRC check with the kit's density
-rules added (the configurations of commit 8955365).
+rules added, run directly with the configurations that commit 8955365
+then committed.
 
 1 Top mutants
 =============
@@ -64,15 +65,19 @@ module, so it acts on every instance, where the mutant changes one.
    fault internal_read_during_write: caught by read_during_write (runs failed: 12 of 12)
    faults: PASS, 35 of 35 patches caught
 
-The whole check took 3 minutes at three cases of four threads. Its first
-run found one line of the fault table wrong:
-``internal_bist_select_ungated.patch`` is caught by bench run ``memory``
-(one readback mismatch) and by ``bist_select_outside``, but not by
-``bist_en_guard``, which the table had named. The line now names what
-fails. ``make faults-case`` gives the check a patch that changes a comment
-only, and the check reported it as not caught (``every run passed on the
-patched copy``). Both targets now run in CI, and the check is one of the
-project checks of ``make signoff``.
+The whole check took 3 minutes at three cases of four threads. The
+table's line for ``internal_bist_select_ungated.patch`` had named
+``bist_en_guard``, which does not fail on that patch. Bench run ``memory``
+(``bist_fail ffff, expected 0000``) and ``bist_select_outside`` fail, and
+the line now names them. ``make faults-case`` gave the check a patch that
+changes a comment only, and the check reported it as not caught (``every
+run passed on the patched copy``).
+
+The script was withdrawn after run 38 (commit 9c53784). The sign-off
+command's faults check plants a project's fault patches in copies of the
+project, so the script repeated a check that the command makes, and it
+had also accepted a table line that names no run or check. The patches
+are now ``[[fault]]`` entries of the top's configuration (run 39 record).
 
 3 Top floorplan and macro count
 ===============================
@@ -92,10 +97,12 @@ netlists (limit 20). Both are now project checks of ``make signoff``.
 Neither level carries fill, and no sign-off run had read the kit's density
 rules. The kit's fill scripts for Activ and GatPoly, Metal1 to Metal5 and
 TopMetal1 and TopMetal2 fill only inside the hole of the seal ring
-(EdgeSeal), so they serve a whole chip and put nothing into a block.
-``make density-report`` runs the command's DRC check with the density
-rules on each level as built. The partition's report (main rules, the
-extra rules left out) took 332 s. The top's densities include its four
+(EdgeSeal), so they put nothing into a block without one. The flow's own
+metal fill stage is not enabled, so neither level carries fill, and fill
+is left to the chip. The sign-off command's DRC check ran with the
+density rules on each level as built (the check that ``make
+density-report`` now runs). The partition's run (main rules, the extra
+rules left out) took 332 s. The top's densities include its four
 partitions:
 
 ========== ============ ============ ==========
@@ -125,5 +132,6 @@ passed, and no maximum was exceeded.
 ==================
 
 No layout was built or changed, and the sign-off runs of run 36 stand.
-The fault check reads the RTL only. The density report is not part of
+The fault check reads the RTL only. No one-instance form of the seven
+survivors' faults was run; each patch changes its module. The density report is not part of
 ``make signoff`` and is expected to fail until the chip adds fill.

@@ -64,4 +64,7 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 36    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
 36    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 37    both         run 36's layouts  n/a       n/a       n/a       n/a        n/a   n/a
+38    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
+38    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
+39    linnet_dec   run 38's build    n/a       n/a       n/a       n/a        n/a   n/a
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -1,0 +1,71 @@
+=====================================================
+Run 39: the fault patches in the sign-off command
+=====================================================
+
+The sign-off command's faults check plants each fault that a configuration
+lists as ``[[fault]]`` in a copy of the project and requires it to turn a
+passing item into a failing one. Until run 38 neither configuration listed
+one, so the check reported not applicable, and the project's own script
+(``checks/faults.sh``, runs 37 and 38) did that work outside the command.
+Commit 9c53784 withdrew the script and listed the 35 patches of the fault
+table as 38 entries of the top's configuration: a bench run that must
+fail, or ``checks/internal.sh`` with the internal check that must fail,
+one entry for each run or check that the table names.
+
+1 First run
+===========
+
+``signoff run signoff/linnet_dec.toml --only faults`` ran with its own
+output folder in a clone of 9c53784, with run 38's build folder linked.
+It took 316 s and failed 17 of 38 items on the configuration's
+own faults:
+
+.. code-block:: text
+
+   FAIL  faults       21 of 38 items passed, 316 s
+         fail bist_data_bit: no item of bench:test=memory went from pass to fail (fail run/test=reset_fab: ...
+
+The command names a bench run's item ``run/test=NAME``, so the 16 bench
+entries named no item. ``internal_scan_en_at_speed.patch`` lacked the
+words "deliberate test bug" in its first lines, which the command asks
+of every fault patch, and its entry ended in an error. Every other entry
+of the internal checks passed.
+
+2 Second run
+============
+
+Commit fdf8f84 names the bench items as ``bench:run/test=NAME`` and gives
+the scan patch its first line. The same command in a clean clone of
+fdf8f84, again on run 38's build, passed every entry:
+
+.. code-block:: text
+
+   PASS  faults       38 of 38 items passed, 366 s
+         note: the project is over 3 GB, so its copies lack 275 built files of over 1 MB; a fault's needs = [paths] adds some
+
+The command ran the clean copy's bench and internal checks first, and
+every item passed there. Each of the seven top survivors' faults, in its
+module-wide form, made ``checks/internal.sh`` print the check that the
+table names:
+
+============ ======================================= ==========================
+Survivor     Patch                                   Check failed
+============ ======================================= ==========================
+4            ``internal_centre_reset_lost``          reset_value
+19           ``internal_read_data_reset_lost``       reset_value
+21           ``internal_gate_test_pin_high``         clock_gate_closed
+22           ``internal_read_during_write``          read_during_write
+23           ``internal_gate_always_open``           clock_gate_closed
+28           ``internal_product_sum_reset_lost``     reset_value
+29           ``internal_history_reset_lost``         reset_value
+============ ======================================= ==========================
+
+CI now runs the faults check at the top with the function checks.
+
+3 What was not run
+==================
+
+The faults check reads the RTL, the testbench and the internal checks of
+a copy. No layout fault was planted, and the partition's configuration
+lists no fault. The patches change their modules, so each internal fault
+acts on every instance of its module.
