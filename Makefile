@@ -450,18 +450,6 @@ check-internal-rtl:
 check-table-port-equiv:
 	checks/table_port_equiv.sh
 
-# The bad input of the table port proof: the fault patch that takes the
-# decoded readback select one edge late. The target fails if the proof
-# passes it.
-.PHONY: table-port-equiv-case
-table-port-equiv-case:
-	rm -rf $(CHECK_DIR)/table_port_case
-	mkdir -p $(CHECK_DIR)/table_port_case/rtl
-	cp rtl/dec_table_port.sv $(CHECK_DIR)/table_port_case/rtl/
-	cd $(CHECK_DIR)/table_port_case && patch -s -p1 < $(REPO)/tests/cases/faults/internal_readback_pick_late.patch
-	if checks/table_port_equiv.sh $(CHECK_DIR)/table_port_case; then \
-	    echo "table_port_case: the proof passed a bad input"; exit 1; fi
-	echo "table_port_case: failed as expected"
 
 # The kit's density rules on a level's GDS as built, for chip integration.
 # Neither level carries fill, so the sign-off command's DRC check fails on

@@ -60,12 +60,31 @@ Survivor     Patch                                   Check failed
 29           ``internal_history_reset_lost``         reset_value
 ============ ======================================= ==========================
 
-CI now runs the faults check at the top with the function checks.
+3 In CI and in make
+===================
 
-3 What was not run
+The first CI run of commit ffe977c failed the faults check on 21 of its
+entries: each internal-check entry reported that ``checks/internal.sh``
+exited without naming its check, and its log showed the testbench build
+failing in a folder outside the copy. ``make`` exports ``CHECK_DIR`` as
+an absolute path, so every copy built its testbench in the same folder at
+once. Each entry's command now sets ``CHECK_DIR=build/checks``, inside its
+copy. The table port proof's bad input, which a make target had run in
+CI, became a 39th entry (the proof must report ``sby FAIL`` on
+``internal_readback_pick_late.patch``), and the target was removed. With
+``CHECK_DIR`` exported as in CI, the faults check then passed:
+
+.. code-block:: text
+
+   PASS  faults       39 of 39 items passed, 366 s
+
+CI runs the faults check at the top with the function checks.
+
+4 What was not run
 ==================
 
 The faults check reads the RTL, the testbench and the internal checks of
 a copy. No layout fault was planted, and the partition's configuration
-lists no fault. The patches change their modules, so each internal fault
+lists no fault. The floorplan check's bad inputs still run as a make
+target in CI, on the placement that CI makes, and are not fault entries. The patches change their modules, so each internal fault
 acts on every instance of its module.

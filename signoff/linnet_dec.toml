@@ -98,7 +98,9 @@ reason = "the flow swaps in scan flip-flops and stitches the top's two chains an
 # ----------------------------------------------------------------
 # The patches of tests/cases/faults, each planted in a copy. A bench run
 # named for a patch must fail; a patch for the internal checks must make
-# checks/internal.sh fail with the named check.
+# checks/internal.sh fail with the named check. Each command sets its own
+# check folder inside the copy, since make exports CHECK_DIR as an absolute
+# path that every copy would otherwise share.
 
 [[fault]]
 patch   = "tests/cases/faults/bist_data_bit.patch"
@@ -162,12 +164,12 @@ fails   = "bench:run/test=memory"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_bist_en_tied.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check bist_select_outside failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_bist_select_steady.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check bist_select_outside failed"
 
 [[fault]]
@@ -178,107 +180,115 @@ fails   = "bench:run/test=memory"
 [[fault]]
 name    = "internal_bist_select_ungated_bist_select_outside"
 patch   = "tests/cases/faults/internal_bist_select_ungated.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check bist_select_outside failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_guard_lookahead.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check bist_en_guard failed"
 
 [[fault]]
 name    = "internal_select_in_test_bist_en_guard"
 patch   = "tests/cases/faults/internal_select_in_test.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check bist_en_guard failed"
 
 [[fault]]
 name    = "internal_select_in_test_test_mode_select"
 patch   = "tests/cases/faults/internal_select_in_test.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check test_mode_select failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_read_during_write.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check read_during_write failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_select_disabled.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check idle_deselect failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_gate_always_open.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check clock_gate_closed failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_gate_closed_in_reset.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check clock_gate_open failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_capture_reset_lost.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check reset_value failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_centre_reset_lost.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check reset_value failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_readback_pick_late.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check readback_pick failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_readback_not_held.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check readback_hold failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_sat_event_muted.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check sat_event_muted failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_history_reset_lost.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check reset_value failed"
 
 [[fault]]
 name    = "internal_select_reset_value_idle_deselect"
 patch   = "tests/cases/faults/internal_select_reset_value.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check idle_deselect failed"
 
 [[fault]]
 name    = "internal_select_reset_value_reset_value"
 patch   = "tests/cases/faults/internal_select_reset_value.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check reset_value failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_read_data_reset_lost.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check reset_value failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_product_sum_reset_lost.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check reset_value failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_gate_test_pin_high.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check clock_gate_closed failed"
 
 [[fault]]
 patch   = "tests/cases/faults/internal_scan_en_at_speed.patch"
-command = "checks/internal.sh"
+command = "CHECK_DIR=build/checks checks/internal.sh"
 says    = "check scan_en_settle failed"
+
+# The bad input of the table port proof: the decoded readback select one
+# edge late, which the proof must refuse.
+[[fault]]
+name    = "internal_readback_pick_late_proof"
+patch   = "tests/cases/faults/internal_readback_pick_late.patch"
+command = "CHECK_DIR=build/checks checks/table_port_equiv.sh"
+says    = "sby FAIL"
 
 # ----------------------------------------------------------------
 # Power

@@ -60,7 +60,7 @@ the chip's fill (run 37 record). The fault patches, which run 38 still ran
 through a project script, are now entries of the sign-off command's own
 faults check, since the command makes that check. Commit 9c53784 withdrew
 the script, and run 39 ran the command's faults check on run 38's build
-(run 39 record). Run 38's sign-off runs carry the open-items row of
+(run 39 record, 39 entries). Run 38's sign-off runs carry the open-items row of
 8955365, whose wording was corrected afterwards.
 
 Since release 1.5 (run 24, commit 3ffd6eb) the build changed in these
@@ -128,9 +128,9 @@ patches), the partition from a clean folder through global placement with
 the flow's checks, and the early sign-off runs of both levels. `.ci/run`
 then shows each of the partition's floorplan rules, the two utilization
 readings among them, failing on its bad input built from the placement that
-CI made, and the table port's proof failing on its bad input (the top's case
-needs a placed top, and runs with `make floorplan-cases` after the flow).
-The flow is run per level or whole:
+CI made (the top's case needs a placed top, and runs with `make
+floorplan-cases` after the flow). The table port's proof meets its bad
+input as an entry of the faults check. The flow is run per level or whole:
 
     make DESIGN=dec_channel place views
     make DESIGN=dec_channel final   # route, ECO rounds, fill and GDS
