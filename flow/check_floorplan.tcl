@@ -431,14 +431,28 @@ if {$design eq "linnet_dec"} {
                 }
             }
         }
+        # Each segment between two points of a path, since a wire can
+        # cross the keep-out with both its ends outside
         if {[$net getWire] ne "NULL"} {
             $decoder begin [$net getWire]
-            while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
-                if {[catch {$decoder getPoint} point] || [llength $point] < 2} {
+            set previous {}
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+                    set previous {}
+                }
+                if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
                     continue
                 }
-                lassign $point x y
-                if {$x > [lindex $keep 0] && $x < [lindex $keep 2] && $y > [lindex $keep 1] && $y < [lindex $keep 3]} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$previous eq {}} {
+                    set previous $point
+                }
+                lassign $previous x_from y_from
+                lassign $point x_to y_to
+                set previous $point
+                if {max($x_from, $x_to) > [lindex $keep 0] && min($x_from, $x_to) < [lindex $keep 2] &&
+                        max($y_from, $y_to) > [lindex $keep 1] && min($y_from, $y_to) < [lindex $keep 3]} {
                     fail "signal [$net getName] routed inside the keep-out"
                     break
                 }

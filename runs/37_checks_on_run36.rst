@@ -41,7 +41,8 @@ Survivor Change                                                Proof            
 In run 36's recorded run the proofs of 19 and 28 had left empty logs, and
 in its release run the proof of 22 had found the networks not equivalent,
 so the proof endings vary between runs on the same inputs. The set-aside
-results are the same in all three. The item stays under its ``tool:`` row.
+analyses ended the same way in all three, with survivor 19's change in
+frame 24 in run 36's recorded run and in frame 99 in the other two. The item stays under its ``tool:`` row.
 
 2 Fault patches
 ===============

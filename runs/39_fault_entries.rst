@@ -12,41 +12,53 @@ table as 38 entries of the top's configuration: a bench run that must
 fail, or ``checks/internal.sh`` with the internal check that must fail,
 one entry for each run or check that the table names.
 
-1 First run
-===========
-
-``signoff run signoff/linnet_dec.toml --only faults`` ran with its own
-output folder in a clone of 9c53784, with run 38's build folder linked.
-It took 316 s and failed 17 of 38 items on the configuration's
-own faults:
-
-.. code-block:: text
-
-   FAIL  faults       21 of 38 items passed, 316 s
-         fail bist_data_bit: no item of bench:test=memory went from pass to fail (fail run/test=reset_fab: ...
-
-The command names a bench run's item ``run/test=NAME``, so the 16 bench
-entries named no item. ``internal_scan_en_at_speed.patch`` lacked the
-words "deliberate test bug" in its first lines, which the command asks
-of every fault patch, and its entry ended in an error. Every other entry
-of the internal checks passed.
-
-2 Second run
+1 First runs
 ============
 
-Commit fdf8f84 names the bench items as ``bench:run/test=NAME`` and gives
-the scan patch its first line. The same command in a clean clone of
-fdf8f84, again on run 38's build, passed every entry:
+``signoff run signoff/linnet_dec.toml --only faults`` first ran with its
+own output folder in a clone of 9c53784, with run 38's build folder
+linked. It failed on faults of the configuration itself, and its output
+folder was used again by the next run, so no log of it was kept. Commit
+fdf8f84 fixed the two faults that it showed. The command names a bench
+run's item ``run/test=NAME``, so the 16 bench entries, written as
+``bench:test=NAME``, named no item. ``internal_scan_en_at_speed.patch``
+lacked the words "deliberate test bug" in its first lines, which the
+command asks of every fault patch, and its entry ended in an error.
+
+With both fixes made in that clone, the check passed 38 of 38 entries in
+494 s. The same command in a clean clone of fdf8f84, again on run 38's
+build, passed as well:
 
 .. code-block:: text
 
    PASS  faults       38 of 38 items passed, 366 s
          note: the project is over 3 GB, so its copies lack 275 built files of over 1 MB; a fault's needs = [paths] adds some
 
-The command ran the clean copy's bench and internal checks first, and
-every item passed there. Each of the seven top survivors' faults, in its
-module-wide form, made ``checks/internal.sh`` print the check that the
-table names:
+2 In CI and in make
+===================
+
+The first CI run of commit ffe977c failed the faults check on its
+internal-check entries, whose ``checks/internal.sh`` exited without naming
+its check. The log of that CI run was not kept. ``make`` exports
+``CHECK_DIR`` as an absolute path, so every copy built its testbench in
+the same folder at once. Each entry's command now sets
+``CHECK_DIR=build/checks``, inside its copy. The table port proof's bad
+input, which a make target had run in CI, became a 39th entry (the proof
+must report ``sby FAIL`` on ``internal_readback_pick_late.patch``), and
+the target was removed.
+
+In a clone of fdf8f84 whose configuration held the entries that commit
+63bbcb4 then committed, on run 38's build and with ``CHECK_DIR`` exported
+as in CI, the check passed every entry:
+
+.. code-block:: text
+
+   PASS  faults       39 of 39 items passed, 366 s
+
+The command ran the clean copy's bench (16 of 16), its internal checks (12
+runs) and the table port proof first, and every item passed there. Each
+of the seven top survivors' faults, in its module-wide form, made
+``checks/internal.sh`` print the check that the table names:
 
 ============ ======================================= ==========================
 Survivor     Patch                                   Check failed
@@ -60,31 +72,17 @@ Survivor     Patch                                   Check failed
 29           ``internal_history_reset_lost``         reset_value
 ============ ======================================= ==========================
 
-3 In CI and in make
-===================
+The local CI run of commit 63bbcb4 passed the check at the top on CI's own
+build, 39 of 39 in 142 s. CI runs the faults check at the top with the
+function checks.
 
-The first CI run of commit ffe977c failed the faults check on 21 of its
-entries: each internal-check entry reported that ``checks/internal.sh``
-exited without naming its check, and its log showed the testbench build
-failing in a folder outside the copy. ``make`` exports ``CHECK_DIR`` as
-an absolute path, so every copy built its testbench in the same folder at
-once. Each entry's command now sets ``CHECK_DIR=build/checks``, inside its
-copy. The table port proof's bad input, which a make target had run in
-CI, became a 39th entry (the proof must report ``sby FAIL`` on
-``internal_readback_pick_late.patch``), and the target was removed. With
-``CHECK_DIR`` exported as in CI, the faults check then passed:
-
-.. code-block:: text
-
-   PASS  faults       39 of 39 items passed, 366 s
-
-CI runs the faults check at the top with the function checks.
-
-4 What was not run
+3 What was not run
 ==================
 
 The faults check reads the RTL, the testbench and the internal checks of
 a copy. No layout fault was planted, and the partition's configuration
-lists no fault. The floorplan check's bad inputs still run as a make
-target in CI, on the placement that CI makes, and are not fault entries. The patches change their modules, so each internal fault
-acts on every instance of its module.
+lists no fault. The floorplan check's bad inputs are not fault entries.
+The partition's run as a make target in CI, and the top's only after a
+full build. The RTL patches change their modules, so each internal fault
+acts on every instance of its module. ``internal_scan_en_at_speed.patch``
+changes the testbench.

@@ -2,6 +2,7 @@
 # floorplan_bad_halo.tcl  Placed partition with a cell and a row in a halo
 # ----------------------------------------------------------------
 # Level: dec_channel
+# Expect: cell CELL_HALO_TEST within the halo of
 # Expect: row ROW_HALO_TEST within the halo of
 # Expect: supply pin VDD on TopMetal2, planned TopMetal1
 # Expect: pin bist_en on the north edge, planned south
@@ -22,6 +23,7 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         $inst setLocation [expr {[$macro xMin] + 20 * $dbu}] [expr {[$macro yMax] + $dbu}]
         $inst setPlacementStatus PLACED
+        $inst rename CELL_HALO_TEST
         break
     }
 }

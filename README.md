@@ -126,10 +126,12 @@ table port's equivalence proof, the sign-off command's function checks at
 both levels (bench, coverage and mutants, and at the top the fault
 patches), the partition from a clean folder through global placement with
 the flow's checks, and the early sign-off runs of both levels. `.ci/run`
-then shows each of the partition's floorplan rules, the two utilization
-readings among them, failing on its bad input built from the placement that
-CI made (the top's case needs a placed top, and runs with `make
-floorplan-cases` after the flow). The table port's proof meets its bad
+then shows each rule of the partition's floorplan check failing on a bad
+input built from the legalized placement that CI made
+(`tests/cases/floorplan_bad*.tcl`, each naming the lines that the check
+must print). The check's guards against a missing flow setting, pin, row,
+macro, supply pin or placed database have no bad input. The top's cases
+need a placed top and run with `make floorplan-cases` after the flow. The table port's proof meets its bad
 input as an entry of the faults check. The flow is run per level or whole:
 
     make DESIGN=dec_channel place views
