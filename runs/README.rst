@@ -67,4 +67,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 38    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
 38    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 39    linnet_dec   run 38's build    n/a       n/a       n/a       n/a        n/a   n/a
+40    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
+40    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 ===== ============ ================= ========= ========= ========= ========== ===== ============
