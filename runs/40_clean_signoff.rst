@@ -17,8 +17,10 @@ ended at 02:41 with exit status 0, which the log's last line records
 the project checks). No file of the clone was changed. The figures that
 ``--record`` wrote to ``runs/signoff.csv`` and the two layout pictures
 equal the committed ones byte for byte. ``signoff run --release`` ran at
-both levels afterwards, each with its own output folder, and ``make
-DESIGN=dec_channel handoff HANDOFF_RUN=40`` built the hand-off.
+both levels after the recorded sign-off runs, while the project checks of
+``make signoff`` were still running, each with its own output folder.
+``make DESIGN=dec_channel handoff HANDOFF_RUN=40`` built the hand-off
+after the run.
 
 2 The layouts repeat runs 36 and 38
 ===================================
@@ -27,7 +29,8 @@ Between commits 8955365 and 63bbcb4 no RTL, constraint or flow script
 changed. The final databases and netlists of both levels equal run 38's
 byte for byte, and so run 36's. The ECO rounds and antenna rounds printed
 the same lines as in run 38 (run 38 record), and every figure of both
-sign-off reports equals run 38's but the run times. The figures, the
+sign-off reports equals run 38's but the run times, and the top's faults
+check now passes where run 38 had nothing for it to judge. The figures, the
 worst paths and the causes recorded for run 36 therefore hold for run 40
 (run 36 record).
 
@@ -98,13 +101,19 @@ internal checks         Pass in all 12 bench runs
 table port proof        Pass
 ======================= ===================================================================
 
-After the run, commit 7600750 changed the floorplan check's keep-out
-rule to test each wire segment, since a wire that crossed the keep-out
-with both its ends outside had passed, and added bad inputs for the rules
-that had none. The changed check passed on run 40's final layouts at both
-levels, and ``make floorplan-cases`` of 7600750 on run 40's placed
-databases printed "failed as expected" for all 15 bad inputs, the top's
-three among them.
+Commit 7600750, made while the run was in progress and not part of it,
+changed the floorplan check's keep-out rule to test each wire segment. On
+the new keep-out bad input the check of 63bbcb4 printed every expected
+line but the one for ``fab_out_data[62]``, a Metal3 wire that crosses the
+keep-out with both its ends outside. The commit also added bad inputs for
+rules that had none, and a later commit added the last five (side
+columns, chain forks, the partitions' south gap, their clearance below the
+keep-out and the partition scan outputs). The changed check passed on run
+40's final layouts at both levels, and ``make floorplan-cases`` with all
+17 bad inputs on run 40's placed databases printed "failed as expected"
+for each, the top's four among them. The check's guards against a missing
+setting, pin, row, macro, supply pin or database have no bad input of
+their own.
 
 ``make DESIGN=dec_channel handoff HANDOFF_RUN=40`` ended with every check
 passed, the partition's views reading the layout's boundary slacks within
@@ -116,5 +125,5 @@ runs 36 and 38.
 
 The kit's extra DRC rules ran in the partition's recorded sign-off run
 only, as in run 38. The density report was not run, since the layouts
-equal run 38's, whose densities it gave (run 38 record). The sign-off
-runs read the floorplan check of 63bbcb4, before the keep-out change.
+equal run 38's, whose densities it gave (run 38 record). ``make
+signoff`` ran the floorplan check of 63bbcb4, before the keep-out change.

@@ -58,10 +58,11 @@ figures and causes, are under Status below.
 Release 1.8 differs from release 1.7 (run 38, commit 8955365) in its
 checks and records only. The fault patches are entries of the sign-off
 command's faults check (run 39 record), which now runs in `make signoff`
-and in the release run. After run 40, commit 7600750 made the floorplan
-check test each wire segment against the keep-out, since a wire crossing
-it with both ends outside had passed, and gave the check's rules bad
-inputs (run 40 record). Run 40's sign-off runs carry the open-items row of
+and in the release run. Commit 7600750, which is not part of run 40's
+build, made the floorplan check test each wire segment against the
+keep-out, since a wire crossing it with both ends outside had passed, and
+gave each rule of the check a bad input, its guards against missing inputs
+aside (run 40 record). Run 40's sign-off runs carry the open-items row of
 63bbcb4, which names run 38 as the last retry of the mutant bar.
 
 Since release 1.5 (run 24, commit 3ffd6eb) the build changed in these
@@ -124,14 +125,16 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's own tests, the internal checks on the RTL, the
 table port's equivalence proof, the sign-off command's function checks at
-both levels (bench, coverage and mutants, and at the top the fault
+both levels (lock, bench, coverage and mutants, and at the top the fault
 patches), the partition from a clean folder through global placement with
-the flow's checks, and the early sign-off runs of both levels. `.ci/run`
+the flow's checks, and the early sign-off runs of both levels. The lock
+check reports not applicable in a checkout that has no locked limits beside
+it, as in CI, and judges the copies in `signoff/` where they are. `.ci/run`
 then shows each rule of the partition's floorplan check failing on a bad
 input built from the legalized placement that CI made
 (`tests/cases/floorplan_bad*.tcl`, each naming the lines that the check
 must print). The check's guards against a missing flow setting, pin, row,
-macro, supply pin or placed database have no bad input. The top's cases
+macro, supply pin or placed database have no bad input of their own. The top's cases
 need a placed top and run with `make floorplan-cases` after the flow. The table port's proof meets its bad
 input as an entry of the faults check. The flow is run per level or whole:
 
@@ -304,9 +307,8 @@ given below for run 36 or run 38 holds for release 1.8.
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16
   and 17, on commit dae6a74, in runs 18 to 24, 31, 34, 36 to 38 and 40. No
-  bench run sees them at the ports (lost resets that the settle count
-  hides, the datapath clock gate held open, a read enable high during a
-  write). No proof showed them equivalent. In the sign-off and release
+  bench run sees them at the ports (lost resets, the datapath clock gate
+  held open, a read enable high during a write). No proof showed them equivalent. In the sign-off and release
   runs of runs 36, 38 and 40 and in run 37, each proof stopped after the
   8-frame bound, found the networks not equivalent (21 and 23 in every
   run, 22 in four) or left an empty log, and the endings vary between runs
