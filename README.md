@@ -145,6 +145,7 @@ input as an entry of the faults check. The flow is run per level or whole:
     make signoff SIGNOFF_ARGS=--record   # the same, recording the figures in runs/signoff.csv
     make DESIGN=dec_channel handoff # views for chip integration, after make signoff
     make DESIGN=linnet_dec density-report   # the kit's density rules on the unfilled layout
+    make DESIGN=dec_channel antenna-cases   # bad inputs of the diode rounds, after the flow
     make cases            # regenerates tests/cases from the reference model
 
 The routed database goes through `ECO_ROUNDS` rounds (3 by default) of
@@ -157,7 +158,10 @@ DESIGN=linnet_dec antenna-eco`, likewise for `dec_channel`): the level's own
 routed layout, with the partitions' cells left empty at the top, is read by
 `checks/antenna.py`, a diode goes
 beside each flagged cell and every net is routed again, with the reading
-in `antenna_check_N.rpt` and the diodes in `antenna_eco_N.rpt`. The top's
+in `antenna_check_N.rpt` and the diodes in `antenna_eco_N.rpt`. A layout
+still flagged after the last round stops the flow before fill and GDS;
+`make antenna-cases` (after the flow) shows the partition's rounds
+refusing three bad reports and stopping on a flagged layout (run 41). The top's
 tree also gets a step after it is built that feeds a branch from a higher
 level where port registers arrive more than 0.25 ns after their clock's mean
 (`flow/port_clock.tcl`), judging arrivals with clock wires estimated on
@@ -351,10 +355,14 @@ given below for run 36 or run 38 holds for release 1.8.
 - Antenna rounds: the top flow's diode rounds cleared all three gates of
   run 20's routed top at the second reading; the partition's rounds
   cleared its one gate (`bist_wen`, ratio 200.7) at the second reading in
-  runs 35 and 36. Their stops on a cell they cannot serve and on routing
-  violations, and the guard that keeps clock buffers that drive a port,
-  have not been exercised by any run. Still open: a layout still flagged
-  after two rounds goes on to GDS (only the project's check then fails).
+  runs 35 to 40. A layout still flagged after two rounds now stops the
+  flow before fill and GDS. `make antenna-cases` ran on run 40's build
+  (run 41): the partition's round refused a report with no gate polygon,
+  a polygon over a macro and one over a tie cell, and a flagged layout
+  with no round allowed stopped the flow. The round's stop on routing
+  violations left after its reroute and the guard that keeps clock
+  buffers that drive a port have no bad input, and the cases were not
+  run at the top.
 - ECO rounds: each round routes every net again, and on run 36's top round
   2 lost 0.24 ns of setup in that reroute (+0.225 to -0.019 ns), on the
   FIFO write pointer's decode into FIFO 2 through eight buf_1 and buf_2
