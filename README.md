@@ -133,8 +133,13 @@ it, as in CI, and judges the copies in `signoff/` where they are. `.ci/run`
 then shows each rule of the partition's floorplan check failing on a bad
 input built from the legalized placement that CI made
 (`tests/cases/floorplan_bad*.tcl`, each naming the lines that the check
-must print). The check's guards against a missing flow setting, pin, row,
-macro, supply pin or placed database have no bad input of their own. The top's cases
+must print). The check's guards against a missing row, port pin, table
+macro, supply pin, chain port, database, placed database beside a routed
+layout or `ROW_HALO` setting fail on bad inputs of their own as well, and at
+the top those against a missing partition, modulator pins or `KEEP_OUT`
+setting. The guards against a missing `SCAN_CHAINS` setting (a case can
+empty a setting but not remove it), a core with no area outside the macros
+and a design without rules have no bad input. The top's cases
 need a placed top and run with `make floorplan-cases` after the flow. The table port's proof meets its bad
 input as an entry of the faults check. The flow is run per level or whole:
 
