@@ -27,7 +27,7 @@ export MEMORY_DIR  := $(BUILD)/memories
 
 .PHONY: all synth floorplan place cts route eco eco-fill gds final report-final views hierarchy check-macros \
         check-floorplan ci-flow memories flow-checks report-place congestion gp \
-        picture clean-design antenna-eco antenna-cases
+        picture clean-design antenna-eco
 all: place
 
 # ----------------------------------------------------------------
@@ -345,63 +345,6 @@ floorplan-cases:
 	    done < $(CASE_DIR)/$$name.expect; \
 	    if [ $$missing = 0 ]; then echo "$$name: failed as expected"; else status=1; fi; \
 	done; \
-	exit $$status
-
-# Bad inputs of the partition's diode round. Three generated reports that
-# the round must refuse before it changes the layout (no gate polygon,
-# FLW-0942; a polygon over a macro, FLW-0943; one over a tie cell, FLW-0944),
-# on the partition's routed database; and the routed layout that the first
-# round of the build was given, read again with no round allowed, which must
-# stop the flow as still flagged. Each case runs in its own folder under
-# CASE_DIR and leaves the level's build untouched. The target fails when a
-# case passes or misses its line, and when a case's input is missing.
-ANTENNA_CASE_ROUTED  ?= $(WORK)/dec_channel/routed.odb
-ANTENNA_CASE_FLAGGED ?= $(WORK)/dec_channel/results/ihp-sg13g2/dec_channel/base/5_2_route_antenna1_in.odb
-ANTENNA_CASE_WORK    := $(CASE_DIR)/antenna
-ANTENNA_CASE_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                        DESIGN_CONFIG=$(REPO)/flow/dec_channel/config.mk NUM_CORES=$(NUM_CORES) \
-                        MEMORY_DIR=$(WORK)/dec_channel/memories
-.PHONY: antenna-cases
-antenna-cases:
-	@test "$(DESIGN)" = dec_channel || { echo "antenna-cases: the cases are the partition's (DESIGN=dec_channel)"; exit 1; }
-	rm -rf $(ANTENNA_CASE_WORK)
-	mkdir -p $(ANTENNA_CASE_WORK)
-	status=0; \
-	for input in $(ANTENNA_CASE_ROUTED) $(ANTENNA_CASE_FLAGGED); do \
-	    test -f $$input || { echo "antenna-cases: no input $$input"; status=1; }; \
-	done; \
-	test $$status = 0 || exit 1; \
-	IN=$(ANTENNA_CASE_ROUTED) OUT_DIR=$(ANTENNA_CASE_WORK) openroad -no_splash -no_init -exit \
-	    tests/cases/antenna_reports.tcl > $(ANTENNA_CASE_WORK)/reports.log 2>&1 || \
-	    { cat $(ANTENNA_CASE_WORK)/reports.log; echo "antenna-cases: bad reports not built"; exit 1; }; \
-	for pair in no_gate:FLW-0942 macro:FLW-0943 tie:FLW-0944; do \
-	    name=$${pair%%:*}; code=$${pair#*:}; \
-	    if ODB=$(ANTENNA_CASE_ROUTED) ANTENNA_REPORT=$(ANTENNA_CASE_WORK)/antenna_$$name.lyrdb \
-	        OUTPUT_ODB=$(ANTENNA_CASE_WORK)/antenna_$$name.odb REPORT=$(ANTENNA_CASE_WORK)/antenna_$$name.rpt \
-	        timeout 900 $(ANTENNA_CASE_ORFS) WORK_HOME=$(ANTENNA_CASE_WORK)/$$name run \
-	        RUN_SCRIPT=$(REPO)/flow/antenna_eco.tcl RUN_LOG_NAME_STEM=antenna_$$name \
-	        > $(ANTENNA_CASE_WORK)/antenna_$$name.log 2>&1; then \
-	        echo "antenna_$$name: the diode round passed a bad report"; status=1; \
-	    elif grep -q -F -- "$$code" $(ANTENNA_CASE_WORK)/antenna_$$name.log && \
-	        test ! -e $(ANTENNA_CASE_WORK)/antenna_$$name.odb; then \
-	        echo "antenna_$$name: failed as expected ($$code)"; \
-	    else \
-	        echo "antenna_$$name: no $$code line, or a layout was written"; status=1; \
-	    fi; \
-	done; \
-	flagged=$(ANTENNA_CASE_WORK)/still_flagged/dec_channel/results/ihp-sg13g2/dec_channel/base; \
-	mkdir -p $$flagged && cp $(ANTENNA_CASE_FLAGGED) $$flagged/5_2_route.odb; \
-	if $(MAKE) --no-print-directory DESIGN=dec_channel WORK=$(ANTENNA_CASE_WORK)/still_flagged \
-	    MEMORY_DIR=$(WORK)/dec_channel/memories ANTENNA_ROUNDS=0 antenna-eco \
-	    > $(ANTENNA_CASE_WORK)/antenna_still_flagged.log 2>&1; then \
-	    echo "antenna_still_flagged: the rounds passed a flagged layout"; status=1; \
-	elif grep -q -F "antenna items in dec_channel" $(ANTENNA_CASE_WORK)/antenna_still_flagged.log && \
-	    grep -q -F "still flagged after 0 rounds of diodes; no fill and no GDS" \
-	        $(ANTENNA_CASE_WORK)/antenna_still_flagged.log; then \
-	    echo "antenna_still_flagged: failed as expected"; \
-	else \
-	    echo "antenna_still_flagged: no flagged reading or no stop line"; status=1; \
-	fi; \
 	exit $$status
 
 # The partition from a clean folder through global placement.

@@ -473,8 +473,8 @@ Density and fill                 Neither level carries fill, and the sign-off ru
 Antenna rounds                   The diode rounds, driven by the strict antenna reading, cleared three gates of
                                  run 20's routed top and the partition's one gate in runs 35 and 36, each at the
                                  second reading. A layout still flagged after two rounds stops the flow before
-                                 fill and GDS (run 41 record). Other cases that the rounds pass over are listed
-                                 in the run 23 record
+                                 fill and GDS. Other cases that the rounds pass over are listed in the run 23
+                                 record
 ECO rounds                       Each round routes every net again. In run 36 the top's round 2 lost 0.24 ns of
                                  setup in that reroute; the flow kept round 1, the best
 Port clock step                  The step after the tree moves branches earlier only, so an early port register

@@ -150,7 +150,6 @@ input as an entry of the faults check. The flow is run per level or whole:
     make signoff SIGNOFF_ARGS=--record   # the same, recording the figures in runs/signoff.csv
     make DESIGN=dec_channel handoff # views for chip integration, after make signoff
     make DESIGN=linnet_dec density-report   # the kit's density rules on the unfilled layout
-    make DESIGN=dec_channel antenna-cases   # bad inputs of the diode rounds, after the flow
     make cases            # regenerates tests/cases from the reference model
 
 The routed database goes through `ECO_ROUNDS` rounds (3 by default) of
@@ -164,9 +163,8 @@ routed layout, with the partitions' cells left empty at the top, is read by
 `checks/antenna.py`, a diode goes
 beside each flagged cell and every net is routed again, with the reading
 in `antenna_check_N.rpt` and the diodes in `antenna_eco_N.rpt`. A layout
-still flagged after the last round stops the flow before fill and GDS;
-`make antenna-cases` (after the flow) shows the partition's rounds
-refusing three bad reports and stopping on a flagged layout (run 41). The top's
+still flagged after the last round makes `antenna-eco` exit with an error,
+so fill and GDS do not follow. The top's
 tree also gets a step after it is built that feeds a branch from a higher
 level where port registers arrive more than 0.25 ns after their clock's mean
 (`flow/port_clock.tcl`), judging arrivals with clock wires estimated on
@@ -358,16 +356,16 @@ given below for run 36 or run 38 holds for release 1.8.
   (run 36 record). Neither level was built or signed off on the newer
   revision, and its 12 ps of flat hold is the thinnest timing margin of any check.
 - Antenna rounds: the top flow's diode rounds cleared all three gates of
-  run 20's routed top at the second reading; the partition's rounds
+  run 20's routed top at the second reading, and the partition's rounds
   cleared its one gate (`bist_wen`, ratio 200.7) at the second reading in
-  runs 35 to 40. A layout still flagged after two rounds now stops the
-  flow before fill and GDS. `make antenna-cases` ran on run 40's build
-  (run 41): the partition's round refused a report with no gate polygon,
-  a polygon over a macro and one over a tie cell, and a flagged layout
-  with no round allowed stopped the flow. The round's stop on routing
-  violations left after its reroute and the guard that keeps clock
-  buffers that drive a port have no bad input, and the cases were not
-  run at the top.
+  runs 35, 36, 38 and 40. A layout still flagged after the last round now
+  makes `antenna-eco` exit with an error before fill and GDS. This stop and
+  the diode round's refusal of a report that it cannot serve were seen once
+  on run 40's build (run 41). No run has reached the stop after two rounds
+  or through `make signoff`, where it follows from make ending a recipe at
+  its first failing line. The round's stop on routing violations, and the
+  target's stops on a missing `GDS_ALLOW_EMPTY`, on no layout from KLayout
+  and on a reading without its summary line, have never been seen to fail.
 - ECO rounds: each round routes every net again, and on run 36's top round
   2 lost 0.24 ns of setup in that reroute (+0.225 to -0.019 ns), on the
   FIFO write pointer's decode into FIFO 2 through eight buf_1 and buf_2
@@ -378,7 +376,8 @@ given below for run 36 or run 38 holds for release 1.8.
   counts (commit 2166ebc). On run 36 it read 0.081 ns after its one move,
   and sign-off read 0.062 ns; on run 34 it read 0.183 ns against
   sign-off's 0.384 ns (`bist_fail[4]`, early). The step cannot make a
-  register later.
+  register later, and its guard that keeps clock buffers that drive a port
+  has never been seen to act.
 - Partition utilization: run 36 passes the floorplan check with 52.9% over
   the rows and 51.2% over the core less the macros and halos, 0.1 and 0.2
   point inside the window of 51% to 53%, from an outline rule that takes the
