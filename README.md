@@ -355,6 +355,12 @@ given below for run 36 or run 38 holds for release 1.8.
   Its hold of +0.053 ns is on a path that neither level's sign-off reports
   (run 36 record). Neither level was built or signed off on the newer
   revision, and its 12 ps of flat hold is the thinnest timing margin of any check.
+- Antenna reading: the sign-off command's antenna check reads the kit's
+  deck, which passes a gate that a long wire reaches before its driver is
+  joined, and the command's guide says that it does not see those gates.
+  The project's strict reading (`checks/antenna.py`) stands in, under a
+  `tool:` row of the project's own in `signoff/pending`, which the command
+  does not judge.
 - Antenna rounds: the top flow's diode rounds cleared all three gates of
   run 20's routed top at the second reading, and the partition's rounds
   cleared its one gate (`bist_wen`, ratio 200.7) at the second reading in
