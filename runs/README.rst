@@ -70,4 +70,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 40    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
 40    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 41    both         run 40's build    n/a       n/a       n/a       n/a        n/a   n/a
+42    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
+42    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 ===== ============ ================= ========= ========= ========= ========== ===== ============

@@ -16,34 +16,34 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 40 (equal to runs 36 and 38).
+layout of run 42 (equal to runs 36, 38 and 40).
 
-## Release 1.8
+## Release 1.9
 
-This README is release 1.8, and **release 1.8 is not signed off**: the
+This README is release 1.9, and **release 1.9 is not signed off**: the
 top's release run fails on the mutant bar alone, under a `tool:` row. It
-rests on run 40: one `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 63bbcb4 with an empty build folder rebuilt both levels
+rests on run 42: one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 8f83b9a with an empty build folder rebuilt both levels
 to GDS, ran the sign-off command at each level (figures in
 `runs/signoff.csv`), the command's faults check among them, and every
-project check, with no step by hand, and ended with exit status 0 (run 40
+project check, with no step by hand, and ended with exit status 0 (run 42
 record). `signoff run --release` ran at both levels with its own output
-folder, and `make DESIGN=dec_channel handoff HANDOFF_RUN=40` built the
+folder, and `make DESIGN=dec_channel handoff HANDOFF_RUN=42` built the
 hand-off views. The RTL, constraints and flow scripts that build the
-layouts are those of 63bbcb4. Run 40's final databases equal those of
-runs 36 and 38 byte for byte, so the layouts of releases 1.6 to 1.8 are
-the same, and the causes recorded for run 36 hold for all three.
+layouts are those of 8f83b9a. Run 42's final databases equal those of
+runs 36, 38 and 40 byte for byte, so the layouts of releases 1.6 to 1.9
+are the same, and the causes recorded for run 36 hold for all four.
 
 | Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
-| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 40) | **SIGNOFF PASS**, 30 checks (run 40) |
-| `linnet_dec` | SIGNOFF OPEN, 30 checks pass, open: mutants (`tool:` row) (run 40) | SIGNOFF FAIL, 31 checks pass, failed: mutants (run 40) |
+| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 42) | **SIGNOFF PASS**, 30 checks (run 42) |
+| `linnet_dec` | SIGNOFF OPEN, 30 checks pass, open: mutants (`tool:` row) (run 42) | SIGNOFF FAIL, 31 checks pass, failed: mutants (run 42) |
 
 The partition is signed off by the sign-off command. The top passes every
 check of the command that applies but the mutant bar, among them setup
 and hold, electrical, clocks, crossings, macros, levels, LVS, DRC and the
 faults check (39 of 39 entries). Frozen, rebuilt and, outside the release
-run, record have nothing to judge. Every project check passed on run 40
+run, record have nothing to judge. Every project check passed on run 42
 (on its layouts, or on its RTL and netlists where a check reads those):
 xprop, scan shift through every chain, flat timing in both modes and
 corners, TopMetal2 spacing (TM2.bR does not apply, because none of the
@@ -55,15 +55,17 @@ mutant bar is the one open item of the sign-off runs, and it stands in
 `signoff/pending`. The items that the project lists beside it, with their
 figures and causes, are under Status below.
 
-Release 1.8 differs from release 1.7 (run 38, commit 8955365) in its
-checks and records only. The fault patches are entries of the sign-off
-command's faults check (run 39 record), which now runs in `make signoff`
-and in the release run. Commit 7600750, which is not part of run 40's
-build, made the floorplan check test each wire segment against the
+Release 1.9 differs from release 1.8 (run 40, commit 63bbcb4) in its
+flow, checks and records, not in its layouts. A layout still flagged
+after the last antenna round now stops the flow before fill and GDS (run
+41 record). The floorplan check tests each wire segment against the
 keep-out, since a wire crossing it with both ends outside had passed, and
-gave each rule of the check a bad input, its guards against missing inputs
-aside (run 40 record). Run 40's sign-off runs carry the open-items row of
-63bbcb4, which names run 38 as the last retry of the mutant bar.
+every rule of the check and most of its guards fail on bad inputs of their
+own (run 40 record and below). The open-items list names the strict
+antenna reading as the project's check that stands in for what the
+command's antenna check does not see. Run 42's sign-off runs carry the
+open-items rows of 8f83b9a, which name run 41 as the last retry of the
+mutant bar.
 
 Since release 1.5 (run 24, commit 3ffd6eb) the build changed in these
 ways, each recorded with the runs that found it: the readback select of
@@ -82,8 +84,8 @@ reading on one gate at 200.7 (runs 32 to 35 record).
 The table gives each target of the specification against its measured figure,
 with the run and commit that gave it. Runs are recorded in `runs/`, and the
 sign-off command's recorded figures in `runs/signoff.csv`. Run 40 built both
-levels from commit 63bbcb4, with final databases equal byte for byte to
-those that runs 36 and 38 built from 2ca5020 and 8955365. Flat timing reads the kit's cell Liberty
+levels from commit 8f83b9a, with final databases equal byte for byte to
+those that runs 36, 38 and 40 built from 2ca5020, 8955365 and 63bbcb4. Flat timing reads the kit's cell Liberty
 (revision 0.1.4), and sign-off reads the flow platform's copy (0.1.3). On
 the platform's copy a diagnostic re-run of the flat session gives the top's
 sign-off setup, so the setup gap is the revision alone. Its worst hold path
@@ -91,25 +93,25 @@ is not a path that either level's sign-off reports (run 36 record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.240 ns (`rst_n` to the datapath clock gate), top +0.225 ns (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers), flat +0.054 ns on the kit's Liberty | run 40, 63bbcb4 |
-| clk_fab setup | 100 MHz | top +0.408 ns (`fab_out_ready` to `fab_out_data[0]`) | run 40, 63bbcb4 |
-| Hold, slow and fast corners | no negative slack | partition +0.044 ns, top +0.125 ns, flat +0.012 ns (fast, inside partition 3, kit's Liberty) | run 40, 63bbcb4 |
-| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | partition 0.197 ns; top clk_dsp 0.062 ns, clk_fab 0.104 ns (slow) | run 40, 63bbcb4 |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 40, 63bbcb4 |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 40, 63bbcb4 |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist (4 per partition) | run 40, 63bbcb4 (`make check-macros` on the top's and the partition's netlists, limit 20, and the sign-off macros check) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros; the march and the single-word fault of bench run `memory` pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 40, 63bbcb4 |
-| Partition cells | about 16,000 (32,000 planned in the sign-off limits, which the command holds to at most 48,000) | 16,336 synthesized, 18,922 placed in the routed layout | run 40, 63bbcb4 |
-| Top cells of its own | about 9,000 (18,000 planned in the sign-off limits, which the command holds to at most 27,000) | 8,217 synthesized, 13,116 placed in the routed layout | run 40, 63bbcb4 |
-| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 69,698 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 88,804 placed (4 x 18,922 + 13,116), 22% over the estimate with the buffers, hold cells and diodes of layout | run 40, 63bbcb4 |
-| Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) | run 40, 63bbcb4 |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 40, 63bbcb4 |
-| Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.9% over the rows and 51.2% over the core less the macros and halos routed; 47.9% and 46.3% placed | run 40, 63bbcb4, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 24.96 um | run 40, 63bbcb4 (the top's floorplan check) |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.180% (VSS), top 0.146% (VDD), 0.319% together (VSS) | run 40, 63bbcb4 |
-| DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 40, 63bbcb4 |
-| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels (the partition after one diode round) | run 40, 63bbcb4 |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 40, 63bbcb4 |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.240 ns (`rst_n` to the datapath clock gate), top +0.225 ns (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers), flat +0.054 ns on the kit's Liberty | run 42, 8f83b9a |
+| clk_fab setup | 100 MHz | top +0.408 ns (`fab_out_ready` to `fab_out_data[0]`) | run 42, 8f83b9a |
+| Hold, slow and fast corners | no negative slack | partition +0.044 ns, top +0.125 ns, flat +0.012 ns (fast, inside partition 3, kit's Liberty) | run 42, 8f83b9a |
+| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | partition 0.197 ns; top clk_dsp 0.062 ns, clk_fab 0.104 ns (slow) | run 42, 8f83b9a |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 42, 8f83b9a |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 42, 8f83b9a |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist (4 per partition) | run 42, 8f83b9a (`make check-macros` on the top's and the partition's netlists, limit 20, and the sign-off macros check) |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros; the march and the single-word fault of bench run `memory` pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 42, 8f83b9a |
+| Partition cells | about 16,000 (32,000 planned in the sign-off limits, which the command holds to at most 48,000) | 16,336 synthesized, 18,922 placed in the routed layout | run 42, 8f83b9a |
+| Top cells of its own | about 9,000 (18,000 planned in the sign-off limits, which the command holds to at most 27,000) | 8,217 synthesized, 13,116 placed in the routed layout | run 42, 8f83b9a |
+| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 69,698 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 88,804 placed (4 x 18,922 + 13,116), 22% over the estimate with the buffers, hold cells and diodes of layout | run 42, 8f83b9a |
+| Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) | run 42, 8f83b9a |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 42, 8f83b9a |
+| Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.9% over the rows and 51.2% over the core less the macros and halos routed; 47.9% and 46.3% placed | run 42, 8f83b9a, `make check-floorplan` |
+| Channels between partitions | at most 30 um | 24.96 um | run 42, 8f83b9a (the top's floorplan check) |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.180% (VSS), top 0.146% (VDD), 0.319% together (VSS) | run 42, 8f83b9a |
+| DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 42, 8f83b9a |
+| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels (the partition after one diode round) | run 42, 8f83b9a |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 42, 8f83b9a |
 
 ## Use
 
@@ -232,13 +234,14 @@ are combined by macro and then by band. The readback latency is unchanged;
 a proof with sby shows the port's outputs equal to those of its earlier
 form in every cycle after a reset (`checks/table_port_equiv.sh`).
 
-Release 1.8 rests on run 40, one `make signoff` of commit 63bbcb4 from a
+Release 1.9 rests on run 42, one `make signoff` of commit 8f83b9a from a
 clean checkout, which repeated the final databases of run 36 (release 1.6,
-commit 2ca5020) and run 38 (release 1.7, commit 8955365) byte for byte. Their partition went through one strict antenna round (one
+commit 2ca5020), run 38 (release 1.7, commit 8955365) and run 40 (release
+1.8, commit 63bbcb4) byte for byte. Their partition went through one strict antenna round (one
 diode on `bist_wen`, as on run 34's layout in run 35), and its top through
 the port clock step's one move and the first of three ECO rounds, which
-the flow kept as the best. `make DESIGN=dec_channel handoff HANDOFF_RUN=40`
-built every hand-off view from run 40's layouts and sign-off runs. Release
+the flow kept as the best. `make DESIGN=dec_channel handoff HANDOFF_RUN=42`
+built every hand-off view from run 42's layouts and sign-off runs. Release
 1.5 rested on run 24 (commit 3ffd6eb), whose partition fails the present
 floorplan check (run 24 and 25 records).
 
@@ -251,8 +254,10 @@ partition. Runs 32 to 35 found the port clock step's clock wire estimate
 and the top's `scan_mode` slew at their causes, and run 36 is the clean
 build of all of it. Run 37 added the fault patches' check and the density
 report, run 38 repeated run 36 with every project check, run 39 ran
-the fault patches through the sign-off command, and run 40 repeated run 38
-with the faults check inside `make signoff`. Each run is recorded in
+the fault patches through the sign-off command, run 40 repeated run 38
+with the faults check inside `make signoff`, run 41 tried the antenna
+stop and the mutant bar on run 40's build, and run 42 repeated run 40
+with the antenna stop. Each run is recorded in
 `runs/`.
 
 - Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
@@ -308,24 +313,24 @@ The same check raised the route of the partition resets, the supply feed
 of the top's straps, which stays open below, and the scan capture rule
 that the integration notes now state.
 
-The open items are these. Run 40's layouts equal run 36's, so a figure
-given below for run 36 or run 38 holds for release 1.8.
+The open items are these. Run 42's layouts equal run 36's, so a figure
+given below for run 36 or run 38 holds for release 1.9.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16
-  and 17, on commit dae6a74, in runs 18 to 24, 31, 34, 36 to 38 and 40. No
+  and 17, on commit dae6a74, in runs 18 to 24, 31, 34, 36 to 38 and 40 to 42. No
   bench run sees them at the ports (lost resets, the datapath clock gate
   held open, a read enable high during a write). No proof showed them equivalent. In the sign-off and release
-  runs of runs 36, 38 and 40 and in run 37, each proof stopped after the
+  runs of runs 36, 38, 40 and 42 and in runs 37 and 41, each proof stopped after the
   8-frame bound, found the networks not equivalent (21 and 23 in every
   run, 22 in four) or left an empty log, and the endings vary between runs
   on the same inputs. In every run the command's set-aside analysis found
   a change beyond the classes that it sets aside for 19, 21, 22, 23 and
-  29, and did not finish for 4 and 28 (run 36 to 38 and run 40 records). The proof's
+  29, and did not finish for 4 and 28 (run 36 to 38 and run 40 to 42 records). The proof's
   CPU limit of 20 s is the same at both levels, and the top's `patience`
   does not raise it. The command's bench refuses checks inside the design.
   `make check-internal-rtl` stands in, and the sign-off command's faults
-  check showed in runs 39 and 40 that a module-wide form of each of the seven
+  check showed in runs 39, 40 and 42 that a module-wide form of each of the seven
   faults, planted as a patch, fails an internal check (`reset_value`, `clock_gate_closed` or
   `read_during_write`). The top's release run fails on this item alone.
 - Supply feed: the top's IR figures hold only if the chip feeds each
@@ -391,7 +396,7 @@ given below for run 36 or run 38 holds for release 1.8.
   2,000 um2 of routed cell area wide, so a layout 0.2% larger would reach
   the upper edge over the rows.
 
-On run 40 the project's checks of commit 63bbcb4 gave: no
+On run 42 the project's checks of commit 8f83b9a gave: no
 unknown control output after reset on the RTL and the synthesized netlists
 (653 samples); every scan chain shifting (2,958 flip-flops in the
 partition's two, 13,390 in the top's ten); no TopMetal2 shape wider than
