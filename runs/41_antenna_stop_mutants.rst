@@ -5,9 +5,9 @@ Run 41: antenna round stop, and the top's mutants on run 40
 Run 41 built no layout. It read run 40's build (clean clone of commit
 63bbcb4, build folder of run 40) in two ways. The sign-off command's
 mutant check of the top ran again in run 40's clone. The changed antenna
-rounds of the next commit ran once on copies of the partition's routed
-databases, each in a folder of its own, so that run 40's build was read
-and not changed.
+rounds, from the working tree that became commit ce50374, ran once on the
+partition's routed databases, each case in a folder of its own, so that
+run 40's build was read and not changed.
 
 1 Antenna rounds stop on a layout still flagged
 ===============================================
@@ -20,8 +20,21 @@ recipe at its first failing line, ``eco-fill``, ``final`` and ``make
 signoff`` stop before fill and GDS. No run has reached that stop after two
 rounds or through ``make signoff``.
 
-The stop and the diode round's refusals were run once on run 40's
-partition. The routed layout that run 40's first round was given
+The diode round's refusals and the stop were run once on run 40's
+partition. Three reports in the strict reading's format were given first
+to the diode round (``flow/antenna_eco.tcl``) on the partition's final
+routed database. The first holds an item without a gate polygon, the
+second a polygon at the centre of the macro ``g_branch[0].u_table.u_macro``,
+and the third a polygon on a tie cell (``sg13g2_tiehi``). Each was refused
+before the layout changed, and no database was written:
+
+.. code-block:: text
+
+   [ERROR FLW-0942] No gate polygon in .../antenna_no_gate.lyrdb
+   [ERROR FLW-0943] No cell under the antenna item at 435.38 63.17
+   [ERROR FLW-0944] Flagged cell g_band\[0\].u_bist_band.macro_bist_read$_SDFF_PN0__33 has no routed input net for a diode
+
+Then a copy of the routed layout that run 40's first round was given
 (``5_2_route_antenna1_in.odb``) was read again by ``make antenna-eco``
 with no round allowed (``ANTENNA_ROUNDS=0``), and printed:
 
@@ -32,18 +45,6 @@ with no round allowed (``ANTENNA_ROUNDS=0``), and printed:
 
 The six items are those of run 40's first reading (``bist_wen`` at the
 input of ``hold2465``, ratio 200.7 on Metal5, TopMetal1 and TopMetal2).
-Three reports in the strict reading's format were then given to the diode
-round (``flow/antenna_eco.tcl``) on the partition's final routed database.
-The first holds an item without a gate polygon, the second a polygon at
-the centre of the macro ``g_branch[0].u_table.u_macro``, and the third a
-polygon on a tie cell. Each was refused before the layout changed, and no
-database was written:
-
-.. code-block:: text
-
-   [ERROR FLW-0942] No gate polygon in .../antenna_no_gate.lyrdb
-   [ERROR FLW-0943] No cell under the antenna item at 435.38 63.17
-   [ERROR FLW-0944] Flagged cell g_band\[0\].u_bist_band.macro_bist_read$_SDFF_PN0__33 has no routed input net for a diode
 
 The make target and the report generator used for these runs are not kept
 in the repository, because tests of the build scripts are outside the

@@ -16,8 +16,9 @@ of commit 8f83b9a with an empty build folder, as one command with no step
 by hand, with the locked limits beside the clone. It started at 04:36 and
 ended at 07:03 with exit status 0, which the log's last line records
 (partition GDS at 05:19, top GDS at 05:56, sign-off reports at 06:11 and
-06:29, then the project checks). The run shared the machine with a CI run
-for its first quarter hour, and took 26 minutes longer than run 40. No
+06:29, then the project checks). A CI run of the same commit was started
+beside it and ended 13 minutes later, and the run took 25 minutes longer
+than run 40. No
 file of the clone was changed: the figures that ``--record`` wrote to
 ``runs/signoff.csv`` and the two layout pictures equal the committed ones
 byte for byte. ``signoff run --release`` ran at both levels after the run,

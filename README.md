@@ -83,7 +83,7 @@ reading on one gate at 200.7 (runs 32 to 35 record).
 
 The table gives each target of the specification against its measured figure,
 with the run and commit that gave it. Runs are recorded in `runs/`, and the
-sign-off command's recorded figures in `runs/signoff.csv`. Run 40 built both
+sign-off command's recorded figures in `runs/signoff.csv`. Run 42 built both
 levels from commit 8f83b9a, with final databases equal byte for byte to
 those that runs 36, 38 and 40 built from 2ca5020, 8955365 and 63bbcb4. Flat timing reads the kit's cell Liberty
 (revision 0.1.4), and sign-off reads the flow platform's copy (0.1.3). On
@@ -136,10 +136,11 @@ then shows each rule of the partition's floorplan check failing on a bad
 input built from the legalized placement that CI made
 (`tests/cases/floorplan_bad*.tcl`, each naming the lines that the check
 must print). The check's guards against a missing row, port pin, table
-macro, supply pin, chain port, database, placed database beside a routed
-layout or `ROW_HALO` setting fail on bad inputs of their own as well, and at
+macro, supply pin, chain port, placed database beside a routed layout or
+`ROW_HALO` setting fail on bad inputs of their own as well, and at
 the top those against a missing partition, modulator pins or `KEEP_OUT`
-setting. The guards against a missing `SCAN_CHAINS` setting (a case can
+setting. A missing database stops the check with OpenROAD's own error, also
+shown on a bad input. The guards against a missing `SCAN_CHAINS` setting (a case can
 empty a setting but not remove it), a core with no area outside the macros
 and a design without rules have no bad input. The top's cases
 need a placed top and run with `make floorplan-cases` after the flow. The table port's proof meets its bad
