@@ -456,7 +456,7 @@ figure given for run 36 or run 38 holds for release 1.9.
 Item                             State
 ================================ ==================================================================================
 Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row, tried again
-                                 in runs 36 to 38 and 40 to 42). No bench run sees the seven survivors at the
+                                 in runs 36 to 38 and 40 to 43). No bench run sees the seven survivors at the
                                  ports. The project's internal checks stand in, and a module-wide form of each
                                  of the seven faults, planted as a patch by the sign-off command's faults check,
                                  fails one of them (runs 39, 40 and 42). The top's release run fails on this
