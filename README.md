@@ -65,9 +65,7 @@ own (run 40 record and below). The open-items list names the strict
 antenna reading as the project's check that stands in for what the
 command's antenna check does not see. Run 42's sign-off runs carry the
 open-items rows of 8f83b9a, which name run 41 as the last retry of the
-mutant bar. Run 43 tried the mutant bar again on run 42's build with the
-same result, and the open-items row now names the retries and the proof
-endings without naming a last run (run 43 record).
+mutant bar.
 
 Since release 1.5 (run 24, commit 3ffd6eb) the build changed in these
 ways, each recorded with the runs that found it: the readback select of
@@ -259,10 +257,9 @@ build of all of it. Run 37 added the fault patches' check and the density
 report, run 38 repeated run 36 with every project check, run 39 ran
 the fault patches through the sign-off command, run 40 repeated run 38
 with the faults check inside `make signoff`, run 41 tried the antenna
-stop and the mutant bar on run 40's build, run 42 repeated run 40
-with the antenna stop, and run 43 tried the mutant bar again on run 42's
-build. Each run is recorded in
-`runs/`.
+stop and the mutant bar on run 40's build, run 42 repeated run 40 with
+the antenna stop, and run 43 tried the mutant bar again on run 42's
+build. Each run is recorded in `runs/`.
 
 - Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
   rule for `scan_en` (section 2.1), the top's flow mode times that rule, and
@@ -322,21 +319,24 @@ given below for run 36 or run 38 holds for release 1.9.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16
-  and 17, on commit dae6a74, in runs 18 to 24, 31, 34, 36 to 38 and 40 to 43. No
-  bench run sees them at the ports (lost resets, the datapath clock gate
-  held open, a read enable high during a write). No proof showed them equivalent. In the sign-off and release
-  runs of runs 36, 38, 40 and 42 and in runs 37, 41 and 43, each proof stopped after the
+  and 17, on commit dae6a74, in runs 18 to 24, 31, 34, 36 to 38 and 40
+  to 43. No bench run sees them at the ports (lost resets, the datapath
+  clock gate held open, a read enable high during a write). No proof
+  showed them equivalent. In the sign-off and release runs of runs 36,
+  38, 40 and 42 and in runs 37, 41 and 43, each proof stopped after the
   8-frame bound, found the networks not equivalent (21 and 23 in every
-  run, 22 in some) or left an empty log, and the endings vary between runs
-  on the same inputs. In every run the command's set-aside analysis found
-  a change beyond the classes that it sets aside for 19, 21, 22, 23 and
-  29, and did not finish for 4 and 28 (run 36 to 38 and run 40 to 43 records). The proof's
-  CPU limit of 20 s is the same at both levels, and the top's `patience`
-  does not raise it. The command's bench refuses checks inside the design.
-  `make check-internal-rtl` stands in, and the sign-off command's faults
-  check showed in runs 39, 40 and 42 that a module-wide form of each of the seven
-  faults, planted as a patch, fails an internal check (`reset_value`, `clock_gate_closed` or
-  `read_during_write`). The top's release run fails on this item alone.
+  run, 22 in five) or left an empty log, and the endings vary between
+  runs on the same inputs. In every one of these runs the command's
+  set-aside analysis found a change beyond the classes that it sets aside
+  for 19, 21, 22, 23 and 29, and did not finish for 4 and 28 (records of
+  runs 36 to 38 and 40 to 43). The proof's CPU limit of 20 s is the same
+  at both levels, and the top's `patience` does not raise it. The
+  command's bench refuses checks inside the design. `make
+  check-internal-rtl` stands in, and the sign-off command's faults check
+  showed in runs 39, 40 and 42 that a module-wide form of each of the
+  seven faults, planted as a patch, fails an internal check
+  (`reset_value`, `clock_gate_closed` or `read_during_write`). The top's
+  release run fails on this item alone.
 - Supply feed: the top's IR figures hold only if the chip feeds each
   TopMetal2 strap along its length. Fed at the ends alone, a hand estimate
   gives about 1% more drop on the straps over the partitions (integration
