@@ -277,7 +277,8 @@ either reset the block accepts nothing on the inbound stream until the CTRL
 sync that follows the release is complete, and ``fab_in_ready`` stays low
 until then. The exact edges, and what each reset alone does to
 commands, samples and the memory test, are given in *Linnet-DEC interface*,
-section 3. The table contents survive both resets.
+section 3. The table contents survive both resets, except a table load word
+in flight.
 
 7 Memory test protocol
 ======================

@@ -14,6 +14,8 @@ filter function, the pipeline and the physical design are given in
 Every edge named here is a rising edge. "Edge k of clk_dsp" counts clk_dsp
 edges. A clk_fab edge is *after* a clk_dsp edge when it is strictly later in
 time, and the same holds the other way round. The two clocks are asynchronous.
+In functional mode they run at their rated frequencies (section 2.1), and the
+edge counts of this document hold for that pair only.
 Timing below is exact for edges that do not coincide, which is how the
 testbench runs them. In silicon each crossing may take one edge more or less
 of the receiving clock when the edges fall within a synchronizer's aperture.
@@ -26,7 +28,8 @@ responses and FIFO words) are held stable while a synchronized toggle or
 pointer qualifies them.
 
 A stream word is *accepted* at a clk_fab edge at which valid and ready are
-both high. A memory test input is *sampled* at the clk_dsp edge at which the
+both high. The sender may change or withdraw a word that has not been
+accepted. A memory test input is *sampled* at the clk_dsp edge at which the
 top's pin register captures it.
 
 2 Ports
@@ -185,15 +188,16 @@ resolves late release every copy on the same edge.
 
 Each is low while asserted. dsp_rst_n follows its pin three edges late and
 fab_rst_n two edges late, in both directions. Logic held by a reset works
-normally at the clock edge at which the reset falls. clk_fab logic is reset asynchronously
-and is cleared just after that edge. clk_dsp logic is reset synchronously and
-is cleared at the next edge, with two exceptions. The FIFO write pointer and
-the handshake acknowledge are cleared two edges later still, so that the
-clk_fab side is already in reset when their cleared values reach it. The
-decimation phase of dsp_ctrl is reset asynchronously, so no FIFO write follows
-the edge at which dsp_xrst_n falls. Held payloads
-(command and response words of the handshake, FIFO storage) have no reset.
-The reset scopes are listed below.
+normally at the clock edge at which the reset falls. clk_fab logic is reset
+asynchronously and is cleared just after that edge. clk_dsp logic is reset
+synchronously and is cleared at the next edge, with these exceptions. The FIFO
+write pointer and the handshake acknowledge are cleared two edges later still,
+so that the clk_fab side is already in reset when their cleared values reach
+it. The decimation phase of dsp_ctrl is reset asynchronously, so no FIFO write
+follows the edge at which dsp_xrst_n falls. The channel datapaths, and the
+compare registers and fail flags of the partitions, are cleared asynchronously
+when rst_n falls (section 6.2). Held payloads (command and response words of
+the handshake, FIFO storage) have no reset. The reset scopes are listed below.
 
 =============== ================================================================================
 Reset           Logic held in reset
@@ -256,7 +260,9 @@ acceptance. cfg_parser expects a header after the reset, so the sender
 must start again with a header, and any remaining word of the cut packet is
 parsed as one. The channel datapaths and the memory test are not reset,
 and the table contents are kept. A table load word in progress on the clk_dsp
-side is either completed or stopped between fields. When the memory test is
+side is either completed or stopped between fields. Nothing reports such a
+word, so a table load whose last word had not completed (fab_in_ready still
+low after it) when the reset began must be sent again. When the memory test is
 running while fab_rst_n is released, CTRL.MUTE and STATUS.TABLES_LOST are set
 again (section 8.4). A test that starts and ends while fab_rst_n is low is not
 seen on the clk_fab side, so TABLES_LOST stays clear although the tables were
@@ -301,11 +307,11 @@ A CTRL write accepted while the clk_fab side sees test mode (section 8.4)
 sets every MUTE bit whatever its data, and EN takes the written value. At the
 clk_fab edge at which that side first sees test mode, every MUTE bit is set.
 
-The STATUS bits are listed below. A bit is set by its event and cleared by
-writing 1 to it. An event in the same cycle as the clear wins. Bits 7:0 are
-held in clk_fab and cleared only by rst_fab_n and by writes. Bits 15:8 are
-held in clk_dsp, cleared by dsp_xrst_n, and read and cleared through the
-handshake.
+The STATUS bits are listed below. Other bits read as zero. A bit is set by its
+event and cleared by writing 1 to it. An event in the same cycle as the clear
+wins. Bits 7:0 are held in clk_fab and cleared only by rst_fab_n and by
+writes. Bits 15:8 are held in clk_dsp, cleared by dsp_xrst_n, and read and
+cleared through the handshake.
 
 ====== ============== ======= ===========================================================
 Bit    Name           Clock   Set by
@@ -343,10 +349,11 @@ Opcode  Packet     Words   Header fields
 A TBL_LOAD carries N table words of two data words each. The first holds field
 0 in bits 15:0 and field 1 in bits 31:16, the second field 2 and field 3. The
 word address increments after each table word and wraps from 255 to 0. The
-load goes to every channel whose MUTE bit is set when the header is accepted,
-enabled or not. The set is kept for the whole packet, also when the start of a
-memory test sets every MUTE bit in the middle of it (section 8.5). The table format and the fold are given in *Linnet-DEC
-specification*, section 3.
+load goes to every channel whose MUTE bit is set before the edge that accepts
+the header, enabled or not. The set is kept for the whole packet, also when
+the start of a memory test sets every MUTE bit in the middle of it (section
+8.5). The table format and the fold are given in *Linnet-DEC specification*,
+section 3.
 
 5.2 Acceptance and effects
 --------------------------
@@ -356,13 +363,13 @@ handshake command (including CTRL sync) is outstanding and the reply slot is
 empty. Each effect below happens at the clk_fab edge that accepts the word
 named.
 
-============================ ============ ===============================================================
+============================ ============ ================================================================================
 Packet                       Word         Effect at the accepting edge
-============================ ============ ===============================================================
+============================ ============ ================================================================================
 REG_WRITE CTRL               data         CTRL updated, CTRL command sent on the handshake
 REG_WRITE STATUS             data         Bits 7:0 cleared where written 1, status clear command sent
 REG_WRITE ID or unmapped     data         BAD_ADDR set, nothing else
-REG_READ ID or CTRL          header       Register reply loaded into the reply slot
+REG_READ ID or CTRL          header       Register reply, with the value held before that edge, loaded into the reply slot
 REG_READ STATUS              header       Status read command sent
 REG_READ unmapped            header       Error reply loaded, BAD_ADDR set
 TBL_LOAD, a channel muted    2nd of word  Table write command sent for that word
@@ -370,7 +377,7 @@ TBL_LOAD, no channel muted   header       LOAD_NONE set, the data words are acce
 TBL_READ, channel muted      header       Table read command sent
 TBL_READ, channel unmuted    header       Error reply loaded, RD_LIVE set
 Undefined opcode             header       BAD_PKT set, the word is dropped, the next word is a header
-============================ ============ ===============================================================
+============================ ============ ================================================================================
 
 A command sent on the handshake keeps ``fab_in_ready`` low until it is
 complete. A packet's words may arrive back to back, and the next packet's
@@ -398,9 +405,10 @@ Status clear      Bits 15:8 cleared where the mask is 1, at D                 D
 A table write is acknowledged at D+4, the edge at which the partitions take
 field 3. The table command sequencer and its acknowledge are held by dsp_rst_n
 as well as dsp_xrst_n, so the acknowledge is given only when the partitions
-have taken every field. The acknowledge toggle itself is reset by dsp_xrst_n
-alone. A table write cut off by a reset is therefore always reported in
-WR_LOST.
+have taken every field. A refused table command sends nothing to the
+partitions and is acknowledged at D whatever the state of dsp_rst_n. The
+acknowledge toggle itself is reset by dsp_xrst_n alone. A table write cut off
+by a reset is therefore always reported in WR_LOST.
 
 The clk_fab side sees completion at G, the third clk_fab edge after A. At G
 the command is no longer outstanding and a read reply is loaded into the reply
@@ -461,14 +469,14 @@ a channel takes effect at the first write edge after D.
 A sample beat carries one sample of each channel, all written at the same
 edge. A reply beat answers a read.
 
-============= ============ =====================================================================
+============= ============ ======================================================================================
 fab_out_reply Bits         Content
-============= ============ =====================================================================
+============= ============ ======================================================================================
 0             16c+15:16c   Sample of channel c, two's complement
 1             63:60        Reply kind: 0x1 register, 0x2 table field, 0xF error
 1             59:32        Bits 27:0 of the request header
-1             31:0         Register value, or table field in bits 15:0, or zero for an error
-============= ============ =====================================================================
+1             31:0         Register value, or table field in bits 15:0 with bits 31:16 zero, or zero for an error
+============= ============ ======================================================================================
 
 7.2 Timing and order
 --------------------
@@ -479,8 +487,9 @@ else the reply slot if it is full, else it stays empty. Sample beats
 therefore go first, and replies fill idle cycles. ``fab_out_valid``,
 ``fab_out_data`` and ``fab_out_reply`` hold until the beat is accepted,
 except that a reset of rst_fab_n drops the beat (section 3.3). While
-``fab_out_valid`` is low, ``fab_out_reply`` is low and ``fab_out_data`` keeps
-the last beat, which carries no meaning.
+``fab_out_valid`` is low, ``fab_out_reply`` is low and ``fab_out_data``
+carries no meaning. It keeps the last beat, or is zero after a reset of
+rst_fab_n.
 
 The FIFO read side sees a write at edge W at the third clk_fab edge after W,
 and not before Y+3 after a reset. With ``fab_out_ready`` high, the sample beat
@@ -610,7 +619,8 @@ start
 Table write in progress         Each field holds its old or its new value, acknowledged at
                                 D+4, TEST_REFUSED set at G
 Table read                      Error reply (kind 0xF, value 0) loaded at G, TEST_REFUSED
-                                set at G
+                                set at G. Acknowledged at D when refused at its start, at
+                                D+5 when refused in progress
 =============================== ============================================================
 
 A TBL_READ of a channel that the clk_fab side still holds unmuted gets its

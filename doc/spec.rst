@@ -284,7 +284,8 @@ Registers that drive macro inputs (port and history registers, table port
 registers, macro selects, memory test band registers) and the whole table
 command path are reset synchronously, so a reset never moves a macro input
 inside a cycle. SRAM contents survive both resets, except a table word in
-flight, which is either completed or reported lost.
+flight, whose outcome *Linnet-DEC interface*, section 3.3, gives for each
+reset.
 
 The table port's decoded readback select, one bit for each field of each
 macro, is the one register without a reset of its own. It is loaded at every
