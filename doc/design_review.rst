@@ -42,7 +42,7 @@ R6   Unmute right after a load sends samples  Moderate  (HB_TAPS + 21) / 2 zero 
 R7   Utilization read against the figure that Serious   Utilization is cell area over the core less    Floorplan check in CI                    Open: 50.4% over the core less
      counts the macros                                  macros and halos, measured by the project's                                             the macros and halos, 52.1%
                                                         floorplan check                                                                         over the rows (runs 25 and 26);
-                                                                                                                                                        run 31: 50.9% and 52.6%
+                                                                                                                                                run 31: 50.9% and 52.6%
 R8   Outline has no room for growth after     Serious   Outline from the synthesized area with growth  First placement of the partition (run    Fixed
      synthesis, partition 3 runs into the               and hold cells, hold delay ahead of the DIN    02), floorplan check
      keep-out                                           and BM fan-out, top height from partition

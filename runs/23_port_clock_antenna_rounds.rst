@@ -84,7 +84,7 @@ The sign-off command gave the top SIGNOFF OPEN on mutants alone:
    PASS  drc          3 of 3 items passed, 1267 s
    SIGNOFF OPEN linnet_dec (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
 
-================================== ============ ========= ========= ========= =========
+================================== ============ ========= ========= =========
 Figure (func, slow unless named)   Run 23       Run 22    Run 20    Run 19
 ================================== ============ ========= ========= =========
 Setup                              +0.231 ns    +0.287    +0.250    +0.204
