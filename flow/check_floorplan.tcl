@@ -670,8 +670,8 @@ set not_last [expr {[info exists ::env(SCAN_NOT_LAST)] && $::env(SCAN_NOT_LAST) 
     $::env(SCAN_NOT_LAST) : "*stage_q* *rst_sync.settled*"}]
 
 # Flow setting: the chains that the stitcher builds
-if {![info exists ::env(SCAN_CHAINS)]} {
-    fail "flow setting SCAN_CHAINS is missing"
+if {![info exists ::env(SCAN_CHAINS)] || [string trim $::env(SCAN_CHAINS)] eq ""} {
+    fail "flow setting SCAN_CHAINS is missing or empty"
 } else {
     set flow_chains [lsort [lmap {scan_in scan_out clock} $::env(SCAN_CHAINS) {list $scan_in $scan_out $clock}]]
     set plan_chains [lsort [lmap {scan_in scan_out clock} $own_chains {list $scan_in $scan_out $clock}]]

@@ -137,14 +137,14 @@ input built from the legalized placement that CI made
 (`tests/cases/floorplan_bad*.tcl`, each naming the lines that the check
 must print). The check's guards fail on bad inputs of their own as well:
 in the partition those against a missing row, port pin, table macro,
-supply pin, chain port, placed database beside a routed layout or
-`ROW_HALO` setting, a core with no area outside the macros and their
-halos, and a design without floorplan rules, and at the top those against
-a missing partition, modulator pins or `KEEP_OUT` setting. A missing
-database stops the check with OpenROAD's own error, also shown on a bad
-input. The guard against a
-missing `SCAN_CHAINS` setting has no bad input, because a case can empty a
-setting but not remove it. The top's cases need a placed top and run with
+supply pin, chain port, placed database beside a routed layout,
+`ROW_HALO` setting or `SCAN_CHAINS` setting (an empty setting meets the
+same guard as a missing one, since a case can empty a setting but not
+remove it), a core with no area outside the macros and their halos, and a
+design without floorplan rules, and at the top those against a missing
+partition, modulator pins or `KEEP_OUT` setting. A missing database stops
+the check with OpenROAD's own error, also shown on a bad input. The top's
+cases need a placed top and run with
 `make floorplan-cases` after the flow. The table port's proof meets its
 bad input as an entry of the faults check. The flow is run per level or whole:
 
