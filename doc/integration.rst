@@ -375,9 +375,9 @@ from the final layouts and their sign-off runs (the partition's signed
 off, the top's open on the mutant bar). It writes the netlists, the
 abstracts and the partition's Liberty from those databases, checks each
 file against its source as the table below gives, and fails if any check
-fails. Run 42's layouts with their own sign-off runs gave a hand-off with
-every check passed (``make DESIGN=dec_channel handoff HANDOFF_RUN=42``), as
-those of runs 36, 38 and 40 did. The views read the layout's boundary slacks within 1.6 ps at
+fails. Run 44's layouts with their own sign-off runs gave a hand-off with
+every check passed (``make DESIGN=dec_channel handoff HANDOFF_RUN=44``), as
+those of runs 36, 38, 40 and 42 did. The views read the layout's boundary slacks within 1.6 ps at
 each corner. The files are listed below, with LEVEL standing for
 ``dec_channel`` or ``linnet_dec`` and MODE for func or shift.
 
@@ -448,19 +448,20 @@ corner of the cells.
 10 Open items
 =============
 
-The items below are open on release 1.9, both levels of run 42 from one
+The items below are open on release 1.10, both levels of run 44 from one
 ``make signoff`` of a clean checkout, on which every project check passed.
-Run 42's layouts equal those of runs 36, 38 and 40 byte for byte, so a
-figure given for run 36 or run 38 holds for release 1.9.
+Run 42's layouts equal those of runs 36, 38 and 40 byte for byte, and run
+44 gave run 42's figures and layout pictures, so a figure given for run 36
+or run 38 holds for release 1.10.
 
 ================================ ==================================================================================
 Item                             State
 ================================ ==================================================================================
 Top mutants                      23 of 30 caught, 85% required (sign-off item under a ``tool:`` row, tried again
-                                 in runs 36 to 38 and 40 to 43). No bench run sees the seven survivors at the
+                                 in runs 36 to 38 and 40 to 44). No bench run sees the seven survivors at the
                                  ports. The project's internal checks stand in, and a module-wide form of each
                                  of the seven faults, planted as a patch by the sign-off command's faults check,
-                                 fails one of them (runs 39, 40 and 42). The top's release run fails on this
+                                 fails one of them (runs 39, 40, 42 and 44). The top's release run fails on this
                                  item alone
 Liberty revision                 Flow, views and sign-off time with the flow platform's copy of the cell Liberty
                                  (revision 0.1.3). On the kit's revision 0.1.4 the flat check passes with setup
@@ -496,9 +497,9 @@ Partition scan enable            The partition's flow constraints time ``scan_en
                                  now times. The partition was not rebuilt for it
 ================================ ==================================================================================
 
-The partition gave SIGNOFF PASS, also with ``--release``, in runs 36, 38, 40 and 42, and in
+The partition gave SIGNOFF PASS, also with ``--release``, in runs 36, 38, 40, 42 and 44, and in
 runs 24, 31 and 34 before it. The top, and so the design, is not signed off:
-the tops of releases 1.5 to 1.9 and of run 34 are open on the mutant bar
+the tops of releases 1.5 to 1.10 and of run 34 are open on the mutant bar
 alone, and run 31's top failed the clk_dsp port skew as well.
 
 10.1 Densities as built

@@ -445,7 +445,7 @@ grew by 1.146 over the netlist where the outline rule expects 1.152 (run 31
 record). Run 34, with the rule's growth at 1.147 and a core one row shorter,
 reads 52.9% and 51.2% and passes the floorplan check (runs 32 to 35 record),
 as does run 36, the layout of releases 1.6 to 1.9, with one antenna diode more
-(run 36 record).
+(run 36 record). Run 44, release 1.10, reads the same figures (run 44 record).
 
 The partition outline is sized from the synthesized netlist as it is placed
 (ABC buffers removed, flip-flops replaced by their scan versions), so that

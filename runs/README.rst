@@ -73,4 +73,6 @@ Run   Level        Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow   DR
 42    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
 42    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 43    linnet_dec   run 42's build    n/a       n/a       n/a       n/a        n/a   n/a
+44    dec_channel  GDS, sign-off     +0.240    0         +0.044    0          0     353,636
+44    linnet_dec   GDS, sign-off     +0.225    0         +0.125    0          0     217,570
 ===== ============ ================= ========= ========= ========= ========== ===== ============

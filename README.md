@@ -16,34 +16,37 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 42 (equal to runs 36, 38 and 40).
+layout of run 44 (equal to runs 36 to 42).
 
-## Release 1.9
+## Release 1.10
 
-This README is release 1.9, and **release 1.9 is not signed off**: the
+This README is release 1.10, and **release 1.10 is not signed off**: the
 top's release run fails on the mutant bar alone, under a `tool:` row. It
-rests on run 42: one `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 8f83b9a with an empty build folder rebuilt both levels
+rests on run 44: one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 7e2a556 with an empty build folder rebuilt both levels
 to GDS, ran the sign-off command at each level (figures in
 `runs/signoff.csv`), the command's faults check among them, and every
-project check, with no step by hand, and ended with exit status 0 (run 42
+project check, with no step by hand, and ended with exit status 0 (run 44
 record). `signoff run --release` ran at both levels with its own output
-folder, and `make DESIGN=dec_channel handoff HANDOFF_RUN=42` built the
+folder, and `make DESIGN=dec_channel handoff HANDOFF_RUN=44` built the
 hand-off views. The RTL, constraints and flow scripts that build the
-layouts are those of 8f83b9a. Run 42's final databases equal those of
-runs 36, 38 and 40 byte for byte, so the layouts of releases 1.6 to 1.9
-are the same, and the causes recorded for run 36 hold for all four.
+layouts are those of 7e2a556, unchanged since 8f83b9a. Run 42's final databases equal
+those of runs 36, 38 and 40 byte for byte, so the layouts of releases 1.6
+to 1.9 are the same. Run 44 ran on a new machine without run 42's
+databases, so its final databases were not compared with them; its
+recorded sign-off figures, both layout pictures and every project check's
+figures equal run 42's. The causes recorded for run 36 hold for all five.
 
 | Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
-| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 42) | **SIGNOFF PASS**, 30 checks (run 42) |
-| `linnet_dec` | SIGNOFF OPEN, 30 checks pass, open: mutants (`tool:` row) (run 42) | SIGNOFF FAIL, 31 checks pass, failed: mutants (run 42) |
+| `dec_channel` | **SIGNOFF PASS**, 29 checks (run 44) | **SIGNOFF PASS**, 30 checks (run 44) |
+| `linnet_dec` | SIGNOFF OPEN, 30 checks pass, open: mutants (`tool:` row) (run 44) | SIGNOFF FAIL, 31 checks pass, failed: mutants (run 44) |
 
 The partition is signed off by the sign-off command. The top passes every
 check of the command that applies but the mutant bar, among them setup
 and hold, electrical, clocks, crossings, macros, levels, LVS, DRC and the
 faults check (39 of 39 entries). Frozen, rebuilt and, outside the release
-run, record have nothing to judge. Every project check passed on run 42
+run, record have nothing to judge. Every project check passed on run 44
 (on its layouts, or on its RTL and netlists where a check reads those):
 xprop, scan shift through every chain, flat timing in both modes and
 corners, TopMetal2 spacing (TM2.bR does not apply, because none of the
@@ -55,7 +58,19 @@ mutant bar is the one open item of the sign-off runs, and it stands in
 `signoff/pending`. The items that the project lists beside it, with their
 figures and causes, are under Status below.
 
-Release 1.9 differs from release 1.8 (run 40, commit 63bbcb4) in its
+Release 1.10 differs from release 1.9 (run 42, commit 8f83b9a) in its
+checks and documents, not in its RTL, constraints or flow. Every guard of
+the floorplan check now fails on a bad input of its own (an empty
+`SCAN_CHAINS` setting meets the guard against a missing one), and
+*Linnet-DEC interface* states the rated clock pair, the edges of refused
+table commands, what a register read or a table load takes at a
+test-mode entry, and that a table word cut by rst_fab_n alone is not
+reported. Run 44's sign-off runs carry the open-items rows of 7e2a556,
+which name run 43 as the last run of the mutant bar. In run 44 the proofs
+of survivors 21 and 23 left empty logs, where every run from 36 to 43
+found them not equivalent (run 44 record).
+
+Release 1.9 differed from release 1.8 (run 40, commit 63bbcb4) in its
 flow, checks and records, not in its layouts. A layout still flagged
 after the last antenna round now stops the flow before fill and GDS (run
 41 record). The floorplan check tests each wire segment against the
@@ -63,7 +78,7 @@ keep-out, since a wire crossing it with both ends outside had passed, and
 every rule of the check and most of its guards fail on bad inputs of their
 own (run 40 record and below). The open-items list names the strict
 antenna reading as the project's check that stands in for what the
-command's antenna check does not see. Run 42's sign-off runs carry the
+command's antenna check does not see. Run 42's sign-off runs carried the
 open-items rows of 8f83b9a, which name run 41 as the last retry of the
 mutant bar.
 
@@ -83,9 +98,10 @@ reading on one gate at 200.7 (runs 32 to 35 record).
 
 The table gives each target of the specification against its measured figure,
 with the run and commit that gave it. Runs are recorded in `runs/`, and the
-sign-off command's recorded figures in `runs/signoff.csv`. Run 42 built both
-levels from commit 8f83b9a, with final databases equal byte for byte to
-those that runs 36, 38 and 40 built from 2ca5020, 8955365 and 63bbcb4. Flat timing reads the kit's cell Liberty
+sign-off command's recorded figures in `runs/signoff.csv`. Run 44 built both
+levels from commit 7e2a556 with the recorded figures and layout pictures of
+run 42, whose final databases equal byte for byte those that runs 36, 38
+and 40 built from 2ca5020, 8955365 and 63bbcb4. Flat timing reads the kit's cell Liberty
 (revision 0.1.4), and sign-off reads the flow platform's copy (0.1.3). On
 the platform's copy a diagnostic re-run of the flat session gives the top's
 sign-off setup, so the setup gap is the revision alone. Its worst hold path
@@ -93,25 +109,25 @@ is not a path that either level's sign-off reports (run 36 record).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.240 ns (`rst_n` to the datapath clock gate), top +0.225 ns (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers), flat +0.054 ns on the kit's Liberty | run 42, 8f83b9a |
-| clk_fab setup | 100 MHz | top +0.408 ns (`fab_out_ready` to `fab_out_data[0]`) | run 42, 8f83b9a |
-| Hold, slow and fast corners | no negative slack | partition +0.044 ns, top +0.125 ns, flat +0.012 ns (fast, inside partition 3, kit's Liberty) | run 42, 8f83b9a |
-| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | partition 0.197 ns; top clk_dsp 0.062 ns, clk_fab 0.104 ns (slow) | run 42, 8f83b9a |
-| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 42, 8f83b9a |
-| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 42, 8f83b9a |
-| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist (4 per partition) | run 42, 8f83b9a (`make check-macros` on the top's and the partition's netlists, limit 20, and the sign-off macros check) |
-| Memory test access | every macro reachable by the chip's BIST controller | 16 macros; the march and the single-word fault of bench run `memory` pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 42, 8f83b9a |
-| Partition cells | about 16,000 (32,000 planned in the sign-off limits, which the command holds to at most 48,000) | 16,336 synthesized, 18,922 placed in the routed layout | run 42, 8f83b9a |
-| Top cells of its own | about 9,000 (18,000 planned in the sign-off limits, which the command holds to at most 27,000) | 8,217 synthesized, 13,116 placed in the routed layout | run 42, 8f83b9a |
-| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 69,698 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 88,804 placed (4 x 18,922 + 13,116), 22% over the estimate with the buffers, hold cells and diodes of layout | run 42, 8f83b9a |
-| Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) | run 42, 8f83b9a |
-| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 42, 8f83b9a |
-| Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.9% over the rows and 51.2% over the core less the macros and halos routed; 47.9% and 46.3% placed | run 42, 8f83b9a, `make check-floorplan` |
-| Channels between partitions | at most 30 um | 24.96 um | run 42, 8f83b9a (the top's floorplan check) |
-| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.180% (VSS), top 0.146% (VDD), 0.319% together (VSS) | run 42, 8f83b9a |
-| DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 42, 8f83b9a |
-| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels (the partition after one diode round) | run 42, 8f83b9a |
-| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 42, 8f83b9a |
+| clk_dsp setup | 117.5 MHz (8.51 ns), slow corner, 5% OCV, extracted | partition +0.240 ns (`rst_n` to the datapath clock gate), top +0.225 ns (`u_dsp_ctrl.dec_phase` to FIFO 2's word registers), flat +0.054 ns on the kit's Liberty | run 44, 7e2a556 |
+| clk_fab setup | 100 MHz | top +0.408 ns (`fab_out_ready` to `fab_out_data[0]`) | run 44, 7e2a556 |
+| Hold, slow and fast corners | no negative slack | partition +0.044 ns, top +0.125 ns, flat +0.012 ns (fast, inside partition 3, kit's Liberty) | run 44, 7e2a556 |
+| Port registers against the clock's mean arrival | 0.5 ns with macros (sign-off clocks check) | partition 0.197 ns; top clk_dsp 0.062 ns, clk_fab 0.104 ns (slow) | run 44, 7e2a556 |
+| Latency, modulator port register to FIFO write | 11 clk_dsp cycles on every channel | 11 | bench run `workload`, run 44, 7e2a556 |
+| Throughput | 2,000 channel samples per 1,000 clk_dsp cycles | 2,001 | bench run `workload`, run 44, 7e2a556 |
+| Table macros | no 512x64, at most 20 | 16 x RM_IHPSG13_1P_256x64_c2_bm_bist (4 per partition) | run 44, 7e2a556 (`make check-macros` on the top's and the partition's netlists, limit 20, and the sign-off macros check) |
+| Memory test access | every macro reachable by the chip's BIST controller | 16 macros; the march and the single-word fault of bench run `memory` pass | bench runs `memory`, `enable`, `reset_dsp`, `reset_fab`, run 44, 7e2a556 |
+| Partition cells | about 16,000 (32,000 planned in the sign-off limits, which the command holds to at most 48,000) | 16,336 synthesized, 18,922 placed in the routed layout | run 44, 7e2a556 |
+| Top cells of its own | about 9,000 (18,000 planned in the sign-off limits, which the command holds to at most 27,000) | 8,217 synthesized, 13,116 placed in the routed layout | run 44, 7e2a556 |
+| Cells over both levels | about 73,000 placed (the plan's estimate, 4 x 16,000 + 9,000) | 69,698 logic cells as the sign-off command counts them (all_levels_cells, synthesized cells without buffers and ties); 88,804 placed (4 x 18,922 + 13,116), 22% over the estimate with the buffers, hold cells and diodes of layout | run 44, 7e2a556 |
+| Partition die area | at most 1,135,000 um2 | 1,098,695 um2 (870.24 x 1,262.52 um) | run 44, 7e2a556 |
+| Top die area | at most 6,611,000 um2 | 6,610,902 um2 (3,636 x 1,818.18 um) | run 44, 7e2a556 |
+| Partition utilization | 52% within 1 point, over the rows and over the core less the macros and their halos | 52.9% over the rows and 51.2% over the core less the macros and halos routed; 47.9% and 46.3% placed | run 44, 7e2a556, `make check-floorplan` |
+| Channels between partitions | at most 30 um | 24.96 um | run 44, 7e2a556 (the top's floorplan check) |
+| Static IR drop | 3% per rail, 2.0% partition and 1.0% top | partition 0.180% (VSS), top 0.146% (VDD), 0.319% together (VSS) | run 44, 7e2a556 |
+| DRC and LVS | clean, no waiver | clean at both levels; the kit's extra rules ran in the partition's recorded sign-off run only, not at the top nor in the release runs | run 44, 7e2a556 |
+| Antennas | the kit's rules, no waiver | sign-off antenna check passes at both levels, and the strict reading of `checks/antenna.py` finds 0 items at both levels (the partition after one diode round) | run 44, 7e2a556 |
+| Mutants | 85% at each level | partition 90% (27 of 30), top 76.7% (23 of 30, open) | run 44, 7e2a556 |
 
 ## Use
 
@@ -237,14 +253,16 @@ are combined by macro and then by band. The readback latency is unchanged;
 a proof with sby shows the port's outputs equal to those of its earlier
 form in every cycle after a reset (`checks/table_port_equiv.sh`).
 
-Release 1.9 rests on run 42, one `make signoff` of commit 8f83b9a from a
-clean checkout, which repeated the final databases of run 36 (release 1.6,
-commit 2ca5020), run 38 (release 1.7, commit 8955365) and run 40 (release
-1.8, commit 63bbcb4) byte for byte. Their partition went through one strict antenna round (one
+Release 1.10 rests on run 44, one `make signoff` of commit 7e2a556 from a
+clean checkout, which gave the recorded figures and layout pictures of run
+42 (release 1.9, commit 8f83b9a). Run 42 repeated the final databases of
+run 36 (release 1.6, commit 2ca5020), run 38 (release 1.7, commit 8955365)
+and run 40 (release 1.8, commit 63bbcb4) byte for byte. Their partition went through one strict antenna round (one
 diode on `bist_wen`, as on run 34's layout in run 35), and its top through
 the port clock step's one move and the first of three ECO rounds, which
-the flow kept as the best. `make DESIGN=dec_channel handoff HANDOFF_RUN=42`
-built every hand-off view from run 42's layouts and sign-off runs. Release
+the flow kept as the best, and so did run 44's. `make DESIGN=dec_channel
+handoff HANDOFF_RUN=44` built every hand-off view from run 44's layouts
+and sign-off runs. Release
 1.5 rested on run 24 (commit 3ffd6eb), whose partition fails the present
 floorplan check (run 24 and 25 records).
 
@@ -260,8 +278,8 @@ report, run 38 repeated run 36 with every project check, run 39 ran
 the fault patches through the sign-off command, run 40 repeated run 38
 with the faults check inside `make signoff`, run 41 tried the antenna
 stop and the mutant bar on run 40's build, run 42 repeated run 40 with
-the antenna stop, and run 43 tried the mutant bar again on run 42's
-build. Each run is recorded in `runs/`.
+the antenna stop, run 43 tried the mutant bar again on run 42's
+build, and run 44 repeated run 42 on a new machine. Each run is recorded in `runs/`.
 
 - Run 20 (commit 4d80b7a): *Linnet-DEC interface* now states the tester's
   rule for `scan_en` (section 2.1), the top's flow mode times that rule, and
@@ -316,26 +334,28 @@ The same check raised the route of the partition resets, the supply feed
 of the top's straps, which stays open below, and the scan capture rule
 that the integration notes now state.
 
-The open items are these. Run 42's layouts equal run 36's, so a figure
-given below for run 36 or run 38 holds for release 1.9.
+The open items are these. Run 42's layouts equal run 36's, and run 44
+gave run 42's figures, so a figure given below for run 36 or run 38
+holds for release 1.10.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16
   and 17, on commit dae6a74, in runs 18 to 24, 31, 34, 36 to 38 and 40
-  to 43. No bench run sees them at the ports (lost resets, the datapath
+  to 44. No bench run sees them at the ports (lost resets, the datapath
   clock gate held open, a read enable high during a write). No proof
   showed them equivalent. In the sign-off and release runs of runs 36,
-  38, 40 and 42 and in runs 37, 41 and 43, each proof stopped after the
-  8-frame bound, found the networks not equivalent (21 and 23 in every
-  run, 22 in five) or left an empty log, and the endings vary between
-  runs on the same inputs. In every one of these runs the command's
+  38, 40, 42 and 44 and in runs 37, 41 and 43, each proof stopped after
+  the 8-frame bound, found the networks not equivalent (21 and 23 in
+  every run to run 43, 22 in five) or left an empty log (all but 4 in
+  run 44's sign-off run, all seven in its release run), and the endings
+  vary between runs on the same inputs. In every one of these runs the command's
   set-aside analysis found a change beyond the classes that it sets aside
   for 19, 21, 22, 23 and 29, and did not finish for 4 and 28 (records of
-  runs 36 to 38 and 40 to 43). The proof's CPU limit of 20 s is the same
+  runs 36 to 38 and 40 to 44). The proof's CPU limit of 20 s is the same
   at both levels, and the top's `patience` does not raise it. The
   command's bench refuses checks inside the design. `make
   check-internal-rtl` stands in, and the sign-off command's faults check
-  showed in runs 39, 40 and 42 that a module-wide form of each of the
+  showed in runs 39, 40, 42 and 44 that a module-wide form of each of the
   seven faults, planted as a patch, fails an internal check
   (`reset_value`, `clock_gate_closed` or `read_during_write`). The top's
   release run fails on this item alone.
@@ -375,7 +395,7 @@ given below for run 36 or run 38 holds for release 1.9.
 - Antenna rounds: the top flow's diode rounds cleared all three gates of
   run 20's routed top at the second reading, and the partition's rounds
   cleared its one gate (`bist_wen`, ratio 200.7) at the second reading in
-  runs 35, 36, 38 and 40. A layout still flagged after the last round now
+  runs 35, 36, 38, 40, 42 and 44. A layout still flagged after the last round now
   makes `antenna-eco` exit with an error before fill and GDS. This stop and
   the diode round's refusal of a report that it cannot serve were seen once
   on run 40's build (run 41). No run has reached the stop after two rounds
@@ -402,7 +422,7 @@ given below for run 36 or run 38 holds for release 1.9.
   2,000 um2 of routed cell area wide, so a layout 0.2% larger would reach
   the upper edge over the rows.
 
-On run 42 the project's checks of commit 8f83b9a gave: no
+On run 44 the project's checks of commit 7e2a556 gave: no
 unknown control output after reset on the RTL and the synthesized netlists
 (653 samples); every scan chain shifting (2,958 flip-flops in the
 partition's two, 13,390 in the top's ten); no TopMetal2 shape wider than
