@@ -64,7 +64,7 @@ partition's height. They are snapped to the 0.48 um placement grid. The
 partition of run 36 is 870.24 x 1,262.52 um, so partition 3 ends at y =
 1,302.52 um, 152.02 um below the keep-out (at least 60 um are required). The
 top's floorplan check, which holds the channels, the keep-out and its
-clearance, passed on run 36's top in run 37 and in runs 38 and 40. Rows keep a halo of 15 um beside and
+clearance, passed on run 36's top in run 37 and in runs 38, 40, 42 and 44. Rows keep a halo of 15 um beside and
 10 um above and below each partition. The register that drives each
 partition's ``rst_n`` is placed just north of that pin, and the gate behind it
 that passes ``rst_dsp_n`` in scan mode just east of the register. The drivers
@@ -452,7 +452,10 @@ The items below are open on release 1.10, both levels of run 44 from one
 ``make signoff`` of a clean checkout, on which every project check passed.
 Run 42's layouts equal those of runs 36, 38 and 40 byte for byte, and run
 44 gave run 42's figures and layout pictures, so a figure given for run 36
-or run 38 holds for release 1.10.
+or run 38 holds for release 1.10. The figures that run 44 did not measure
+(the densities of section 10.1 and the flat timing re-run on the platform's
+Liberty) are those of runs 36 and 38, carried over on that match and not
+on a comparison of databases.
 
 ================================ ==================================================================================
 Item                             State
@@ -474,8 +477,8 @@ Density and fill                 Neither level carries fill, and the sign-off ru
                                  flow's own metal fill stage is not enabled, so fill and its density check are
                                  left to the chip. Section 10.1 gives the densities as built
 Antenna rounds                   The diode rounds, driven by the strict antenna reading, cleared three gates of
-                                 run 20's routed top and the partition's one gate in runs 35 and 36, each at the
-                                 second reading. A layout still flagged after two rounds stops the flow before
+                                 run 20's routed top and the partition's one gate in runs 35, 36, 38, 40, 42
+                                 and 44, each at the second reading. A layout still flagged after two rounds stops the flow before
                                  fill and GDS. Other cases that the rounds pass over are listed in the run 23
                                  record
 ECO rounds                       Each round routes every net again. In run 36 the top's round 2 lost 0.24 ns of

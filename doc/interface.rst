@@ -194,10 +194,11 @@ synchronously and is cleared at the next edge, with these exceptions. The FIFO
 write pointer and the handshake acknowledge are cleared two edges later still,
 so that the clk_fab side is already in reset when their cleared values reach
 it. The decimation phase of dsp_ctrl is reset asynchronously, so no FIFO write
-follows the edge at which dsp_xrst_n falls. The channel datapaths, and the
-compare registers and fail flags of the partitions, are cleared asynchronously
-when rst_n falls (section 6.2). Held payloads (command and response words of
-the handshake, FIFO storage) have no reset. The reset scopes are listed below.
+follows the edge at which dsp_xrst_n falls. The channel datapaths, but for the
+registers that drive macro inputs (below), and the compare registers and fail
+flags of the partitions, are cleared asynchronously when rst_n falls (section
+6.2). Held payloads (command and response words of the handshake, FIFO
+storage) have no reset. The reset scopes are listed below.
 
 =============== ================================================================================
 Reset           Logic held in reset
@@ -405,10 +406,11 @@ Status clear      Bits 15:8 cleared where the mask is 1, at D                 D
 A table write is acknowledged at D+4, the edge at which the partitions take
 field 3. The table command sequencer and its acknowledge are held by dsp_rst_n
 as well as dsp_xrst_n, so the acknowledge is given only when the partitions
-have taken every field. A refused table command sends nothing to the
-partitions and is acknowledged at D whatever the state of dsp_rst_n. The
-acknowledge toggle itself is reset by dsp_xrst_n alone. A table write cut off
-by a reset is therefore always reported in WR_LOST.
+have taken every field. The acknowledge toggle itself is reset by dsp_xrst_n
+alone. A table write cut off by a reset of rst_dsp_n alone is therefore always
+reported in WR_LOST, and one cut off by rst_fab_n is not (section 3.3). A table
+command refused at its start (section 8.5) sends nothing to the partitions and
+is acknowledged at D whatever the state of dsp_rst_n.
 
 The clk_fab side sees completion at G, the third clk_fab edge after A. At G
 the command is no longer outstanding and a read reply is loaded into the reply

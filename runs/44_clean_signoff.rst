@@ -2,13 +2,16 @@
 Run 44: clean build on a new machine, release 1.10
 ==============================================================
 
-Run 44 repeats run 42 from commit 7e2a556, on a machine of the same kind
-whose build folders start empty. Since 8f83b9a the floorplan check has
-bad inputs for every guard (an empty ``SCAN_CHAINS`` setting now meets
-the missing-setting guard), *Linnet-DEC interface* states the rated
-clock pair, the edges of refused table commands, the readback values at
-a test-mode entry and the table words cut by rst_fab_n, and the records
-of runs 43 and 44 were added. No RTL, constraint or flow script changed.
+Run 44 repeats run 42 from commit 7e2a556, on a new machine whose build
+folders start empty. Since 8f83b9a the floorplan check has bad inputs
+for every guard (an empty ``SCAN_CHAINS`` setting now meets the
+missing-setting guard, the check's only change), *Linnet-DEC interface*
+states the rated clock pair, the edges of refused table commands, which
+CTRL value a register read returns and which channels a table load goes
+to when MUTE changes at the accepting edge, and the table words cut by
+rst_fab_n, the records of runs 42 and 43 were added, and two tables that
+docutils refused were repaired. No RTL, constraint or script that builds
+the layouts changed.
 
 1 What ran
 ==========
@@ -18,13 +21,14 @@ of commit 7e2a556 with an empty build folder, as one command with no step
 by hand, with the locked limits beside the clone. It started at 18:09 and
 ended at 22:01 with exit status 0, which the log's last line records
 (partition GDS at 19:26, top GDS at 20:28, sign-off reports at 20:54 and
-21:18, then the project checks). A CI run of the same commit ran beside
-it from 18:19 to 18:40. A start of the same command from 845dc50
-had been stopped after ten minutes, in the partition's flow, when the
-floorplan check's change followed; its partition placement equals run
-44's byte for byte. No file of the clone was changed: the figures that
-``--record`` wrote to ``runs/signoff.csv`` and the two layout pictures
-equal the committed ones byte for byte.
+21:18, then the project checks). A CI run of the same commit ran beside it
+from 18:19 and ended at 18:40 with exit status 0. Its lock check was not
+applicable, since the locked limits were not beside that clone. A start of
+the same command from 845dc50 was stopped in the partition's flow when
+commit 7e2a556 replaced it. Its partition placement, on which the new bad
+input first ran, equals run 44's byte for byte. No file of the clone was
+changed: the figures that ``--record`` wrote to ``runs/signoff.csv`` and
+the two layout pictures equal the committed ones byte for byte.
 
 ``signoff run --release`` ran at both levels, each with its own output
 folder, from 21:32, beside the project checks of ``make signoff``. After
@@ -86,13 +90,13 @@ Survivor Change                                                Proof, recorded  
 ======== ===================================================== ================ ================ ================================
 
 Survivors 21 and 23, whose proofs found the networks not equivalent in
-every run from 36 to 43, gave no proof result this time: their proofs
-left empty logs, as did every proof of the release run, which ran beside
-the project checks and the partition's release run.
-The item stays under its ``tool:`` row. The sign-off runs carry the
-open-items rows of 7e2a556, which name run 43 as the last run of the
-check and run 42 for the faults check and the strict antenna reading;
-the rows now name run 44 as well.
+every mutant run from run 36 to run 43 (runs 36 to 38 and 40 to 43), gave
+no proof result this time: their proofs left empty logs, as did every
+proof of the release run, which ran beside the project checks and the
+partition's release run. The item stays under its ``tool:`` row. The
+sign-off runs carry the open-items rows of 7e2a556, which name run 43 as
+the last run of the check and run 42 for the faults check and the strict
+antenna reading. The rows now name run 44 as well.
 
 4 Project checks
 ================
@@ -110,7 +114,7 @@ flat timing             Pass in func and shift at slow and fast: setup +0.054 ns
 TopMetal2 spacing       Pass, 0 of the 60 TopMetal2 shapes wider than 5 um
 strict antenna          Pass, 0 items at both levels
 shared IR               Pass, 0.319% on VSS (3% allowed)
-clock trees             Pass; largest skew 0.768 ns in the partition and 2.313 ns at the top
+clock trees             Pass, largest skew 0.768 ns in the partition and 2.313 ns at the top
 floorplan, partition    Pass: 52.9% and 51.2% routed, 47.9% and 46.3% placed
 floorplan, top          Pass
 macro count, top        Pass: 16 macros (limit 20)

@@ -16,7 +16,8 @@ the block's own memory test port (`bist_*`). The channel partition
 
 The top (3,636 x 1,818 um) holds the four channel partitions along the south
 edge and the fuse-bank keep-out at the northeast corner, from the routed
-layout of run 44 (equal to runs 36 to 42).
+layout of run 44, whose sign-off figures and picture equal run 42's (runs
+36, 38, 40 and 42 built equal databases).
 
 ## Release 1.10
 
@@ -33,9 +34,10 @@ hand-off views. The RTL, constraints and flow scripts that build the
 layouts are those of 7e2a556, unchanged since 8f83b9a. Run 42's final databases equal
 those of runs 36, 38 and 40 byte for byte, so the layouts of releases 1.6
 to 1.9 are the same. Run 44 ran on a new machine without run 42's
-databases, so its final databases were not compared with them; its
+databases, so its final databases were not compared with them. Its
 recorded sign-off figures, both layout pictures and every project check's
-figures equal run 42's. The causes recorded for run 36 hold for all five.
+figures equal run 42's. The causes recorded for run 36 hold for releases
+1.6 to 1.10.
 
 | Level | Sign-off run (`--record`) | `signoff run --release` |
 |---|---|---|
@@ -63,12 +65,13 @@ checks and documents, not in its RTL, constraints or flow. Every guard of
 the floorplan check now fails on a bad input of its own (an empty
 `SCAN_CHAINS` setting meets the guard against a missing one), and
 *Linnet-DEC interface* states the rated clock pair, the edges of refused
-table commands, what a register read or a table load takes at a
-test-mode entry, and that a table word cut by rst_fab_n alone is not
-reported. Run 44's sign-off runs carry the open-items rows of 7e2a556,
-which name run 43 as the last run of the mutant bar. In run 44 the proofs
-of survivors 21 and 23 left empty logs, where every run from 36 to 43
-found them not equivalent (run 44 record).
+table commands, which CTRL value a register read returns and which
+channels a table load goes to when MUTE changes at the accepting edge, and
+that a table word cut by rst_fab_n alone is not reported. Run 44's
+sign-off runs carry the open-items rows of 7e2a556, which name run 43 as
+the last run of the mutant bar. In run 44 the proofs of survivors 21 and
+23 left empty logs, where every mutant run from run 36 to run 43 (runs 36
+to 38 and 40 to 43) found them not equivalent (run 44 record).
 
 Release 1.9 differed from release 1.8 (run 40, commit 63bbcb4) in its
 flow, checks and records, not in its layouts. A layout still flagged
@@ -336,7 +339,9 @@ that the integration notes now state.
 
 The open items are these. Run 42's layouts equal run 36's, and run 44
 gave run 42's figures, so a figure given below for run 36 or run 38
-holds for release 1.10.
+holds for release 1.10. Figures that run 44 did not measure (densities,
+the flat timing re-run on the platform's Liberty) are those of runs 36
+and 38, carried over on that match and not on a comparison of databases.
 
 - Top mutants (`tool:`): 23 of 30 caught, 85% required, the same seven
   survivors since run 12, tried again with sign-off 1.6d before runs 16
